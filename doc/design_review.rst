@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by readers who had the
+requirements and the plan and nothing else. Each row below is a fault that
+the reviewers showed with a concrete case, the change made to the plan, and
+the test or run that covers it. The status column says what has been run so
+far and names the run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Slip states compared on per-dimension minima alone. With S = 1,
+       flat priors, y = (0.8, -6.9), no slip at weight 0 and a quarter
+       turn at weight 4, the I sign bit's LLR saturated with the wrong
+       sign, where exact 2-D max-log gives a magnitude of 3.2.
+     - high
+     - Each per-bit minimum gets the other dimension's minimum over all 8
+       levels before the state weight is added.
+     - Model test against exact 2-D max-log at 1 to 4 states; bench run
+       ``slips``.
+   * - DR-2
+     - A ring-scale unit making one scale a cycle needs 9 cycles for an
+       8-cycle interval and falls behind at full rate.
+     - high
+     - Two ring scales a cycle, nine in five cycles.
+     - Bench run ``workload`` (over 100 intervals at full rate) and the
+       assertion that a record's scales are written before its broadcast.
+   * - DR-3
+     - A 17-interval wait read interval k before the window that ends at
+       k+15 was complete.
+     - high
+     - The wait is 192 beats (24 intervals), the record is sent one
+       interval ahead, and 200 of the 256 buffer words are in use.
+     - Same assertion as DR-2, bench run ``workload`` from the first LLR
+       after reset.
+   * - DR-4
+     - A record loaded while beats of the previous interval were still in
+       the back end changed their states and weights.
+     - medium
+     - Staging register and two banks in the partition, with a bank bit
+       carried by each beat.
+     - Bench run ``slips`` (a slip that changes the state pair at a
+       pilot, compared for every beat of both intervals).
+   * - DR-5
+     - Records carried two states while ``SLIP_STATES`` may be 1 to 4.
+     - medium
+     - The record carries ``SLIP_STATES`` states with their weights.
+     - Model tests at 1 to 4 states; bench at the design's value.
+   * - DR-6
+     - Noiseless input drove the threshold to 0, the gate shut and the
+       reciprocal was asked for 1/0.
+     - high
+     - Register floor on the threshold, estimate held below a register
+       minimum count, pass-all threshold after reset.
+     - Bench run ``noiseless`` (noiseless stretch, then noise).
+   * - DR-7
+     - Window sums were not reset, so a core reset alone in traffic left
+       old energy in the sums for good.
+     - high
+     - Every register that is read before it is written is reset.
+     - Bench run ``core_reset``; four-state reset simulation.
+   * - DR-8
+     - A gated configuration bank never saw its synchronous reset.
+     - high
+     - ``sdm_clock_gate`` takes the domain's synchronized reset into its
+       enable.
+     - Bench run ``axi_reset`` (read in the first cycle after the reset
+       returns reset values).
+   * - DR-9
+     - A displaced pilot marker misaligned the pilot sequence and the
+       record-to-beat mapping for good.
+     - high
+     - One pilot point per polarization in a register; every record
+       carries its interval's beat count; a displaced or missing marker
+       flags the interval and its slip metrics are not used.
+     - Bench run ``markers`` (missing, early and late marker).
+   * - DR-10
+     - Two dependent multiplies in one stage of the estimator loop cannot
+       fit 730 ps at SS.
+     - high
+     - One multiply a stage; the loop table has an estimate for each
+       stage.
+     - Placed slack of each loop stage at SS, and the loop latency in
+       cycles (12) measured in the bench.
+   * - DR-11
+     - A partition sized at 53% from synthesized cells reaches 58% to 65%
+       after scan, tree, repair and taps.
+     - medium
+     - Size from routed area, about 8,000 um2 a partition, recomputed
+       from the first routed run.
+     - Partition utilization on the routed partition.
+   * - DR-12
+     - Single reserved M7 tracks leave no room for a power strap.
+     - medium
+     - The reserved third is contiguous corridors, 3.6 um of every
+       10.8 um.
+     - Floorplan check of the reserved share and of corridors free of top
+       wires and straps.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - Holding the estimate at a low gated count locked the gate at its
+       floor after a noiseless stretch (spacing 32 LSB, gate 4, floor
+       4 LSB2, minimum count 128, then 8 LSB rms noise).
+     - high
+     - Below the minimum count the gate gets the pass-all scale, and only
+       the demap scales are held.
+     - Model test of the case; bench run ``noiseless``.
+   * - R2-2
+     - Pilots left as data LLRs and entered the noise statistics, and the
+       FEC could not find them.
+     - high
+     - A strap marks the pilot lane on partitions 0 and 2; pilots are
+       kept out of the statistics, their LLRs are zero, and ``llr_pilot``
+       marks the beat.
+     - Bench runs ``workload`` and ``markers``.
+   * - R2-3
+     - A late marker made a one-beat interval, so three records were in
+       use at once with two registers.
+     - high
+     - A marker restarts the beat count without closing the interval,
+       once an interval, so every interval has 8 to 15 beats.
+     - Model framing test; bench run ``markers``.
+   * - R2-4
+     - With gaps in the input, a new threshold reached the gate one
+       interval early.
+     - medium
+     - Two threshold registers in each partition, written and selected by
+       interval parity.
+     - Bench run ``gaps`` compared with the model.
+   * - R2-5
+     - One 64-bit word per interval cannot hold the statistics, slip
+       metrics, beat count, flags and ring scales.
+     - medium
+     - Two words per interval, slots modulo 32; the leaving statistics are
+       read before their slot is written.
+     - Bench run ``workload`` past 32 intervals.
