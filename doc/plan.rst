@@ -1,0 +1,690 @@
+KEARNEY-SDM plan
+================
+
+KEARNEY-SDM is the soft demapper of one digital subcarrier of a 1.6T
+coherent receiver. It takes dual-polarization, probabilistically shaped
+64QAM symbols from carrier recovery, 16 a cycle, and gives the FEC six 5-bit
+LLRs for each of them. On the way it measures the noise and the residual
+phase over a window of 32 pilot intervals centered on each symbol, and it
+weighs up to four quarter-turn slip states from the two pilots that bound
+the symbol's interval. The block is built in ASAP7 at 1.078 GHz, and carried
+to 1.125 GHz by timing ECO.
+
+The design has two levels. ``sdm_partition`` is hardened once and placed
+four times. ``kearney_sdm`` is the top, with the four partitions, the pilot
+unit, one estimator and one record memory per polarization, the AXI4-Lite
+registers and the port logic. What is seen at the ports and registers is
+specified in the interface document, and the reference model in ``model/``
+computes every LLR bit for bit from the rules below.
+
+Data flow
+---------
+
+The clock follows from the symbol rate. The 138 GBd aggregate rate over 16
+subcarriers is 8.625 GBd per subcarrier, and at 8 symbols a cycle per
+polarization that is 1.078 GHz (927.5 ps). The 144 GBd rate of the ECO
+revision gives 1.125 GHz (888.9 ps).
+
+A beat of 16 symbols enters on the south edge. Each partition takes the four
+lanes of one polarization that it owns, so partitions 0 and 1 see X and
+partitions 2 and 3 see Y, and every partition sees one slip process and one
+record stream. In a partition every lane has a front end and a back end with
+a delay buffer between them:
+
+::
+
+   sym_data ──► front end ──► delay buffer (192 beats) ──► back end ──► llr_data
+                   │                                           ▲
+                   ▼ stat_*                              thr_* │ rec_*
+                estimator ──► record memory ──► ring scales, states ──┘
+                   ▲
+   lane 0 pilots ──► pilot unit ──► record memory
+
+The front end slices the symbol, forms its error energy and a phase term,
+and adds both into interval sums when the symbol passes a reliability gate.
+At the close of every interval the partition sends its sums to the top
+(``stat_*``). The estimator of the polarization adds the sums of both its
+partitions to window sums over 32 intervals, and from them makes a gate
+scale for the partitions (``thr_*``), a demap scale and a phase factor. The
+pilot unit compares the two pilots of each aligned pilot beat with the known
+pilot point in its four rotations. The record memory keeps, for every
+interval, its sums, its pilot metrics, its framing and later the estimates
+of the window centered on it.
+
+One interval before an interval is read out, the top forms its record (the
+likeliest slip states with their weights, nine ring scales, the beat count
+and the pilot flags) and sends it to the polarization's two partitions
+(``rec_*``). The back end demaps each symbol 192 beats after it entered,
+with the record of its interval, and the LLRs leave on the north edge.
+
+The delay buffer holds 64 bits a beat (four lanes of 16 bits) in two
+``fakeregfile_128x64`` macros, 256 words in all. Every valid beat writes one
+word and reads the word written 192 beats earlier, so 64 words are spare,
+``llr_valid`` repeats the pattern of ``sym_valid``, and the stream never
+stalls. Because nothing moves without an input beat, the last 192 beats wait
+in the buffer while traffic stops.
+
+Framing
+-------
+
+The framing runs identically in every partition and in the top. It counts
+valid beats modulo 8, closes an interval on count 7, and realigns on a
+displaced marker by restarting the count once per interval without closing
+the interval. Intervals therefore last 8 to 15 beats, and the record of each
+interval carries its length, so the back end switches records after exactly
+that many beats. A displaced or missing marker costs the slip metrics of its
+interval and nothing else. The interface document gives the cases and their
+counters.
+
+Arithmetic
+----------
+
+Every quantity is an integer. Below, y is a received value in LSB, H the
+grid step, a = 2m - 7 the level of index m, and σ the noise rms per
+dimension in LSB.
+
+Levels and slicer
+~~~~~~~~~~~~~~~~~
+
+The slicer gives m̂, the number of m in 1 to 7 with y ≥ (2m - 8)H, so a value
+on a decision threshold goes to the upper level. In hardware this is seven
+compares against multiples of 2H. The Gray label of level m is m XOR (m >> 1).
+Mirroring a level (m to 7 - m) flips only the most significant label bit,
+which the demap uses for rotated states.
+
+The ring of a sliced point is R = a_I² + a_Q², one of 2, 10, 18, 26, 34, 50,
+58, 74 and 98 (indices 0 to 8). The points (1, 7) and (5, 5) share ring 5. A
+quarter turn keeps the ring, so the ring can be taken before the slip state
+is known.
+
+Error statistics
+~~~~~~~~~~~~~~~~
+
+Per symbol the front end forms e = y - âH in each dimension, the error
+energy ε = e_I² + e_Q², and the phase term
+
+   u = c² - ((R ε) >> 1), with c = e_Q â_I - e_I â_Q.
+
+For a pure rotation by a small angle θ the error is θH(-â_Q, â_I), so
+c = θHR. For white noise alone c has the variance σ²R and ε the mean 2σ²,
+so the second term removes the noise part of c² on average, and u measures
+θ²H²R² without bias. This is the residual phase statistic.
+
+Gate
+~~~~
+
+A data symbol enters the interval sums when
+
+   ε ≤ floor, or ((ε × S) >> 12) ≤ G,
+
+with S the gate scale of the interval's parity and G the gate constant in
+Q4.4. Since S is 65536 over the mean error energy of the window, the left
+side is 16 ε over the mean, and the default G = 4.0 passes symbols up to four
+times the mean energy. A scale of 0 passes everything, and it is what a
+partition holds after reset and what the estimator sends when its window is
+too thin. The floor keeps a noiseless stretch from closing the gate. Without
+these two rules a noiseless input drives the scale to its maximum, no symbol
+passes once noise returns, and the window never recovers (design review,
+DR-6).
+
+Widths
+~~~~~~
+
+We size every sum from its worst case. An error is at most 128 in a
+dimension, c is at most 1792 in magnitude, and an interval has at most 15
+beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Quantity
+     - Worst case
+     - Bits
+   * - ε
+     - 32,768
+     - 16
+   * - u
+     - -1,605,632 to 3,211,264
+     - 23, signed
+   * - Partition count, 4 lanes
+     - 60
+     - 6
+   * - Partition energy
+     - 1,966,080
+     - 21
+   * - Partition phase
+     - ±192,675,840
+     - 29, signed
+   * - Interval count, energy, phase (both partitions)
+     - 120, 3,932,160, ±385,351,680
+     - 7, 22, 30 signed
+   * - Window count Wn, energy We, phase Wu
+     - 3,840, 125,829,120, ±12.3 × 10⁹
+     - 12, 27, 35 signed
+
+Estimator
+~~~~~~~~~
+
+At the close of interval j each window sum adds the interval's value and
+subtracts that of interval j - 32, which it reads back from the record
+memory. The leaving term is 0 until 32 intervals have been written after a
+core reset, so the first windows use the intervals present and their count
+(design review, DR-7).
+
+The reciprocal of We starts from k = floor(log2 We) and the 16-bit mantissa
+M = We normalized to bit 15. A 64-entry table indexed by M[14:9] gives
+r0 = floor(2³¹ / (32768 + 512 i + 256)), the reciprocal at the middle of each
+segment, with a relative error below 256/33024 (0.78%). One Newton step
+
+   t = M r0, d = (2³² - t) >> 16, r1 = min(65535, (r0 d) >> 15)
+
+squares that error. Over all 32,768 mantissas r1 is within -0.0094% and 0 of
+2³¹/M. The estimator then forms
+
+   S0 = min(65535, (Wn r1) >> k) ≈ 65536 Wn / We = 32768 / σ²,
+
+so S0 is 512 at σ = 8 LSB. We = 0 is taken as r1 = 65535 and k = 0.
+
+The gate scale to the partitions is S0, or 0 when Wn is below MIN_COUNT or
+the gate is disabled. The demap scale S_dm is S0, held when Wn is below
+MIN_COUNT (4096 after reset). The phase factor is
+
+   q = min(4095, (min(65535, (min(65535, Wu >> k) r1) >> 12) × PW) >> 10),
+
+which is about 16 PW Wu / (1024 We). It is 0 when Wu ≤ 0 and held when Wn is
+below MIN_COUNT. The demap scale and the phase factor of the window that ends
+with interval j belong to the interval at its center, j - 15.
+
+Pilot metrics and slip states
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We detect slips with pilots as in "Cycle Slip Mitigation in POLMUX-QPSK
+Modulation", section 2. A pilot is unambiguous, because its value is known,
+so comparing it with the known point shows whether the phase has moved to
+another quadrant. We keep the comparison soft. For each of the four rotations
+x·jˢ of the pilot point x the pilot unit takes the squared distance D_s
+from the received pilot y, in LSB², and forms
+
+   c_s = min(31, D_s >> shift).
+
+The default shift of 6 makes one unit 64 LSB², the noise energy σ² at
+σ = 8 LSB.
+
+The slip-state model is that of "Fully-Parallel Soft-Decision Cycle Slip
+Recovery", section 3, where the received symbol is x·exp(j(θ + πs/2)) plus
+noise, the slip state s is a Markov process, and the two nearest pilots
+weigh the states of the symbols between them. We use its max-log form with
+at most one slip between two pilots. With C_a the metrics of the interval's
+own pilot, C_b those of the next interval's pilot (each 0 when that pilot is
+not usable) and SW the slip weight,
+
+   W_s = min(C_a[s] + C_b[s], C_a[s] + SW + min C_b, min C_a + SW + C_b[s]),
+
+less the smallest W_s and saturated at 63. The record keeps the
+``SLIP_STATES`` states with the smallest (W_s, s). A slip between the
+pilots gives two states of equal weight (the state before and the state
+after), which is why we plan two states per symbol.
+
+Ring scales
+~~~~~~~~~~~
+
+Residual phase noise hurts the outer rings most. The same paper matches the
+phase noise to a Gaussian by moments (exp(jθ) as CN(μ, 1 - μ²) with
+μ = exp(-σ_θ²/2)), which adds about E σ_θ² to the noise variance of a point of
+energy E. The scale of a ring must therefore fall as its energy rises. Per
+ring we form
+
+   idx = min(63, (R q) >> 5), g = floor(4096 / (17 + 2 idx)), S_r = (S_dm g) >> 8,
+
+so S_r ≈ S_dm · 16 / (17 + R q / 16). At q = 0 every ring gets 15/16 of
+S_dm. Matching this to the moment form gives q = 272 H² σ_θ² / σ², and with
+E[u] = H² E[R²] σ_θ² the phase weight comes out as PW = 34816 / E[R²], where
+E[R²] is taken over the sent points. That is 14 for uniform 64QAM and 27
+near a Maxwell-Boltzmann factor of 0.023 (p(a) ∝ exp(-0.023 a²)), before the
+gate trims the largest errors. The factor is coarse, as q is 1 at 6 LSB of
+noise and 0.05 rad of residual phase at the default settings.
+
+Each ring then gets two amplitudes for the demap, with H taken when the
+record is formed:
+
+   A_r = min(131071, (S_r H²) >> 9), B_r = min(4095, (S_r H) >> 9).
+
+For example, at σ = 8 LSB, H = 16 and q = 0, S_dm = 512, S_r = 480,
+A = 240 and B = 15.
+
+Demap
+~~~~~
+
+For a received value y and level a the squared distance is (y - aH)², and
+the y² part is common to all levels of one dimension. The demap therefore
+uses, per dimension and level,
+
+   μ(m) = clamp((a² A - 2 a y B) >> 6, -32768, 32767) + P,
+
+which is S_r (a²H² - 2aHy) / 2¹⁵, that is (d² - y²)/σ², in units of 0.5 nat.
+P is the prior cost of the level's amplitude (PRIOR register). For shaping
+p(a) ∝ exp(-ν a²) it is 2ν(a² - 1), rounded.
+
+A quarter turn maps (I, Q) to (-Q, I), so every slip state reads the same
+two tables, swapped or mirrored:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - State
+     - I from
+     - Q from
+   * - 0
+     - T_I
+     - T_Q
+   * - 1
+     - T_Q
+     - T_I mirrored
+   * - 2
+     - T_I mirrored
+     - T_Q mirrored
+   * - 3
+     - T_Q mirrored
+     - T_I
+
+For each state and label bit the lane takes the least metric over the levels
+whose bit is 1 and over those whose bit is 0 in the dimension that carries
+the bit, adds the least metric over all 8 levels of the other dimension, and
+adds the state weight. The LLR is the least such sum for bit 1 minus the
+least for bit 0, over the states, saturated to ±15.
+
+The other dimension's minimum cancels within one state but not between
+states, because y² of each dimension moves with the rotation. Adding it makes
+the result equal to the exact 2-D max-log over all 64 points and all kept
+states (design review, DR-1). The review's case shows the difference. With
+S = 1, flat priors, y = (0.8, -6.9) in level units, state 0 at weight 0 and
+state 1 at weight 4, the I sign bit gets +43 (saturated to +15) from the
+per-dimension minima alone, and -3.2 from the exact max-log, where 0 is the
+likelier value when positive. The review quotes the same case with the
+opposite sign. In integers (H = 16, S_r = 128, y = (13, -110)) our demap
+gives -3.
+
+The LLRs of the pilot symbols are 0.
+
+The wait
+--------
+
+The window of interval k runs from k - 16 to k + 15. At full rate with
+8-beat intervals and interval k starting at beat 8k, the last beat of k + 15
+enters at beat 8k + 127. The window sums, the reciprocal and the record
+memory write are done by about beat 8k + 150. The record is formed and sent
+one interval ahead of use, by beat 8k + 184, and the first beat of k is read
+at 8k + 192. We fix the wait at 192 beats (24 intervals), which leaves about
+30 cycles of margin at full rate and more with gaps (design review, DR-3).
+
+A record is formed at the later of two events: the window of k + 15 is
+done, and interval k - 3 has left the back end, which empties the
+partition's staging register. If the window is not done when the readout of
+k - 1 starts, the record is formed late from the estimates left in its slot,
+and LATE counts it. Only a run of displaced markers that makes 17 intervals
+last some 176 beats can cause that.
+
+Estimator loop
+--------------
+
+The update made at the close of interval k gates the statistics of interval
+k + 2. With beats back to back, the first beat of k + 2 enters 9 cycles
+after the last beat of k and reaches the gate 4 cycles later, so the loop
+may take 8 + 4 = 12 cycles, which is the requirement's cap. A stage has about
+730 ps of logic at the base period and 694 ps at the ECO period, after
+clock-to-output, setup, uncertainty and OCV, and one 8 by 8 multiply takes
+620 to 670 ps on this kit at SS. Every multiply therefore gets its own
+stage (design review, DR-10). The estimates below are to be replaced by the
+placed figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 22 18
+
+   * - Edge
+     - Stage
+     - Place
+     - Estimate
+   * - 0
+     - Input register takes the last beat of interval k
+     - Partition, south
+     -
+   * - 1
+     - Slice
+     - Lane front end
+     - 300 ps
+   * - 2
+     - Error and cross terms
+     - Lane front end
+     - 550 ps
+   * - 3
+     - Energies and u
+     - Lane front end
+     - 600 ps
+   * - 4
+     - Gate and lane sums
+     - Lane front end
+     - 650 ps
+   * - 5
+     - Partition interval sum, registered as ``stat_*``
+     - Partition, north
+     - 400 ps
+   * - 6
+     - Carry-save add of both partitions, the window sum and the leaving
+       term (read from the record memory ahead of time)
+     - Top band
+     - 450 ps
+   * - 7
+     - Leading-zero normalization and seed lookup
+     - Top band
+     - 450 ps
+   * - 8
+     - t = M r0
+     - Top band
+     - 650 ps
+   * - 9
+     - r1 = r0 d
+     - Top band
+     - 650 ps
+   * - 10
+     - Wn r1
+     - Top band
+     - 650 ps
+   * - 11
+     - Shift, saturate, zero on a thin window, registered as ``thr_*``
+     - Top band
+     - 350 ps
+   * - 12
+     - ``thr_*`` register of the parity, in use at the next compare
+     - Partition
+     - wire
+
+Both crossings of the partition boundary are register to register. The ring
+scales are not in the loop. Each estimator makes two ring scales a cycle,
+nine in five of the eight cycles of an interval (design review, DR-2).
+
+Records
+-------
+
+The record memory of a polarization is one ``fakeregfile_64x64`` with two
+words per interval in 32 slots (slot j mod 32, address 2 slot + word). The
+leaving terms of j - 32 are read from slot j before it is written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - [21:0]
+     - Interval energy e_j
+   * - 0
+     - [28:22]
+     - Interval count n_j
+   * - 0
+     - [48:29]
+     - Pilot metrics c_0 to c_3, 5 bits each, c_s at [29 + 5s +: 5]
+   * - 0
+     - [52:49]
+     - Length in beats (8 to 15)
+   * - 0
+     - [53]
+     - Pilot on the first beat
+   * - 0
+     - [57:54]
+     - Position of the restart beat (15 for none)
+   * - 0
+     - [58]
+     - Pilot metrics usable
+   * - 1
+     - [29:0]
+     - Interval phase u_j, signed, written at the close of j
+   * - 1
+     - [45:30]
+     - Demap scale S_dm, written at the close of window j + 15
+   * - 1
+     - [57:46]
+     - Phase factor q, written with S_dm
+   * - 1
+     - [63:58]
+     - Tag (j + 15) mod 64 of the window that wrote S_dm and q
+
+The record of interval k is formed from word 0 of k and of k + 1 and word 1
+of k, and sent to the two partitions as six 64-bit words:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Word
+     - Bits
+     - Field
+   * - 0 to 4
+     - [28:0]
+     - Ring 2w as {A[28:12], B[11:0]}
+   * - 0 to 3
+     - [57:29]
+     - Ring 2w + 1, same layout (0 in word 4)
+   * - 5
+     - [8i +: 8]
+     - State i as {W[7:2], s[1:0]}, for i below the number of states
+   * - 5
+     - [34:32]
+     - Number of states
+   * - 5
+     - [38:35]
+     - Length in beats
+   * - 5
+     - [39]
+     - Pilot on the first beat
+   * - 5
+     - [43:40]
+     - Position of the restart beat (15 for none)
+
+The partition copies the staging register into the bank of the record's
+parity once the interval two before has left the back end, and each beat
+carries its bank bit through the back end. A new record thus never changes
+the states, weights or scales of beats of the previous interval that are
+still in flight (design review, DR-4).
+
+Size
+----
+
+These are the planned figures. The first synthesis counts cells per unit,
+``SLIP_STATES`` is then set within 1 to 4 to come nearest 112,000 placed
+cells, and this table is corrected to what was measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - Part
+     - Cells
+     - Notes
+   * - Lane front end
+     - 1,200
+     - Slicer, squares, gate, sums
+   * - Lane back end
+     - 3,800
+     - Metric tables, min trees of ``SLIP_STATES`` states, saturation
+   * - Partition control, delay buffer, record and threshold registers,
+       scan
+     - 4,000
+     -
+   * - Partition
+     - 24,000
+     - Two ``fakeregfile_128x64``
+   * - Pilot unit
+     - 1,500
+     -
+   * - Estimators
+     - 2 × 4,500
+     - Window sums, reciprocal, ring scales
+   * - AXI4-Lite registers
+     - 2,000
+     -
+   * - Output bank, broadcast, synchronizers
+     - 3,500
+     -
+   * - Top
+     - 16,000
+     - Two ``fakeregfile_64x64``
+   * - Total
+     - 112,000
+     - Ten SRAMs
+
+Floorplan
+---------
+
+Data flows from the south edge to the north edge, so the four partitions
+stand side by side in one row, X to the west and Y to the east. Each
+partition has its 64 symbol pins directly below it and its 120 LLR pins
+directly above it. The top owns a band along the north edge, a column along
+the west edge and a strip along the south edge. Over a partition the top has
+only M7, which runs north to south, so every east-west top wire runs in the
+band or the strip.
+
+::
+
+              north: llr_valid, llr_pilot, llr_data
+    +---+------------------------------------------------------+
+    |   | band: output bank, estimator X, record memory X,     |
+    | W |       pilot unit, estimator Y, record memory Y,      |
+    | e |       record broadcast                               |
+    | s +-------------+-------------+-------------+------------+
+    | t | partition 0 | partition 1 | partition 2 | partition 3|
+    |   |   X 0-3     |   X 4-7     |   Y 0-3     |   Y 4-7    |
+    +---+-------------+-------------+-------------+------------+
+    |   strip: sym_valid and sym_pilot fan-out, pilot taps      |
+    +----------------------------------------------------------+
+              south: sym_valid, sym_pilot, sym_data
+    west: clocks, resets, s_axi_*, scan_*
+
+The AXI registers and the reset synchronizers sit in the west column next to
+their pins. Each record memory sits in the band above the middle of its
+polarization's two partitions, with its pin edge toward the estimator. In a
+partition the two delay-buffer SRAMs stand against one side with their pin
+edge toward the lanes. The front ends are near the south edge, and the back
+ends and the ``stat_``, ``thr_``, ``rec_`` and ``llr_`` pins are on the north
+edge.
+
+We size from routed area, since cell area grows 8 to 24% from the scan
+netlist to routing on this kit (design review, DR-11). With 0.13 um² a
+synthesized cell (to be confirmed at the first synthesis), 16% growth, taps
+of 55 um² and two SRAMs of 280.9 um², a partition at the 53% utilization
+target needs
+
+   (24,000 × 0.13 × 1.16 + 55 + 2 × 280.9) / 0.53 ≈ 8,000 um²,
+
+for example 58 um by 138 um. The top needs about 5,500 um² in its band,
+column and strip. With 4 um channels between partitions the die comes near
+252 um by 172 um, 1.47 to 1. The outline is recomputed from the first
+measured cell area and again from the first routed run.
+
+The chip reserves a third of the M7 tracks for subcarrier buses that cross
+the block north to south. We reserve them as contiguous corridors, 3.6 um of
+every 10.8 um across the die, made as routing blockages from the track grid
+by script and stated in the top's LEF. Single reserved tracks would leave
+0.16 um between them, too little for a power strap wider than the minimum
+(design review, DR-12). The M7 power straps and the top's north-south
+signals (the pilot taps from the strip to the band) run between the
+corridors.
+
+Clocks and resets
+-----------------
+
+``core_clk`` enters on the west edge at the height of the band. The top's
+tree runs a trunk east along the band, drives each partition's clock pin in
+the middle of its north edge, and is balanced to the partitions' own
+insertion delay, so that partition and top flops see the same arrival.
+``axi_clk`` drives only the west column. Its tree is delayed to meet the mean
+``core_clk`` arrival there, because the domains exchange data on every other
+core edge without synchronizers. The SRAM clock pins join the register tree
+after CTS.
+
+Register banks that load rarely (records, thresholds, configuration,
+accumulators) and lane pipelines on idle beats are gated by
+``sdm_clock_gate``, a wrapper of ``ICGx1_ASAP7_75t_R`` whose test enable is
+``scan_en``. Its enable also takes the synchronized reset of its domain,
+because a gated bank would otherwise never see a synchronous reset (design
+review, DR-8).
+
+Each reset passes through one ``sdm_sync`` of two flops. Every flop has a
+synchronous reset, since no ASAP7 scan flop has an asynchronous one. Every
+register that is read before it is written after a reset is reset: state
+machines, counters, pointers, valid bits, accumulators, window sums and
+counts, thresholds and record flags. Pipeline data qualified by a reset
+valid bit is not.
+
+Power
+-----
+
+Partitions carry M1 and M2 rails and M5 and M6 straps, with their supply
+pins on M6. The top adds M7 straps over the partitions and an M8 and M9
+mesh. The chip feeds the block from a bump array of 40 um pitch per rail,
+each bump a 16 um pad over the M9 straps, and these are the sources for the
+IR analysis.
+
+The static drop of 2.5% (15.75 mV at 0.63 V) is shared between the levels,
+because the drop inside a partition adds to the top's. We give the top
+1.75% (11.0 mV) and a partition 0.75% (4.7 mV). The SRAMs are taken at
+3.0 mW per ``fakeregfile_128x64`` and 1.5 mW per ``fakeregfile_64x64``,
+27 mW for the ten.
+
+Timing and ECO margin
+---------------------
+
+Every figure is at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Setup
+uncertainty is 3% of each period and hold uncertainty 8 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Budget
+     - Base (927.5 ps)
+     - ECO (888.9 ps)
+   * - Symbol inputs, 40% of the core period
+     - 371 ps
+     - 356 ps
+   * - LLR outputs, 50% of the core period
+     - 464 ps
+     - 444 ps
+   * - AXI ports, 45% of the AXI period
+     - 835 ps
+     - 800 ps
+   * - Setup uncertainty
+     - 27.8 ps
+     - 26.7 ps
+
+The ECO revision shortens the period by 38.6 ps, of which the smaller
+uncertainty returns 1.2 ps, so every path must gain about 37.4 ps. We close
+the base revision with 40 ps of setup margin in the flow's repair and with
+SLVT below 25% of the cells, which leaves room under the 32% cap for the
+ECO's Vt swaps. The ECO may touch at most 4% of the cells of the partition
+and of the top, and it cannot add a stage to the 12-cycle loop.
+
+Scan
+----
+
+Flops are replaced by ``SDFH`` cells and stitched by location, four chains
+per partition on ``core_clk``, and at the top two chains on ``core_clk`` and
+one on ``axi_clk``. Chains never mix clocks. ``SDFH`` has only QN, so the
+chains invert, and the shift simulation allows for it.
+
+Verification
+------------
+
+The model in ``model/`` is the reference for the testbench. Its own tests
+compare the demap with an exact 2-D max-log over all 64 points at 1 to 4
+slip states, work the review's DR-1 case, hold the reciprocal and S0 to
+exact division, run the gate lock-out case of DR-6 (32 LSB level spacing,
+gate 4, floor 4, minimum count 128, a noiseless stretch and then 8 LSB of
+noise) to recovery, check the missing, early, late and single displaced
+markers, and run 125 intervals of random data. ``model/channel.py`` makes
+shaped 64QAM streams with noise, residual phase and slips for the
+testbench.
