@@ -211,8 +211,10 @@ significant first, and LLRs 3 to 5 to the Q label bits.
 Level m of a dimension has the Gray label m XOR (m >> 1), so the most
 significant label bit is 1 for the positive levels. An LLR is the least
 metric over the points whose bit is 1 minus the least metric over the points
-whose bit is 0, in units of 0.5 nat. A positive LLR means that 0 is the
-likelier value. For example, a clean symbol at I = +7H (m = 7, label 100)
+whose bit is 0, in units of 0.5 nat. The metrics are those of the plan. Each
+dimension is referred to its least level and saturated at 15, and levels more
+than two steps from the sliced level count as 15. A positive LLR means that 0
+is the likelier value. For example, a clean symbol at I = +7H (m = 7, label 100)
 gives a negative LLR 0 and positive LLRs 1 and 2.
 
 Input beat n, counted from 0 over the valid beats accepted since the last
@@ -339,8 +341,8 @@ The fields mean the following:
    * - slip_enable
      - 0 demaps every symbol in the no-slip state alone, with weight 0.
    * - gate_enable
-     - 0 sends a gate scale of 0 to the partitions, so every data symbol
-       enters the statistics. The estimates are still made.
+     - 0 sends the gate threshold 65535 to the partitions, so every data
+       symbol enters the statistics. The estimates are still made.
    * - H
      - Level step of the grid. The levels are at ±H, ±3H, ±5H and ±7H.
    * - P1 to P7
@@ -354,12 +356,14 @@ The fields mean the following:
        amount and saturated at 31.
    * - gate constant
      - A data symbol enters the statistics when its error energy is at most
-       the gate constant times the window's mean, or at most the floor.
+       the gate threshold, which is the gate constant times the mean error
+       energy of the window's gated symbols.
    * - threshold floor
-     - Error energy that always passes the gate.
+     - Least gate threshold, in LSB². A window whose gated symbols all
+       had zero error gives the floor.
    * - MIN_COUNT
      - A window with fewer gated symbols keeps the previous estimates and
-       sends a gate scale of 0.
+       sends the gate threshold 65535, which passes every data symbol.
    * - phase weight
      - Factor from the phase statistic to the phase factor. It depends on
        the shaping, as the plan derives.
@@ -382,11 +386,11 @@ exact effect on the stream:
 
    * - Registers
      - Taken at
-   * - GRID for the slicer and error terms, GATE
+   * - GRID for the slicer and error terms
      - The first beat of every interval at the input.
    * - PILOT_X, PILOT_Y, pilot shift
      - The aligned pilot beat.
-   * - gate_enable, MIN_COUNT, PHASE
+   * - gate_enable, GATE, MIN_COUNT, PHASE
      - The closing beat of every interval, for the window update it starts.
    * - GRID for the ring scales, slip weight, slip_enable
      - The forming of the record of interval k. This is the later of the
@@ -534,10 +538,6 @@ run the same framing, so they are in lockstep. Every port is on
      - in
      - 5
      - H from GRID
-   * - ``cfg_gate``, ``cfg_floor``
-     - in
-     - 8, 16
-     - Gate constant and threshold floor from GATE
    * - ``cfg_prior``
      - in
      - 24
@@ -551,10 +551,10 @@ run the same framing, so they are in lockstep. Every port is on
      - 6, 21, 29
      - Gated count, error energy sum and signed phase sum of the interval
        over the partition's 4 lanes
-   * - ``thr_valid``, ``thr_parity``, ``thr_scale``
+   * - ``thr_valid``, ``thr_parity``, ``thr_energy``
      - in
      - 1, 1, 16
-     - Gate scale for the intervals of the given parity
+     - Gate threshold in LSB² for the intervals of the given parity
    * - ``rec_valid``, ``rec_addr``, ``rec_data``
      - in
      - 1, 3, 64
@@ -570,8 +570,8 @@ run the same framing, so they are in lockstep. Every port is on
      - The partition's LLRs, registered at its north edge
 
 The ``cfg_`` inputs come straight from the AXI registers. The partition takes
-them at the beats given under configuration timing (GRID and GATE at the
-first beat of an interval at the input, PRIOR and GRID at the start of its
+them at the beats given under configuration timing (GRID at the first beat
+of an interval at the input, PRIOR and GRID at the start of its
 readout).
 
 ``stat_valid`` pulses 5 cycles after the partition's input register takes
@@ -579,12 +579,16 @@ the closing beat of an interval, with the sums of that interval in the same
 cycle. Pilot symbols and symbols that fail the gate are not in the sums. The
 sums fit their widths for intervals of up to 15 beats.
 
-``thr_valid`` loads ``thr_scale`` into the partition's gate register of
-parity ``thr_parity``. The top sends the scale made from the window that
-ends with interval j to the parity of j, and the partition has it in its
-register at the twelfth edge after its input register took the last beat of
-j. Every beat of the next interval of that parity uses it. After a reset both
-registers are 0, and a scale of 0 passes every symbol.
+``thr_valid`` loads ``thr_energy`` into the partition's gate register of
+parity ``thr_parity``. A data symbol passes the gate when its error energy
+(its squared distance from the sliced point, in LSB²) is at most the register
+of its interval's parity. The
+top sends the threshold made from the window that ends with interval j to
+the parity of j, and the partition has it in its register at the twelfth
+edge after its input register took the last beat of j. Every beat of the
+next interval of that parity uses it. After a reset both registers are
+65535, which passes every symbol, since the error energy never exceeds
+32,768.
 
 The top sends a record as six words on consecutive or separate cycles with
 ``rec_valid`` high, and address 5 last. It starts a record only while
@@ -598,4 +602,4 @@ gives them.
 
 While the partition is in reset it ignores ``sym_valid``, ``thr_valid`` and
 ``rec_valid``, holds ``stat_valid``, ``rec_ready`` and ``llr_valid`` low, and
-clears both gate registers.
+sets both gate registers to 65535.

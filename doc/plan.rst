@@ -45,9 +45,9 @@ and adds both into interval sums when the symbol passes a reliability gate.
 At the close of every interval the partition sends its sums to the top
 (``stat_*``). The estimator of the polarization adds the sums of both its
 partitions to window sums over 32 intervals, and from them makes a gate
-scale for the partitions (``thr_*``), a demap scale and a phase factor. The
-pilot unit compares the two pilots of each aligned pilot beat with the known
-pilot point in its four rotations. The record memory keeps, for every
+threshold for the partitions (``thr_*``), a demap scale and a phase factor.
+The pilot unit compares the two pilots of each aligned pilot beat with the
+known pilot point in its four rotations. The record memory keeps, for every
 interval, its sums, its pilot metrics, its framing and later the estimates
 of the window centered on it.
 
@@ -115,17 +115,23 @@ Gate
 
 A data symbol enters the interval sums when
 
-   ε ≤ floor, or ((ε × S) >> 12) ≤ G,
+   ε ≤ T,
 
-with S the gate scale of the interval's parity and G the gate constant in
-Q4.4. Since S is 65536 over the mean error energy of the window, the left
-side is 16 ε over the mean, and the default G = 4.0 passes symbols up to four
-times the mean energy. A scale of 0 passes everything, and it is what a
-partition holds after reset and what the estimator sends when its window is
-too thin. The floor keeps a noiseless stretch from closing the gate. Without
-these two rules a noiseless input drives the scale to its maximum, no symbol
-passes once noise returns, and the window never recovers (design review,
-DR-6).
+with T the gate threshold in LSB² that the partition holds for the
+interval's parity. The estimator makes it from the window as
+
+   T = max(floor, min(65535, G We / (16 Wn))),
+
+with G the gate constant in Q4.4. We / Wn is the mean error energy of the
+gated symbols, so the default G = 4.0 passes symbols up to four times the
+mean. Comparing the energy with a threshold leaves the lanes without a
+multiplier, and the one division per interval is done at the top.
+
+After a core reset, while Wn is below MIN_COUNT and while the gate is
+disabled, T is 65535, which passes every symbol because ε never exceeds
+32,768. A noiseless window (We = 0) gives the floor. Without these two rules a
+noiseless input drives the threshold to 0, no symbol passes once noise
+returns, and the window never recovers (design review, DR-6).
 
 Widths
 ~~~~~~
@@ -162,6 +168,9 @@ beats.
    * - Window count Wn, energy We, phase Wu
      - 3,840, 125,829,120, ±12.3 × 10⁹
      - 12, 27, 35 signed
+   * - We G
+     - 32,086,425,600
+     - 35
 
 Estimator
 ~~~~~~~~~
@@ -172,29 +181,46 @@ memory. The leaving term is 0 until 32 intervals have been written after a
 core reset, so the first windows use the intervals present and their count
 (design review, DR-7).
 
-The reciprocal of We starts from k = floor(log2 We) and the 16-bit mantissa
-M = We normalized to bit 15. A 64-entry table indexed by M[14:9] gives
-r0 = floor(2³¹ / (32768 + 512 i + 256)), the reciprocal at the middle of each
-segment, with a relative error below 256/33024 (0.78%). One Newton step
+The estimator takes two reciprocals, one of Wn for the gate threshold and
+one of We for the demap scale. For a value V ≥ 1 the reciprocal starts from
+k = floor(log2 V) and the 16-bit mantissa M, which is V shifted to put its
+leading one at bit 15 (a right shift truncates). A 64-entry table indexed by
+M[14:9] gives r0 = floor(2³¹ / (32768 + 512 i + 256)), the reciprocal at the
+middle of each segment, with a relative error below 256/33024 (0.78%). One
+Newton step
 
-   t = M r0, d = (2³² - t) >> 16, r1 = min(65535, (r0 d) >> 15)
+   t = M r0, d = (2³² - t) >> 16, r = min(65535, (r0 d) >> 15)
 
-squares that error. Over all 32,768 mantissas r1 is within -0.0094% and 0 of
-2³¹/M. The estimator then forms
+squares that error. Over all 32,768 mantissas r is within -0.0094% and 0 of
+2³¹/M, so r ≈ 2^(16+k) / V.
+
+For the gate threshold, Mn, kn and rn are the mantissa, exponent and
+reciprocal of Wn. The estimator forms WG = We G, and its mantissa Mw and
+exponent kw in the same way. Then
+
+   P = Mw rn, T = min(65535, P >> (35 + kn - kw)),
+
+and T is raised to the floor. P is about WG / Wn × 2^(31+kn-kw), so the
+shift leaves G We / (16 Wn). WG has at most 35 bits, so the shift is never
+below 1. The result is at most 0.013% and 1 LSB² below the exact ratio, for
+example 511 for Wn = 100, We = 12,800 and G = 4.0. WG = 0 gives the floor,
+and Wn = 0 always gives 65535.
+
+With r1 and k the reciprocal and exponent of We, the demap path forms
 
    S0 = min(65535, (Wn r1) >> k) ≈ 65536 Wn / We = 32768 / σ²,
 
-so S0 is 512 at σ = 8 LSB. We = 0 is taken as r1 = 65535 and k = 0.
-
-The gate scale to the partitions is S0, or 0 when Wn is below MIN_COUNT or
-the gate is disabled. The demap scale S_dm is S0, held when Wn is below
-MIN_COUNT (4096 after reset). The phase factor is
+so S0 is 512 at σ = 8 LSB, and We = 0 gives 65535. The demap scale S_dm
+is S0, held when Wn is below MIN_COUNT (4096 after reset). The phase factor
+is
 
    q = min(4095, (min(65535, (min(65535, Wu >> k) r1) >> 12) × PW) >> 10),
 
 which is about 16 PW Wu / (1024 We). It is 0 when Wu ≤ 0 and held when Wn is
 below MIN_COUNT. The demap scale and the phase factor of the window that ends
-with interval j belong to the interval at its center, j - 15.
+with interval j belong to the interval at its center, j - 15. They are
+outside the estimator loop and may take as many cycles as the record memory
+write allows.
 
 Pilot metrics and slip states
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -256,15 +282,34 @@ A = 240 and B = 15.
 Demap
 ~~~~~
 
-For a received value y and level a the squared distance is (y - aH)², and
-the y² part is common to all levels of one dimension. The demap therefore
-uses, per dimension and level,
+For a received value y and level a the squared distance is (y - aH)². The
+demap measures it against the sliced level â and only for the five levels
+within two steps of it. With δ = y - âH and z = B δ, level m̂ + k (amplitude
+â + 2k), for k = -2 to 2 and 0 ≤ m̂ + k ≤ 7, gets
 
-   μ(m) = clamp((a² A - 2 a y B) >> 6, -32768, 32767) + P,
+   T(k) = ((4k² A - 4k z) >> 6) + P(â + 2k),
 
-which is S_r (a²H² - 2aHy) / 2¹⁵, that is (d² - y²)/σ², in units of 0.5 nat.
-P is the prior cost of the level's amplitude (PRIOR register). For shaping
-p(a) ∝ exp(-ν a²) it is 2ν(a² - 1), rounded.
+which is S_r ((y - (â + 2k)H)² - δ²) / 2¹⁵, the squared distance above that
+of the sliced level over σ², in units of 0.5 nat. The shift is arithmetic
+(floor). P(a) is the prior cost of the level's magnitude (PRIOR register). For
+shaping p(a) ∝ exp(-ν a²) it is 2ν(a² - 1), rounded. For any A and B that a
+record carries, δ lies in -121 to 120 and z, 4k²A - 4kz and T fit 20, 24 and
+18 bits, all signed.
+
+Each metric is then referred to the least of its window and saturated,
+
+   T'(k) = min(15, T(k) - min T),
+
+and levels outside the window or the grid count as 15. For each label bit b
+and value v the lane keeps D(b, v), the least T' over the levels of the
+window whose Gray label has bit b equal to v, or 15 if there is none.
+
+The window saves area. Each dimension forms five metrics instead of eight,
+from one multiply of B by an 8-bit δ, and the minimum trees work on 4 bits.
+A level three or more steps from the sliced one is at least 5H from y, so
+its metric is above 15 unless the noise is heavy (see below). Measuring from
+âH also keeps the rounding of B, which is only 15 at σ = 8 LSB, away from
+the large product a y.
 
 A quarter turn maps (I, Q) to (-Q, I), so every slip state reads the same
 two tables, swapped or mirrored:
@@ -289,22 +334,79 @@ two tables, swapped or mirrored:
      - T_Q mirrored
      - T_I
 
-For each state and label bit the lane takes the least metric over the levels
-whose bit is 1 and over those whose bit is 0 in the dimension that carries
-the bit, adds the least metric over all 8 levels of the other dimension, and
-adds the state weight. The LLR is the least such sum for bit 1 minus the
-least for bit 0, over the states, saturated to ±15.
+Mirroring a table (m to 7 - m) flips only the most significant label bit,
+so it swaps D(0, 0) with D(0, 1) and leaves the other bits alone. For each
+kept state s with weight W_s, and for each output bit, the lane takes D(b, v)
+of the table that the state puts in the bit's dimension and forms
 
-The other dimension's minimum cancels within one state but not between
-states, because y² of each dimension moves with the rotation. Adding it makes
-the result equal to the exact 2-D max-log over all 64 points and all kept
-states (design review, DR-1). The review's case shows the difference. With
-S = 1, flat priors, y = (0.8, -6.9) in level units, state 0 at weight 0 and
-state 1 at weight 4, the I sign bit gets +43 (saturated to +15) from the
-per-dimension minima alone, and -3.2 from the exact max-log, where 0 is the
-likelier value when positive. The review quotes the same case with the
-opposite sign. In integers (H = 16, S_r = 128, y = (13, -110)) our demap
+   L_v = min over the states of min(15, D(b, v) + W_s), LLR = L_1 - L_0.
+
+The first state has weight 0 and every window has a level at 0, so one of
+L_0 and L_1 is 0. Saturating the other at 15 gives the same LLR as clamping
+the difference to ±15.
+
+In the exact 2-D max-log, the least metric over the points with one value of
+a bit is the least metric of the bit's own dimension with that value plus the
+least metric of the other dimension, plus the state weight. The other
+dimension's least cancels within one state but not between states, so it
+cannot simply be left out (design review, DR-1). A state only swaps and
+mirrors the two tables, which keeps the least of each, so the two least
+metrics add to the same sum in every state. Subtracting that sum from every
+candidate changes no LLR, and it is exactly what referring each table to its
+own least does. The referred tables therefore need no term from the other
+dimension, and the demap equals the exact 2-D max-log over all 64 points and
+all kept states of the saturated tables.
+
+The review's case shows what the other dimension does. With S = 1, flat
+priors, y = (0.8, -6.9) in level units, state 0 at weight 0 and state 1 at
+weight 4, the I sign bit gets +43 (saturated to +15) from the per-dimension
+minima of metrics that leave out y², and -3.2 from the exact max-log, where
+0 is the likelier value when positive. The review quotes the same case with
+the opposite sign. In integers (H = 16, S_r = 128, y = (13, -110)) our demap
 gives -3.
+
+The window gives the same LLRs as a demap over all eight levels of both
+tables (the same metric, the other dimension's least added, and no
+saturation before the clamp) whenever every level within 15 of its table's
+least lies in the window. The model's tests measure how often the two differ
+on 10,000 shaped symbols (ν = 0.023, priors 0, 0, 1 and 2, two states) at
+H = 16, with the ring scales of the noise and q = 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 20 16 14 14
+
+   * - σ (LSB)
+     - SNR
+     - A, B
+     - Symbols with a level within 15 outside the window
+     - Symbols with a changed LLR
+     - LLRs changed
+     - Largest change
+   * - 8
+     - 17.6 dB
+     - 240, 15
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 20
+     - 9.6 dB
+     - 38, 2
+     - 152
+     - 0
+     - 0
+     - 0
+   * - 24
+     - 8.0 dB
+     - 26, 1
+     - 8,770
+     - 1,135
+     - 1,200 (2.0%)
+     - 4
+
+The window changes no LLR down to 9.6 dB. At 8.0 dB it changes 2% of the
+LLRs, by at most 4.
 
 The LLRs of the pilot symbols are 0.
 
@@ -336,8 +438,11 @@ may take 8 + 4 = 12 cycles, which is the requirement's cap. A stage has about
 730 ps of logic at the base period and 694 ps at the ECO period, after
 clock-to-output, setup, uncertainty and OCV, and one 8 by 8 multiply takes
 620 to 670 ps on this kit at SS. Every multiply therefore gets its own
-stage (design review, DR-10). The estimates below are to be replaced by the
-placed figures.
+stage, and no stage has two multiplies in series (design review, DR-10). The
+loop carries only the reciprocal of Wn and the threshold. The reciprocal of
+We for the demap scale and the phase factor branches off after edge 6 and
+takes as many cycles as it needs. The estimates below are to be replaced by
+the placed figures.
 
 .. list-table::
    :header-rows: 1
@@ -364,9 +469,9 @@ placed figures.
      - Lane front end
      - 600 ps
    * - 4
-     - Gate and lane sums
+     - Gate (ε against the threshold) and lane sums
      - Lane front end
-     - 650 ps
+     - 450 ps
    * - 5
      - Partition interval sum, registered as ``stat_*``
      - Partition, north
@@ -377,25 +482,27 @@ placed figures.
      - Top band
      - 450 ps
    * - 7
-     - Leading-zero normalization and seed lookup
+     - Normalization of Wn and seed lookup, and in parallel WG = We G
+       (27 by 8)
      - Top band
-     - 450 ps
+     - 600 ps
    * - 8
-     - t = M r0
+     - t = Mn r0 (12 by 16), and in parallel normalization of WG
      - Top band
      - 650 ps
    * - 9
-     - r1 = r0 d
+     - d, then rn = r0 d (16 by 16)
      - Top band
      - 650 ps
    * - 10
-     - Wn r1
+     - P = Mw rn (16 by 16)
      - Top band
      - 650 ps
    * - 11
-     - Shift, saturate, zero on a thin window, registered as ``thr_*``
+     - Shift by 35 + kn - kw, saturate, floor, 65535 on a thin window or
+       a disabled gate, registered as ``thr_*``
      - Top band
-     - 350 ps
+     - 400 ps
    * - 12
      - ``thr_*`` register of the parity, in use at the next compare
      - Partition
@@ -680,10 +787,14 @@ Verification
 ------------
 
 The model in ``model/`` is the reference for the testbench. Its own tests
-compare the demap with an exact 2-D max-log over all 64 points at 1 to 4
-slip states, work the review's DR-1 case, hold the reciprocal and S0 to
-exact division, run the gate lock-out case of DR-6 (32 LSB level spacing,
-gate 4, floor 4, minimum count 128, a noiseless stretch and then 8 LSB of
+compare the demap with an exact 2-D max-log over all 64 points of the
+saturated tables at 1 to 4 slip states, check the state table against
+de-rotated symbols, show on the review's DR-1 case and on random symbols
+that referring each table to its own least equals adding the other
+dimension's least, and measure the window against all eight levels (the
+table above). They hold the reciprocal, S0 and the gate threshold to exact
+division, run the gate lock-out case of DR-6 (32 LSB level spacing, gate 4,
+floor 4 LSB², minimum count 128, a noiseless stretch and then 8 LSB of
 noise) to recovery, check the missing, early, late and single displaced
 markers, and run 125 intervals of random data. ``model/channel.py`` makes
 shaped 64QAM streams with noise, residual phase and slips for the

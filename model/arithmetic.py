@@ -5,9 +5,9 @@ RING_ENERGIES = (2, 10, 18, 26, 34, 50, 58, 74, 98)
 RING_INDEX = {energy: index for index, energy in enumerate(RING_ENERGIES)}
 SEEDS = tuple((1 << 31) // (32768 + 512 * i + 256) for i in range(64))
 
-LLR_LIMIT = 15
-TABLE_LOW = -32768
-TABLE_HIGH = 32767
+METRIC_LIMIT = 15
+WINDOW_STEPS = (-2, -1, 0, 1, 2)
+THRESHOLD_LIMIT = 65535
 RING_A_LIMIT = 131071
 RING_B_LIMIT = 4095
 
@@ -62,29 +62,51 @@ def front_end_terms(y_i, y_q, grid):
     return energy, phase
 
 
-def gate_passes(energy, scale, gate, floor):
-    return energy <= floor or ((energy * scale) >> 12) <= gate
+def gate_passes(energy, threshold):
+    return energy <= threshold
 
 
 # Estimator
 
-def reciprocal(value):
-    if value == 0:
-        return 65535, 0
+def normalize(value):
     shift = value.bit_length() - 1
     if shift <= 15:
-        mantissa = value << (15 - shift)
-    else:
-        mantissa = value >> (shift - 15)
+        return value << (15 - shift), shift
+    return value >> (shift - 15), shift
+
+
+def mantissa_reciprocal(mantissa):
     seed = SEEDS[(mantissa >> 9) & 63]
     product = mantissa * seed
     correction = ((1 << 32) - product) >> 16
-    return min(65535, (seed * correction) >> 15), shift
+    return min(65535, (seed * correction) >> 15)
+
+
+def reciprocal(value):
+    if value == 0:
+        return 65535, 0
+    mantissa, shift = normalize(value)
+    return mantissa_reciprocal(mantissa), shift
 
 
 def noise_scale(window_count, window_energy):
+    if window_energy == 0:
+        return 65535
     inverse, shift = reciprocal(window_energy)
     return min(65535, (window_count * inverse) >> shift)
+
+
+def gate_threshold(window_count, window_energy, gate, floor):
+    # Wn >= 1 here. The product has at most 35 bits, so the final shift is at least 1.
+    product = window_energy * gate
+    if product == 0:
+        return floor
+    count_mantissa, count_shift = normalize(window_count)
+    inverse = mantissa_reciprocal(count_mantissa)
+    product_mantissa, product_shift = normalize(product)
+    shift = 35 + count_shift - product_shift
+    threshold = min(THRESHOLD_LIMIT, (product_mantissa * inverse) >> shift)
+    return max(floor, threshold)
 
 
 def phase_factor(window_phase, window_energy, phase_weight):
@@ -144,22 +166,34 @@ def ring_scales(demap_scale, phase, grid):
 
 # Demap
 
-def metric_table(value, amplitude_a, amplitude_b, priors):
-    projection = value * amplitude_b
-    table = []
-    for level in LEVELS:
-        metric = level * level * amplitude_a - 2 * level * projection
-        metric = clamp(metric >> 6, TABLE_LOW, TABLE_HIGH)
-        table.append(metric + priors[abs(level) >> 1])
-    return table
+def window_metrics(value, amplitude_a, amplitude_b, priors, grid):
+    # (level index, metric above the least) for the levels within two steps of the sliced one
+    sliced = slice_index(value, grid)
+    level = LEVELS[sliced]
+    projection = amplitude_b * (value - level * grid)
+    metrics = []
+    for step in WINDOW_STEPS:
+        if 0 <= sliced + step <= 7:
+            distance = 4 * step * step * amplitude_a - 4 * step * projection
+            prior = priors[abs(level + 2 * step) >> 1]
+            metrics.append((sliced + step, (distance >> 6) + prior))
+    least = min(metric for _, metric in metrics)
+    return [(index, min(METRIC_LIMIT, metric - least)) for index, metric in metrics]
 
 
-def label_minima(table):
-    minima = tuple(
-        (min(table[m] for m in LABEL_SETS[k][0]), min(table[m] for m in LABEL_SETS[k][1]))
-        for k in range(3)
-    )
-    return minima, min(table)
+def label_minima(metrics):
+    # [label bit][bit value], 15 where no level of the window has that value
+    minima = [[METRIC_LIMIT, METRIC_LIMIT] for _ in range(3)]
+    for index, metric in metrics:
+        label = gray(index)
+        for k in range(3):
+            value = (label >> (2 - k)) & 1
+            minima[k][value] = min(minima[k][value], metric)
+    return minima
+
+
+def mirror_minima(minima):
+    return [minima[0][::-1], minima[1], minima[2]]
 
 
 # De-rotated dimensions of each state: (source table, mirrored) for I and for Q
@@ -172,33 +206,28 @@ STATE_VIEWS = (
 
 
 def demap_symbol(received, scales, priors, grid, states):
-    y_i, y_q = received
-    level_i = LEVELS[slice_index(y_i, grid)]
-    level_q = LEVELS[slice_index(y_q, grid)]
+    level_i = LEVELS[slice_index(received[0], grid)]
+    level_q = LEVELS[slice_index(received[1], grid)]
     amplitude_a, amplitude_b = scales[ring_index(level_i, level_q)]
-    tables = (
-        metric_table(y_i, amplitude_a, amplitude_b, priors),
-        metric_table(y_q, amplitude_a, amplitude_b, priors),
-    )
 
     views = {}
-    for source in (0, 1):
-        views[(source, False)] = label_minima(tables[source])
-        views[(source, True)] = label_minima(tables[source][::-1])
+    for source, value in enumerate(received):
+        minima = label_minima(window_metrics(value, amplitude_a, amplitude_b, priors, grid))
+        views[(source, False)] = minima
+        views[(source, True)] = mirror_minima(minima)
 
-    best = [[None, None] for _ in range(6)]
+    # The first state has weight 0 and each window a level at 0, so one of the two sums of a
+    # bit is 0. Saturating both at 15 is then the same as clamping the LLR to ±15.
+    best = [[METRIC_LIMIT, METRIC_LIMIT] for _ in range(6)]
     for state, weight in states:
         for dimension in (0, 1):
-            own_minima, _ = views[STATE_VIEWS[state][dimension]]
-            _, other_least = views[STATE_VIEWS[state][1 - dimension]]
+            own_minima = views[STATE_VIEWS[state][dimension]]
             for k in range(3):
+                slot = best[3 * dimension + k]
                 for value in (0, 1):
-                    candidate = own_minima[k][value] + other_least + weight
-                    slot = best[3 * dimension + k]
-                    if slot[value] is None or candidate < slot[value]:
-                        slot[value] = candidate
+                    slot[value] = min(slot[value], own_minima[k][value] + weight)
 
-    return [clamp(ones - zeros, -LLR_LIMIT, LLR_LIMIT) for zeros, ones in best]
+    return [ones - zeros for zeros, ones in best]
 
 
 # Symbol and record packing

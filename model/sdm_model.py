@@ -3,9 +3,9 @@
 from dataclasses import dataclass, field
 
 from model.arithmetic import (
-    front_end_terms, gate_passes, grid_step, likeliest_states, noise_scale, pack_llrs,
-    phase_factor, pilot_metrics, reciprocal, ring_scales, signed, state_weights,
-    unpack_symbols, demap_symbol,
+    THRESHOLD_LIMIT, demap_symbol, front_end_terms, gate_passes, gate_threshold, grid_step,
+    likeliest_states, noise_scale, pack_llrs, phase_factor, pilot_metrics, reciprocal,
+    ring_scales, signed, state_weights, unpack_symbols,
 )
 from model.record_memory import NO_POSITION, RecordMemory
 
@@ -51,9 +51,7 @@ class Interval:
     pilot_ok: bool = False
     restarted: bool = False
     grid: int = 16
-    gate: int = 0
-    floor: int = 0
-    gate_scales: tuple = (0, 0)
+    thresholds: tuple = (THRESHOLD_LIMIT, THRESHOLD_LIMIT)
     metrics: list = field(default_factory=lambda: [[0] * 4, [0] * 4])
     partition_stats: list = field(default_factory=lambda: [[0, 0, 0] for _ in range(4)])
 
@@ -67,7 +65,7 @@ class Window:
     inverse: int
     shift: int
     noise_scale: int
-    gate_scale: int
+    threshold: int
     demap_scale: int
     phase_factor: int
 
@@ -163,7 +161,7 @@ class SdmModel:
         self.missing_count = 0
         self.late_count = 0
 
-        self.thresholds = [[0, 0], [0, 0]]
+        self.thresholds = [[THRESHOLD_LIMIT] * 2, [THRESHOLD_LIMIT] * 2]
         self.window_count = [0, 0]
         self.window_energy = [0, 0]
         self.window_phase = [0, 0]
@@ -186,9 +184,7 @@ class SdmModel:
         interval = Interval(
             index=index,
             grid=self._grid(),
-            gate=self.registers[0x014] & 0xFF,
-            floor=self.registers[0x014] >> 16,
-            gate_scales=(self.thresholds[0][index % 2], self.thresholds[1][index % 2]),
+            thresholds=(self.thresholds[0][index % 2], self.thresholds[1][index % 2]),
         )
         self.intervals[index] = interval
         self.intervals.pop(index - HISTORY, None)
@@ -219,8 +215,7 @@ class SdmModel:
             if lane == 0 and pilot_beat:
                 continue
             energy, phase = front_end_terms(y_i, y_q, interval.grid)
-            scale = interval.gate_scales[polarization]
-            if gate_passes(energy, scale, interval.gate, interval.floor):
+            if gate_passes(energy, interval.thresholds[polarization]):
                 stats = interval.partition_stats[2 * polarization + lane // 4]
                 stats[0] += 1
                 stats[1] += energy
@@ -243,6 +238,8 @@ class SdmModel:
         minimum_count = self.registers[0x018]
         phase_weight = self.registers[0x01C]
         gate_enable = (self.registers[0x004] >> 1) & 1
+        gate = self.registers[0x014] & 0xFF
+        floor = self.registers[0x014] >> 16
 
         for polarization in (0, 1):
             stats = interval.partition_stats[2 * polarization: 2 * polarization + 2]
@@ -268,12 +265,17 @@ class SdmModel:
             window_energy = self.window_energy[polarization]
             window_phase = self.window_phase[polarization]
 
-            # Noise scale, gate scale and phase factor
+            # Gate threshold
+            enough = window_count >= minimum_count
+            if enough and window_count > 0 and gate_enable:
+                threshold = gate_threshold(window_count, window_energy, gate, floor)
+            else:
+                threshold = THRESHOLD_LIMIT
+            self.thresholds[polarization][index % 2] = threshold
+
+            # Demap scale and phase factor
             inverse, shift = reciprocal(window_energy)
             scale = noise_scale(window_count, window_energy)
-            enough = window_count >= minimum_count
-            gate_scale = scale if enough and gate_enable else 0
-            self.thresholds[polarization][index % 2] = gate_scale
             if enough:
                 self.demap_scale[polarization] = scale
             if window_phase <= 0:
@@ -283,7 +285,7 @@ class SdmModel:
 
             self.windows[polarization][index] = Window(
                 interval=index, count=window_count, energy=window_energy, phase=window_phase,
-                inverse=inverse, shift=shift, noise_scale=scale, gate_scale=gate_scale,
+                inverse=inverse, shift=shift, noise_scale=scale, threshold=threshold,
                 demap_scale=self.demap_scale[polarization], phase_factor=self.phase[polarization])
             self.windows[polarization].pop(index - HISTORY, None)
 

@@ -5,10 +5,11 @@ import random
 import pytest
 
 from model.arithmetic import (
-    LABEL_SETS, LEVELS, broadcast_words, clamp, demap_symbol, gray, noise_scale, reciprocal,
-    ring_index, ring_scales, slice_index, unpack_llrs, unpack_symbols,
+    LABEL_SETS, LEVELS, broadcast_words, clamp, demap_symbol, gate_threshold, gray,
+    likeliest_states, noise_scale, reciprocal, ring_index, ring_scales, slice_index,
+    state_weights, unpack_llrs, unpack_symbols,
 )
-from model.channel import make_stream, pack_symbols
+from model.channel import level_weights, make_stream, pack_symbols
 from model.sdm_model import SdmModel
 
 GRID = 16
@@ -19,25 +20,60 @@ def derotate(received, state):
     return ((y_i, y_q), (y_q, -y_i), (-y_i, -y_q), (-y_q, y_i))[state]
 
 
-def level_metric(value, index, amplitude_a, amplitude_b, priors):
-    level = LEVELS[index]
-    metric = level * level * amplitude_a - 2 * level * value * amplitude_b
-    return clamp(metric >> 6, -32768, 32767) + priors[abs(level) >> 1]
+def state_tables(tables, state):
+    table_i, table_q = tables
+    mirror_i = table_i[::-1]
+    mirror_q = table_q[::-1]
+    views = ((table_i, table_q), (table_q, mirror_i), (mirror_i, mirror_q), (mirror_q, table_i))
+    return views[state]
 
 
-def two_dimensional_llrs(received, scales, priors, grid, states):
-    # Max-log over all 64 points of every state, from the de-rotated symbol
+def ring_amplitudes(received, scales, grid):
     level_i = LEVELS[slice_index(received[0], grid)]
     level_q = LEVELS[slice_index(received[1], grid)]
-    amplitude_a, amplitude_b = scales[ring_index(level_i, level_q)]
+    return scales[ring_index(level_i, level_q)]
+
+
+def level_metrics(value, amplitude_a, amplitude_b, priors, grid):
+    # All eight levels against the sliced one, neither referred to the least nor saturated
+    sliced = slice_index(value, grid)
+    error = value - LEVELS[sliced] * grid
+    metrics = []
+    for index in range(8):
+        step = index - sliced
+        distance = 4 * step * step * amplitude_a - 4 * step * amplitude_b * error
+        metrics.append((distance >> 6) + priors[abs(LEVELS[index]) >> 1])
+    return metrics
+
+
+def absolute_metrics(value, amplitude_a, amplitude_b, priors, grid):
+    # (d^2 - y^2) per level, in which y^2 is left out of each dimension
+    return [((level * level * amplitude_a - 2 * level * value * amplitude_b) >> 6)
+            + priors[abs(level) >> 1] for level in LEVELS]
+
+
+def window_table(value, amplitude_a, amplitude_b, priors, grid):
+    # Levels more than two steps from the sliced one count as 15
+    sliced = slice_index(value, grid)
+    metrics = level_metrics(value, amplitude_a, amplitude_b, priors, grid)
+    window = [index for index in range(8) if abs(index - sliced) <= 2]
+    least = min(metrics[index] for index in window)
+    return [min(15, metrics[index] - least) if index in window else 15 for index in range(8)]
+
+
+def symbol_tables(received, scales, priors, grid, make_table):
+    amplitude_a, amplitude_b = ring_amplitudes(received, scales, grid)
+    return [make_table(value, amplitude_a, amplitude_b, priors, grid) for value in received]
+
+
+def two_dimensional_llrs(tables, states):
+    # Max-log over all 64 points of every state
     best = [[None, None] for _ in range(6)]
     for state, weight in states:
-        value_i, value_q = derotate(received, state)
+        table_i, table_q = state_tables(tables, state)
         for index_i in range(8):
             for index_q in range(8):
-                metric = (level_metric(value_i, index_i, amplitude_a, amplitude_b, priors)
-                          + level_metric(value_q, index_q, amplitude_a, amplitude_b, priors)
-                          + weight)
+                metric = table_i[index_i] + table_q[index_q] + weight
                 labels = (gray(index_i), gray(index_q))
                 for dimension in (0, 1):
                     for k in range(3):
@@ -48,27 +84,74 @@ def two_dimensional_llrs(received, scales, priors, grid, states):
     return [clamp(ones - zeros, -15, 15) for zeros, ones in best]
 
 
+def per_bit_llrs(tables, states, other_dimension):
+    # Per-bit minima in the dimension that carries the bit, with or without the least
+    # metric of the other dimension
+    best = [[None, None] for _ in range(6)]
+    for state, weight in states:
+        views = state_tables(tables, state)
+        for dimension in (0, 1):
+            own = views[dimension]
+            other = min(views[1 - dimension]) if other_dimension else 0
+            for k in range(3):
+                for value in (0, 1):
+                    candidate = min(own[m] for m in LABEL_SETS[k][value]) + other + weight
+                    slot = best[3 * dimension + k]
+                    if slot[value] is None or candidate < slot[value]:
+                        slot[value] = candidate
+    return [clamp(ones - zeros, -15, 15) for zeros, ones in best]
+
+
+def referred(tables):
+    return [[metric - min(table) for metric in table] for table in tables]
+
+
+def random_states(generator, count):
+    before = [generator.randint(0, 31) for _ in range(4)]
+    after = [generator.randint(0, 31) for _ in range(4)]
+    return likeliest_states(state_weights(before, after, generator.randint(0, 63)), count)
+
+
+def on_decision_threshold(value, grid):
+    return value % (2 * grid) == 0 and abs(value) <= 6 * grid
+
+
 def run(model, stream):
     return [model.beat(data, pilot) for data, pilot in zip(stream.data, stream.pilot)]
 
 
-# Demap against exact 2-D max-log
+# Demap against exact 2-D max-log on the windowed tables
 
 @pytest.mark.parametrize("slip_states", [1, 2, 3, 4])
 def test_demap_equals_two_dimensional_max_log(slip_states):
     generator = random.Random(100 + slip_states)
-    checked = 0
-    while checked < 400:
+    for _ in range(400):
         grid = generator.randint(1, 31)
         received = (generator.randint(-128, 127), generator.randint(-128, 127))
-        if abs(received[0]) == abs(received[1]):
+        priors = tuple(generator.randint(0, 63) for _ in range(4))
+        scales = ring_scales(generator.randint(0, 65535), generator.randint(0, 4095), grid)
+        states = random_states(generator, slip_states)
+        tables = symbol_tables(received, scales, priors, grid, window_table)
+        assert demap_symbol(received, scales, priors, grid, states) == \
+            two_dimensional_llrs(tables, states)
+
+
+def test_state_views_equal_derotated_symbol():
+    # Ties go up in the slicer, so a value on a decision threshold is not mirrored exactly
+    generator = random.Random(104)
+    checked = 0
+    while checked < 2000:
+        grid = generator.randint(1, 31)
+        received = (generator.randint(-127, 127), generator.randint(-127, 127))
+        if any(on_decision_threshold(value, grid) for value in received):
             continue
         priors = tuple(generator.randint(0, 63) for _ in range(4))
         scales = ring_scales(generator.randint(0, 65535), generator.randint(0, 4095), grid)
-        order = generator.sample(range(4), slip_states)
-        states = sorted((state, generator.randint(0, 63)) for state in order)
-        assert demap_symbol(received, scales, priors, grid, states) == \
-            two_dimensional_llrs(received, scales, priors, grid, states)
+        tables = symbol_tables(received, scales, priors, grid, window_table)
+        for state in range(4):
+            rotated = derotate(received, state)
+            assert list(state_tables(tables, state)) == \
+                symbol_tables(rotated, scales, priors, grid, window_table)
         checked += 1
 
 
@@ -101,14 +184,13 @@ def test_model_equals_two_dimensional_max_log_in_slip_intervals(slip_states):
                 continue
             for lane in range(1, 8):
                 received = symbols[8 * polarization + lane]
-                if abs(received[0]) == abs(received[1]):
-                    continue
-                expected = two_dimensional_llrs(received, record.scales, priors, GRID,
-                                                record.states)
-                assert llrs[8 * polarization + lane] == expected
+                tables = symbol_tables(received, record.scales, priors, GRID, window_table)
+                assert llrs[8 * polarization + lane] == two_dimensional_llrs(tables, record.states)
                 checked += 1
     assert checked > 200
 
+
+# Other dimension and window
 
 def test_review_case_without_other_dimension_has_wrong_sign():
     # S = 1 in level units: ring scale 128 at H = 16, so A = 64 and B = 4
@@ -117,10 +199,6 @@ def test_review_case_without_other_dimension_has_wrong_sign():
     received = (13, -110)
     states = [(0, 0), (1, 4)]
     priors = (0, 0, 0, 0)
-
-    ours = demap_symbol(received, scales, priors, GRID, states)
-    exact = two_dimensional_llrs(received, scales, priors, GRID, states)
-    assert ours == exact
 
     # Exact max-log on real distances, in level units
     level_i, level_q = received[0] / GRID, received[1] / GRID
@@ -133,25 +211,92 @@ def test_review_case_without_other_dimension_has_wrong_sign():
                 metrics[gray(index_i) >> 2].append(distance + weight)
     real = min(metrics[1]) - min(metrics[0])
     assert real == pytest.approx(-3.25)
-    assert abs(ours[0] - real) <= 1
 
-    # Per-dimension minima alone, without the other dimension
-    tables = []
-    for value in received:
-        tables.append([level_metric(value, m, 64, 4, priors) for m in range(8)])
-    dropped = {0: [], 1: []}
-    for state, weight in states:
-        source, mirrored = ((0, False), (1, False), (0, True), (1, True))[state]
-        table = tables[source][::-1] if mirrored else tables[source]
-        for value in (0, 1):
-            dropped[value].append(min(table[m] for m in LABEL_SETS[0][value]) + weight)
-    wrong = min(dropped[1]) - min(dropped[0])
-    assert wrong >= 40
-    assert clamp(wrong, -15, 15) == 15
-    assert ours[0] < 0
+    # Adding the other dimension's least metric, or referring each table to its own least
+    tables = symbol_tables(received, scales, priors, GRID, absolute_metrics)
+    added = per_bit_llrs(tables, states, other_dimension=True)
+    assert added == per_bit_llrs(referred(tables), states, other_dimension=False)
+    assert added[0] == -3
+
+    # Our tables start at the sliced level and round differently in the last place
+    ours = demap_symbol(received, scales, priors, GRID, states)
+    anchored = symbol_tables(received, scales, priors, GRID, level_metrics)
+    assert ours == per_bit_llrs(anchored, states, other_dimension=True)
+    assert ours[0] == -3
+
+    # Per-dimension minima alone
+    dropped = per_bit_llrs(tables, states, other_dimension=False)
+    assert dropped[0] == 15
+    assert min(tables[0]) - min(tables[1]) >= 40
 
 
-# Reciprocal and noise scale
+def test_referred_tables_equal_other_dimension_minimum():
+    generator = random.Random(105)
+    for _ in range(1000):
+        grid = generator.randint(1, 31)
+        received = (generator.randint(-128, 127), generator.randint(-128, 127))
+        priors = tuple(generator.randint(0, 63) for _ in range(4))
+        scales = ring_scales(generator.randint(0, 65535), generator.randint(0, 4095), grid)
+        states = random_states(generator, generator.randint(1, 4))
+        for make_table in (absolute_metrics, level_metrics):
+            tables = symbol_tables(received, scales, priors, grid, make_table)
+            assert per_bit_llrs(tables, states, other_dimension=True) == \
+                per_bit_llrs(referred(tables), states, other_dimension=False)
+
+
+def near_levels_inside(tables, received, grid):
+    # Every level within 15 of its table's least lies within two steps of the sliced level
+    for table, value in zip(tables, received):
+        sliced = slice_index(value, grid)
+        least = min(table)
+        for index, metric in enumerate(table):
+            if metric - least < 15 and abs(index - sliced) > 2:
+                return False
+    return True
+
+
+def noisy_symbols(generator, count, noise_rms, shaping=0.023):
+    weights = level_weights(shaping)
+    for _ in range(count):
+        indices = generator.choices(range(8), weights, k=2)
+        yield tuple(clamp(round(LEVELS[index] * GRID + generator.gauss(0.0, noise_rms)), -128, 127)
+                    for index in indices)
+
+
+@pytest.mark.parametrize("noise_rms, outside_limit, symbol_limit, llr_limit, step_limit", [
+    (8.0, 0, 0, 0, 0),
+    (20.0, 200, 0, 0, 0),
+    (24.0, 9000, 1200, 1300, 4),
+])
+def test_window_equals_full_demap(noise_rms, outside_limit, symbol_limit, llr_limit, step_limit):
+    # The full demap takes all eight levels of both tables and adds the other dimension's least
+    generator = random.Random(106)
+    priors = (0, 0, 1, 2)
+    scales = ring_scales(round(32768 / noise_rms ** 2), 0, GRID)
+    outside = 0
+    differing_symbols = 0
+    differing_llrs = 0
+    largest_step = 0
+    for received in noisy_symbols(generator, 10000, noise_rms):
+        states = random_states(generator, 2)
+        tables = symbol_tables(received, scales, priors, GRID, level_metrics)
+        full = per_bit_llrs(tables, states, other_dimension=True)
+        windowed = demap_symbol(received, scales, priors, GRID, states)
+        if near_levels_inside(tables, received, GRID):
+            assert windowed == full
+        else:
+            outside += 1
+        steps = [abs(ours - theirs) for ours, theirs in zip(windowed, full)]
+        differing_symbols += max(steps) > 0
+        differing_llrs += sum(step > 0 for step in steps)
+        largest_step = max(largest_step, max(steps))
+    assert outside <= outside_limit
+    assert differing_symbols <= symbol_limit
+    assert differing_llrs <= llr_limit
+    assert largest_step <= step_limit
+
+
+# Reciprocal, demap scale and gate threshold
 
 def test_reciprocal_against_exact_division():
     for mantissa in range(32768, 65536):
@@ -171,6 +316,28 @@ def test_reciprocal_against_exact_division():
         else:
             assert exact * (1 - 1e-4) - 1 <= scale <= exact * (1 + 4e-5)
     assert reciprocal(0) == (65535, 0)
+    assert noise_scale(0, 0) == 65535
+    assert noise_scale(200, 0) == 65535
+
+
+def test_gate_threshold_against_exact_ratio():
+    # The count reciprocal is at most 0.0094% low and the product mantissa at most 2^-15
+    generator = random.Random(4)
+    cases = [(count, generator.randint(1, 32768 * count), generator.randint(1, 255))
+             for count in range(1, 4096)]
+    for _ in range(20000):
+        count = generator.randrange(1, 4096)
+        cases.append((count, generator.randrange(1, 1 << 27), generator.randint(1, 255)))
+    for count, energy, gate in cases:
+        exact = gate * energy / (16 * count)
+        threshold = gate_threshold(count, energy, gate, 0)
+        assert min(65535, exact * (1 - 1.3e-4) - 1) <= threshold <= min(65535, exact)
+
+    assert gate_threshold(3840, 3840 * 32768, 255, 0) == 65535
+    assert gate_threshold(100, 0, 0x40, 4) == 4
+    assert gate_threshold(100, 12800, 0, 7) == 7
+    assert gate_threshold(100, 12800, 0x40, 0) == 511
+    assert gate_threshold(100, 12800, 0x40, 600) == 600
 
 
 def test_gate_recovers_after_noiseless_stretch():
@@ -182,16 +349,36 @@ def test_gate_recovers_after_noiseless_stretch():
     noisy = make_stream(800, seed=12, noise_rms=8.0)
     run(model, quiet)
     assert model.read(0x050) & 0xFFFF == 65535
-    assert model.thresholds[0] == [65535, 65535]
+    assert model.thresholds[0] == [4, 4]
 
     closed = model.closed_intervals
     run(model, noisy)
-    gate_scales = [model.windows[0][j].gate_scale for j in range(closed, model.closed_intervals)]
-    assert 0 in gate_scales
-    final = model.windows[0][model.closed_intervals - 1]
+    windows = [model.windows[0][j] for j in range(closed, model.closed_intervals)]
+    assert 65535 in [window.threshold for window in windows]
+    assert min(window.count for window in windows) < 128
+    final = windows[-1]
     assert final.count >= 128
     assert 400 <= final.demap_scale <= 700
-    assert 400 <= final.gate_scale <= 700
+    assert final.threshold == gate_threshold(final.count, final.energy, 0x40, 4)
+    assert 400 <= final.threshold <= 600
+    for j in range(closed, model.closed_intervals - 2):
+        assert model.intervals[j + 2].thresholds[0] == model.windows[0][j].threshold
+
+
+def test_gate_register_taken_at_closing_beat():
+    stream = make_stream(200, seed=13, noise_rms=6.0)
+    model = SdmModel()
+    for beat in range(172):
+        model.beat(stream.data[beat], stream.pilot[beat])
+    model.write(0x014, (9 << 16) | 0x20)
+    for beat in range(172, 200):
+        model.beat(stream.data[beat], stream.pilot[beat])
+    for j in (20, 21, 22, 23):
+        window = model.windows[1][j]
+        gate, floor = (0x40, 16) if j < 21 else (0x20, 9)
+        assert window.threshold == gate_threshold(window.count, window.energy, gate, floor)
+    assert model.windows[1][21].threshold != \
+        gate_threshold(model.windows[1][21].count, model.windows[1][21].energy, 0x40, 16)
 
 
 # Framing
