@@ -1,0 +1,506 @@
+// Noise and residual-phase estimator of one polarization. When its two partitions deliver an
+// interval's statistics, the sums enter the window of the last 32 intervals while the interval
+// that leaves, read from the record memory ahead of time, is taken out. The gate threshold, the
+// error energy that the gate constant allows at the window's noise level, is registered toward
+// the partitions six cycles after the statistics: it needs the reciprocal of the gated count and
+// the product of the energy sum with the gate constant. The demap scale and phase factor of the
+// record at the window's center need the reciprocal of the energy sum, which the same reciprocal
+// unit forms one cycle later, and products from a multiplier that serves both polarizations.
+module sdm_estimator
+  import sdm_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               scan_en,
+
+  // Interval statistics of both partitions
+  input  logic                               stat_valid_a,
+  input  logic [STAT_COUNT_BITS-1:0]         stat_count_a,
+  input  logic [STAT_ENERGY_BITS-1:0]        stat_energy_a,
+  input  logic signed [STAT_PHASE_BITS-1:0]  stat_phase_a,
+  input  logic                               stat_valid_b,
+  input  logic [STAT_COUNT_BITS-1:0]         stat_count_b,
+  input  logic [STAT_ENERGY_BITS-1:0]        stat_energy_b,
+  input  logic signed [STAT_PHASE_BITS-1:0]  stat_phase_b,
+
+  // The closing interval: record word 0 bits 58:29, and the gate constant and floor of its
+  // closing beat
+  input  logic [29:0]                        interval_fields,
+  input  logic [7:0]                         interval_gate,
+  input  logic [15:0]                        interval_floor,
+
+  // Configuration
+  input  logic [11:0]                        cfg_min_count,
+  input  logic                               cfg_gate_enable,
+
+  // Gate threshold toward the partitions
+  output logic                               thr_valid,
+  output logic                               thr_parity,
+  output logic [THRESHOLD_BITS-1:0]          thr_energy,
+
+  // Demap products, on the multiplier that serves both polarizations
+  output logic                               demap_start,
+  output logic [11:0]                        demap_count,
+  output logic [15:0]                        demap_mantissa,
+  output logic [15:0]                        demap_reciprocal,
+  output logic [4:0]                         demap_shift,
+  input  logic                               demap_done,
+  input  logic [15:0]                        demap_scale,
+  input  logic [13:0]                        demap_weighted,
+
+  // Estimates for the status registers
+  output logic [15:0]                        estimate_scale,
+  output logic [11:0]                        estimate_phase,
+  output logic [11:0]                        window_count,
+
+  // Record memory ports
+  output logic                               record_write_enable,
+  output logic [5:0]                         record_write_address,
+  output logic [63:0]                        record_write_data,
+  output logic [63:0]                        record_write_mask,
+  output logic                               record_read_enable,
+  output logic [5:0]                         record_read_address,
+  input  logic [29:0]                        record_read_data,
+
+  // Record reads of the broadcast, and the last record whose scales are written
+  input  logic                               fetch_request,
+  input  logic [5:0]                         fetch_address,
+  output logic                               fetch_grant,
+  output logic                               center_valid,
+  output logic [5:0]                         center_index
+);
+
+  // stage[n] is high in the cycle that computes the registers of loop edge n; edge 6 is the cycle
+  // in which stat_valid_a is high. The demap products go on past edge 11 while the next interval
+  // may already be in the earlier stages, so what they need is kept at edge 11.
+  logic [11:7]               stage;
+  logic [5:0]                interval_index;
+  logic [5:0]                intervals_seen;
+  logic                      window_full;
+  logic                      window_centered;
+
+  logic                      window_clk;
+  logic                      leaving_clk;
+  logic                      estimate_clk;
+
+  // Window
+  logic [26:0]               window_energy;
+  logic signed [34:0]        window_phase;
+  logic [11:0]               base_count;
+  logic [26:0]               base_energy;
+  logic signed [34:0]        base_phase;
+  logic signed [29:0]        interval_phase;
+  logic [6:0]                leaving_count;
+  logic [21:0]               leaving_energy;
+  logic signed [29:0]        leaving_phase;
+  logic [6:0]                closing_count;
+  logic [21:0]               closing_energy;
+
+  // Loop
+  logic [26:0]               reciprocal_input;
+  logic [4:0]                reciprocal_shift;
+  logic [15:0]                reciprocal_value;
+  logic [34:0]               gate_product_next;
+  logic [34:0]               gate_product;
+  logic                      force_open;
+  logic [15:0]               gate_floor;
+  logic [34:0]               gate_above;
+  logic [34:0]               gate_leading;
+  logic [5:0]                gate_msb;
+  logic [15:0]               gate_mantissa_next;
+  logic [5:0]                gate_shift;
+  logic [15:0]               gate_mantissa;
+  logic                      gate_zero;
+  logic [4:0]                count_shift;
+  logic [5:0]                threshold_shift;
+  logic [31:0]               threshold_sum_next;
+  logic [31:0]               threshold_carry_next;
+  logic [31:0]               threshold_sum;
+  logic [31:0]               threshold_carry;
+  logic [31:0]               threshold_limit;
+  logic [5:0]                floor_shift;
+  logic [47:0]               floor_shifted;
+  logic [32:0]               floor_limit;
+  logic [31:0]               threshold_product;
+  logic                      threshold_below;
+  logic [15:0]               threshold_value;
+  logic [15:0]               threshold_kept;
+
+  // Demap
+  logic [4:0]                energy_shift;
+  logic [33:0]               phase_shifted;
+  logic                      demap_held;
+  logic                      demap_flat;
+  logic                      demap_zero;
+  logic                      demap_centered;
+  logic [5:0]                demap_index;
+  logic [11:0]               phase_factor;
+
+  // Record memory ports
+  logic                      center_pending;
+  logic [33:0]               center_word;
+  logic [4:0]                center_slot;
+  logic                      leaving_read;
+  logic [5:0]                leaving_address;
+  logic                      write_next;
+  logic [5:0]                write_address_next;
+  logic [63:0]               write_data_next;
+
+  // Stage valid bits and interval index
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage <= '0;
+      interval_index <= 6'h3F;
+      intervals_seen <= 6'd0;
+    end else begin
+      stage <= {stage[10:7], stat_valid_a};
+      if (stat_valid_a) begin
+        interval_index <= interval_index + 6'd1;
+        if (!window_full) begin
+          intervals_seen <= intervals_seen + 6'd1;
+        end
+      end
+    end
+  end
+
+  assign window_full = intervals_seen[5];
+  assign window_centered = intervals_seen[5] || intervals_seen[4];
+
+  // Edge 6: both partitions added to the window less the interval that leaves, which was taken
+  // out at edge 11 of the interval before
+  assign closing_count = 7'(stat_count_a) + 7'(stat_count_b);
+  assign closing_energy = 22'(stat_energy_a) + 22'(stat_energy_b);
+
+  sdm_clock_gate u_window_gate (
+    .clk(clk),
+    .enable(stat_valid_a || stage[11] || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    if (!rst_n) begin
+      window_count <= 12'd0;
+      window_energy <= 27'd0;
+      window_phase <= 35'sd0;
+    end else if (stat_valid_a) begin
+      window_count <= base_count + 12'(stat_count_a) + 12'(stat_count_b);
+      window_energy <= base_energy + 27'(stat_energy_a) + 27'(stat_energy_b);
+      window_phase <= base_phase + 35'(stat_phase_a) + 35'(stat_phase_b);
+    end
+  end
+
+  always_ff @(posedge window_clk) begin
+    if (!rst_n) begin
+      base_count <= 12'd0;
+      base_energy <= 27'd0;
+      base_phase <= 35'sd0;
+    end else if (stage[11]) begin
+      base_count <= window_count - (window_full ? 12'(leaving_count) : 12'd0);
+      base_energy <= window_energy - (window_full ? 27'(leaving_energy) : 27'd0);
+      base_phase <= window_phase - (window_full ? 35'(leaving_phase) : 35'sd0);
+    end
+  end
+
+  always_ff @(posedge window_clk) begin
+    if (stat_valid_a) begin
+      interval_phase <= 30'(stat_phase_a) + 30'(stat_phase_b);
+    end
+  end
+
+  // Interval that leaves with the next one, read from its slot at edges 7 and 8 and captured at
+  // edges 9 and 10
+  sdm_clock_gate u_leaving_gate (
+    .clk(clk),
+    .enable(stage[9] || stage[10] || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(leaving_clk)
+  );
+
+  always_ff @(posedge leaving_clk) begin
+    if (stage[9]) begin
+      leaving_count <= record_read_data[28:22];
+      leaving_energy <= record_read_data[21:0];
+    end
+    if (stage[10]) begin
+      leaving_phase <= record_read_data[29:0];
+    end
+  end
+
+  // Reciprocal of the count at edges 7 to 9 (shift kn at 7, rn at 9), and of the energy sum one
+  // cycle behind (ke at 8, r1e at 10)
+  assign reciprocal_input = stage[8] ? window_energy : 27'(window_count);
+
+  sdm_reciprocal u_reciprocal (
+    .clk(clk),
+    .value(reciprocal_input),
+    .shift(reciprocal_shift),
+    .reciprocal(reciprocal_value)
+  );
+
+  // Edge 7: energy sum times the gate constant, and the conditions that open the gate
+  sdm_multiplier #(
+    .MULTIPLICAND_BITS(27),
+    .MULTIPLIER_BITS(8),
+    .ADDENDS(1),
+    .WIDTH(35),
+    .SHIFT(0)
+  ) u_gate_product (
+    .multiplicand(window_energy),
+    .multiplier(interval_gate),
+    .addends('{35'd0}),
+    .product(gate_product_next)
+  );
+
+  always_ff @(posedge clk) begin
+    gate_product <= gate_product_next;
+    if (stage[7]) begin
+      force_open <= window_count < cfg_min_count || window_count == 12'd0 || !cfg_gate_enable;
+      gate_floor <= interval_floor;
+    end
+  end
+
+  // Edge 8: the product normalized to Mw with its leading one at bit 15
+  always_comb begin
+    gate_above = gate_product;
+    for (int span = 1; span < 35; span = span * 2) begin
+      gate_above = gate_above | (gate_above >> span);
+    end
+  end
+
+  assign gate_leading = gate_product & ~(gate_above >> 1);
+
+  always_comb begin
+    gate_msb = 6'd0;
+    gate_mantissa_next = 16'd0;
+    for (int i = 0; i < 35; i++) begin
+      gate_msb = gate_msb | (gate_leading[i] ? 6'(i) : 6'd0);
+      gate_mantissa_next = gate_mantissa_next
+                           | (gate_leading[i] ? 16'({gate_product, 15'd0} >> i) : 16'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage[8]) begin
+      gate_shift <= gate_msb;
+      gate_mantissa <= gate_mantissa_next;
+      gate_zero <= gate_product == 35'd0;
+      count_shift <= reciprocal_shift;
+    end
+  end
+
+  // Edge 9: T = (Mw rn) >> s with s = 35 + kn - kw, between 1 and 46
+  always_ff @(posedge clk) begin
+    if (stage[9]) begin
+      threshold_shift <= 6'd35 + 6'(count_shift) - gate_shift;
+      energy_shift <= reciprocal_shift;
+    end
+  end
+
+  // Edge 10: Mw rn in carry-save form, and the limits of the threshold at this shift
+  sdm_product_tree #(
+    .MULTIPLICAND_BITS(16),
+    .MULTIPLIER_BITS(16),
+    .MULTIPLIER_WORDS(1),
+    .ADDENDS(1),
+    .WIDTH(32)
+  ) u_threshold_tree (
+    .multiplicand(gate_mantissa),
+    .multiplier('{reciprocal_value}),
+    .addends('{32'd0}),
+    .sum(threshold_sum_next),
+    .carry(threshold_carry_next)
+  );
+
+  assign floor_shift = threshold_shift > 6'd32 ? 6'd32 : threshold_shift;
+  assign floor_shifted = 48'(gate_floor) << floor_shift;
+
+  always_ff @(posedge clk) begin
+    threshold_sum <= threshold_sum_next;
+    threshold_carry <= threshold_carry_next;
+    threshold_limit <= threshold_shift >= 6'd16 ? 32'd0
+                       : ~((32'd1 << (6'd16 + threshold_shift)) - 32'd1);
+    floor_limit <= |floor_shifted[47:32] ? 33'h1_0000_0000 : 33'(floor_shifted);
+  end
+
+  // Edge 11: T limited to 65535, raised to the floor, and opened on a low count; a zero product
+  // of energy and gate constant means noiseless input, which takes the floor. The floor test
+  // (Mw rn >= floor << s) runs on the carry-save pair beside the main adder; the pair adds up
+  // exactly, because every row of the tree is non-negative and Mw rn < 2^32.
+  assign threshold_product = threshold_sum + threshold_carry;
+  assign threshold_value = |(threshold_product & threshold_limit) ? 16'hFFFF
+                           : 16'(threshold_product >> threshold_shift);
+  assign threshold_below = 1'((34'(threshold_sum) + 34'(threshold_carry) - 34'(floor_limit)) >> 33);
+  assign threshold_kept = threshold_below ? gate_floor : threshold_value;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      thr_valid <= 1'b0;
+    end else begin
+      thr_valid <= stage[11];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage[11]) begin
+      thr_parity <= interval_index[0];
+      if (force_open) begin
+        thr_energy <= 16'hFFFF;
+      end else if (gate_zero) begin
+        thr_energy <= gate_floor;
+      end else begin
+        thr_energy <= threshold_kept;
+      end
+    end
+  end
+
+  // Demap inputs: the phase sum scaled like the energy sum at edge 10, the rest kept at edge 11
+  assign phase_shifted = window_phase[33:0] >> energy_shift;
+
+  always_ff @(posedge clk) begin
+    if (stage[10]) begin
+      demap_mantissa <= |phase_shifted[33:16] ? 16'hFFFF : phase_shifted[15:0];
+    end
+    if (stage[11]) begin
+      demap_reciprocal <= reciprocal_value;
+    end
+  end
+
+  assign demap_start = stage[11];
+
+  always_ff @(posedge clk) begin
+    if (stage[11]) begin
+      demap_count <= window_count;
+      demap_shift <= energy_shift;
+      demap_held <= window_count < cfg_min_count;
+      demap_flat <= window_energy == 27'd0;
+      demap_zero <= window_phase <= 35'sd0;
+      demap_centered <= window_centered;
+      demap_index <= interval_index;
+    end
+  end
+
+  // Demap scale and phase factor, seven cycles after the start
+  always_comb begin
+    if (demap_zero) begin
+      phase_factor = 12'd0;
+    end else if (demap_held) begin
+      phase_factor = estimate_phase;
+    end else if (|demap_weighted[13:12]) begin
+      phase_factor = 12'hFFF;
+    end else begin
+      phase_factor = demap_weighted[11:0];
+    end
+  end
+
+  sdm_clock_gate u_estimate_gate (
+    .clk(clk),
+    .enable(demap_done || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk) begin
+    if (!rst_n) begin
+      estimate_scale <= 16'd4096;
+      estimate_phase <= 12'd0;
+    end else if (demap_done) begin
+      if (!demap_held) begin
+        estimate_scale <= demap_flat ? 16'hFFFF : demap_scale;
+      end
+      estimate_phase <= phase_factor;
+    end
+  end
+
+  // The scales of the center record wait for a cycle in which the next interval writes nothing
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      center_pending <= 1'b0;
+    end else if (demap_done && demap_centered) begin
+      center_pending <= 1'b1;
+    end else if (!stat_valid_a && !stage[7]) begin
+      center_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (demap_done) begin
+      center_word <= {demap_index, phase_factor, demap_held ? estimate_scale
+                                                  : (demap_flat ? 16'hFFFF : demap_scale)};
+      center_slot <= 5'(demap_index - 6'd15);
+    end
+  end
+
+  // Record writes: word 0 at edge 6 and the phase sum into word 1 at edge 7, ahead of the scales
+  always_comb begin
+    write_next = 1'b0;
+    write_address_next = {center_slot, 1'b1};
+    write_data_next = {center_word, interval_phase};
+    if (stat_valid_a) begin
+      write_next = 1'b1;
+      write_address_next = {5'(interval_index + 6'd1), 1'b0};
+      write_data_next = {5'd0, interval_fields, closing_count, closing_energy};
+    end else if (stage[7]) begin
+      write_next = 1'b1;
+      write_address_next = {interval_index[4:0], 1'b1};
+    end else if (center_pending) begin
+      write_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_write_enable <= 1'b0;
+    end else begin
+      record_write_enable <= write_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record_write_address <= write_address_next;
+    record_write_data <= write_data_next;
+    record_write_mask[29:0] <= {30{stat_valid_a || stage[7]}};
+    record_write_mask[63:30] <= {34{!stage[7]}};
+  end
+
+  // Reads: the leaving interval at edges 7 and 8 once 32 intervals are in, broadcast fetches
+  // otherwise
+  assign leaving_read = (stage[7] || stage[8]) && window_full;
+  assign leaving_address = {5'(interval_index + 6'd1), stage[8]};
+  assign fetch_grant = fetch_request && !leaving_read
+                       && !(write_next && write_address_next == fetch_address);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_read_enable <= 1'b0;
+    end else begin
+      record_read_enable <= leaving_read || fetch_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record_read_address <= leaving_read ? leaving_address : fetch_address;
+  end
+
+  // Progress toward the broadcast, once the center record's scales are written
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      center_valid <= 1'b0;
+      center_index <= 6'd0;
+    end else if (record_write_enable && record_write_address[0] && record_write_mask[63]) begin
+      center_valid <= 1'b1;
+      center_index <= record_write_data[63:58] - 6'd15;
+    end
+  end
+
+  // Both partitions close every interval in the same cycle
+  lockstep_check: assert property (@(posedge clk) !rst_n || stat_valid_a == stat_valid_b);
+
+  // Intervals last at least eight cycles, so the loop edges are free for the next one
+  overlap_check: assert property (@(posedge clk) !rst_n || !(stat_valid_a && |stage));
+
+  // The center record's scales are written before the next ones arrive
+  pending_check: assert property (@(posedge clk)
+    !rst_n || !(demap_done && demap_centered && center_pending));
+
+endmodule

@@ -1,0 +1,28 @@
+// Two-port 128x64 register file macro of the delay buffer
+module sdm_sram_128x64 (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  fakeregfile_128x64 u_macro (
+    .wclk(clk),
+    .rclk(clk),
+    .wen_in(write_enable),
+    .ren_in(read_enable),
+    .waddr_in(write_address),
+    .raddr_in(read_address),
+    .wdata_in(write_data),
+    .wmask_in({64{1'b1}}),
+    .rdata_out(read_data)
+  );
+
+  // The macro does not define a read of the word that is written in the same cycle
+  same_word_check: assert property (@(posedge clk)
+    !(write_enable && read_enable && write_address == read_address));
+
+endmodule
