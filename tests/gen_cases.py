@@ -1,0 +1,664 @@
+#!/usr/bin/env python3
+"""Writes the testbench vectors in tests/cases from the reference model.
+
+Run from the repository root: python3 tests/gen_cases.py [test ...]
+"""
+
+import argparse
+import random
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+
+from model.channel import make_stream, pack_symbols  # noqa: E402
+from model.sdm_model import SdmModel  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+
+# Register addresses
+ID = 0x000
+CTRL = 0x004
+GRID = 0x008
+PRIOR = 0x00C
+SLIP = 0x010
+GATE = 0x014
+MIN_COUNT = 0x018
+PHASE = 0x01C
+PILOT_X = 0x020
+PILOT_Y = 0x024
+REALIGN = 0x040
+MISSING = 0x044
+LATE = 0x048
+INTERVALS = 0x04C
+EST_X = 0x050
+EST_Y = 0x054
+COUNT = 0x058
+
+STATUS = (REALIGN, MISSING, LATE, INTERVALS, EST_X, EST_Y, COUNT)
+CONFIG = (CTRL, GRID, PRIOR, SLIP, GATE, MIN_COUNT, PHASE, PILOT_X, PILOT_Y)
+FULL = 0xFFFF_FFFF
+
+# A configuration write takes exact effect only 64 or more core cycles after
+# the last beat, so the stream pauses that long before it. QUIET also lets the
+# LLR pipeline and the estimators drain before status reads and resets.
+SETTLE = 72
+QUIET = 64
+AFTER = 8
+AXI_COST = 16
+
+
+def slip_states():
+    text = (ROOT / "rtl" / "sdm_pkg.sv").read_text()
+    return int(re.search(r"SLIP_STATES\s*=\s*(\d+)", text)[1])
+
+
+def priors(p1, p3, p5, p7):
+    return p1 | (p3 << 8) | (p5 << 16) | (p7 << 24)
+
+
+class Case:
+    """Commands for the bench, with the model stepped alongside."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.seed = seed
+        self.random = random.Random(seed)
+        self.model = SdmModel(slip_states=slip_states())
+        self.commands = []
+        self.expected = []
+        self.ordinal = 0
+        self.outputs = 0
+        self.cycles = 0
+        self.phase = 0
+        self.since_beat = SETTLE
+
+    # Stream
+
+    def beat(self, data, pilot):
+        self.commands.append(f"B {int(pilot)} {data:064x}")
+        out = self.model.beat(data, bool(pilot))
+        if out is not None:
+            llr_pilot, llr_data = out
+            self.expected.append(f"{self.ordinal} {int(llr_pilot)} {llr_data:0120x}")
+            self.outputs += 1
+        self.ordinal += 1
+        self.cycles += 1
+        self.since_beat = 0
+        self.phase = (self.phase + 1) % 8
+
+    def beats(self, stream, gap=None):
+        for data, pilot in zip(stream[0], stream[1]):
+            self.beat(data, pilot)
+            if gap:
+                idle = gap()
+                if idle:
+                    self.idle(idle)
+
+    def idle(self, cycles):
+        self.commands.append(f"I {cycles}")
+        self.cycles += cycles
+        self.since_beat += cycles
+
+    def sync(self):
+        self.commands.append(f"S {self.outputs:x}")
+
+    # AXI, at a quiet point of the stream
+
+    def write(self, address, value, strb=0xF, order=0, skew=0, bready_delay=0):
+        self.pause()
+        self.commands.append(f"W {address:x} {value:x} {strb:x} {order:x} {skew:x} {bready_delay:x}")
+        self.model.write(address, value, strb)
+        self.cycles += AXI_COST
+        self.idle(AFTER)
+
+    def pause(self):
+        if self.since_beat < SETTLE:
+            self.idle(SETTLE - self.since_beat)
+            self.sync()
+
+    def read(self, address, mask=FULL, rready_delay=0):
+        value = self.model.read(address)
+        self.commands.append(f"R {address:x} {value:x} {mask:x} {rready_delay:x}")
+        self.cycles += AXI_COST
+        return value
+
+    def read_write(self, address, value, strb=0xF):
+        old = self.model.read(address)
+        self.pause()
+        self.model.write(address, value, strb)
+        new = self.model.read(address)
+        self.commands.append(f"X {address:x} {value:x} {strb:x} {old:x} {new:x}")
+        self.cycles += AXI_COST
+        self.idle(AFTER)
+
+    def status(self):
+        self.idle(QUIET)
+        self.sync()
+        values = {address: self.read(address) for address in STATUS}
+        return values
+
+    # AXI beside the stream; only registers that traffic does not change
+
+    def queued_read(self, address, rready_delay=0):
+        value = self.model.read(address)
+        self.commands.append(f"r {address:x} {value:x} {FULL:x} {rready_delay:x}")
+
+    def queued_write(self, address, value, strb, order=0, skew=0, bready_delay=0):
+        before = dict(self.model.registers)
+        self.model.write(address, value, strb)
+        assert self.model.registers == before, "a queued write must not change the configuration"
+        self.commands.append(f"w {address:x} {value:x} {strb:x} {order:x} {skew:x} {bready_delay:x}")
+
+    def queued_axi_reset(self, cycles, address):
+        assert self.model.registers == SdmModel().registers, "a reset beside traffic needs default registers"
+        self.commands.append(f"a {cycles:x} {address:x} {self.model.read(address):x} {FULL:x}")
+
+    # Resets
+
+    def core_reset(self, cycles, during=INTERVALS, after=EST_X):
+        self.idle(QUIET)
+        self.sync()
+        self.model.reset_core()
+        self.phase = 0
+        self.commands.append(f"C {cycles:x} {during:x} {self.model.read(during):x} {FULL:x} "
+                             f"{after:x} {self.model.read(after):x} {FULL:x}")
+        self.cycles += cycles + 2 * AXI_COST
+
+    def axi_reset(self, cycles, after=GRID, pending=None):
+        # pending: (address, value) of a write whose response, and that of a
+        # read of the same address, are left waiting when the reset comes
+        self.pause()
+        held = ""
+        if pending:
+            self.model.write(*pending)
+            held = f" 1 {pending[0]:x} {pending[1]:x}"
+        self.model.reset_axi()
+        self.commands.append(f"A {cycles:x} {after:x} {self.model.read(after):x} {FULL:x}{held}")
+        self.cycles += 2 * cycles + AXI_COST
+        self.idle(AFTER)
+
+    # Framing after the plan's rules, kept apart from the model. A record is
+    # formed late, with an outcome that depends on cycle timing, only when 17
+    # intervals in a row last more than 160 beats.
+
+    def check_interval_lengths(self):
+        lengths = []
+        count = 0
+        length = 0
+        restarted = False
+        for line in self.commands:
+            if line.startswith("C"):
+                count = 0
+                length = 0
+                restarted = False
+            if not line.startswith("B"):
+                continue
+            if line.split()[1] == "1" and count != 0 and not restarted:
+                restarted = True
+                count = 0
+            length += 1
+            if count == 7:
+                lengths.append(length)
+                count = 0
+                length = 0
+                restarted = False
+            else:
+                count += 1
+        longest = max(sum(lengths[i:i + 17]) for i in range(max(1, len(lengths) - 16)))
+        assert longest <= 160, f"{self.name}: 17 intervals last {longest} beats"
+        assert self.model.read(LATE) == 0
+
+    # Output
+
+    def throughput(self):
+        self.commands.append("F")
+
+    def save(self):
+        self.check_interval_lengths()
+        self.idle(QUIET)
+        self.sync()
+        self.commands.append("E")
+        header = f"# Made by tests/gen_cases.py ({self.name}, seed {self.seed}); python3 tests/gen_cases.py {self.name}"
+        stim = [header, f"T {self.cycles + 1000}", *self.commands]
+        (CASES / f"{self.name}.stim").write_text("\n".join(stim) + "\n")
+        (CASES / f"{self.name}.expect").write_text("\n".join([header, *self.expected]) + "\n")
+        print(f"{self.name}: {self.ordinal} beats, {self.outputs} output beats, about {self.cycles} cycles")
+
+
+def channel(case, beats, levels=False, **settings):
+    # Continue the pilot spacing of the beats already sent
+    offset = case.phase
+    stream = make_stream(beats + offset, case.random.randrange(1 << 30), **settings)
+    if levels:
+        return stream.data[offset:], stream.pilot[offset:], stream.levels[offset:]
+    return stream.data[offset:], stream.pilot[offset:]
+
+
+def bit_errors(case, first_ordinal, levels):
+    """Share of LLR signs that disagree with the sent labels, as a check of the model's sense."""
+    errors = 0
+    total = 0
+    for line in case.expected:
+        ordinal, llr_pilot, text = line.split()
+        source = int(ordinal) - 192 - first_ordinal
+        if source < 0 or source >= len(levels):
+            continue
+        data = int(text, 16)
+        for symbol, sent in enumerate(levels[source]):
+            llrs = [(data >> (30 * symbol + 5 * k)) & 31 for k in range(6)]
+            llrs = [value - 32 if value & 16 else value for value in llrs]
+            if sent is None:
+                assert llrs == [0] * 6 and llr_pilot == "1", (ordinal, symbol)
+                continue
+            for dimension in range(2):
+                label = sent[dimension] ^ (sent[dimension] >> 1)
+                for k in range(3):
+                    bit = (label >> (2 - k)) & 1
+                    llr = llrs[3 * dimension + k]
+                    total += 1
+                    errors += (llr > 0 and bit == 1) or (llr < 0 and bit == 0)
+    return errors / total
+
+
+def boundary_stream(case, beats, grid, pilot_point):
+    data = []
+    pilot = []
+    for beat in range(case.phase, case.phase + beats):
+        is_pilot = beat % 8 == 0
+        symbols = []
+        for i in range(16):
+            if is_pilot and i % 8 == 0:
+                symbols.append(pilot_point)
+                continue
+            point = [(2 * case.random.randrange(8) - 7) * grid for _ in range(2)]
+            if case.random.random() < 0.15:
+                dimension = case.random.randrange(2)
+                point[dimension] = (2 * case.random.randrange(1, 8) - 8) * grid + case.random.randint(-3, 3)
+            symbols.append(tuple(max(-128, min(127, value)) for value in point))
+        data.append(pack_symbols(symbols))
+        pilot.append(int(is_pilot))
+    return data, pilot
+
+
+def shaped_priors():
+    return priors(0, 2, 6, 12)
+
+
+# Test cases
+
+def workload():
+    case = Case("workload", 1)
+    case.write(PRIOR, shaped_priors())
+    slips = [(300, 0, 1), (517, 1, 3), (700, 0, 3), (801, 1, 1)]
+    first = case.ordinal
+    data, pilot, levels = channel(case, 1000, levels=True, shaping=0.02, noise_rms=5.0, phase_rms=0.05, slips=slips)
+    case.beats((data, pilot))
+    errors = bit_errors(case, first, levels)
+    print(f"workload: model bit error rate {errors:.4f}")
+    assert errors < 0.02, errors
+    values = case.status()
+    assert values[INTERVALS] == 125
+    case.throughput()
+    case.save()
+
+
+def core_reset():
+    case = Case("core_reset", 2)
+    case.write(GRID, 18)
+    case.write(PRIOR, shaped_priors())
+    settings = dict(shaping=0.02, noise_rms=5.0, phase_rms=0.03, grid=18, pilot_point=(90, 90))
+    case.write(PILOT_X, 90 | (90 << 8))
+    case.write(PILOT_Y, 90 | (90 << 8))
+
+    # Reset mid-interval, with outputs flowing
+    case.beats(channel(case, 300, slips=[(150, 1, 2)], **settings))
+    case.core_reset(30)
+
+    # Reset before the first LLR leaves
+    case.beats(channel(case, 420, slips=[(250, 0, 1)], **settings))
+    case.status()
+    case.read(GRID)
+    case.beats(channel(case, 101, **settings))
+    case.core_reset(40, during=EST_Y, after=COUNT)
+
+    case.beats(channel(case, 330, **settings))
+    case.status()
+    case.read(PRIOR)
+    case.save()
+
+
+def axi_reset():
+    case = Case("axi_reset", 3)
+    configuration = {
+        CTRL: 0x1,
+        GRID: 17,
+        PRIOR: priors(1, 3, 7, 13),
+        SLIP: (5 << 8) | 20,
+        GATE: (20 << 16) | 0x50,
+        MIN_COUNT: 100,
+        PHASE: 40,
+        PILOT_X: 85 | (85 << 8),
+        PILOT_Y: 85 | (85 << 8),
+    }
+    for address, value in configuration.items():
+        case.write(address, value)
+    case.beats(channel(case, 350, shaping=0.02, noise_rms=4.0, phase_rms=0.02, grid=17, pilot_point=(85, 85),
+                       slips=[(200, 0, 1)]))
+    case.idle(QUIET)
+    case.sync()
+    for address in configuration:
+        assert case.read(address) == configuration[address]
+
+    # Reset after writes, with the stream paused; every register returns to its default
+    case.axi_reset(8, after=GRID, pending=(PHASE, 0x99))
+    for address in (ID, *CONFIG):
+        case.read(address)
+    case.beats(channel(case, 300, shaping=0.02, noise_rms=4.0, phase_rms=0.02, slips=[(100, 1, 3)]))
+
+    # Reset beside the running stream, with default registers
+    case.queued_axi_reset(10, CTRL)
+    case.beats(channel(case, 120, shaping=0.02, noise_rms=4.0, phase_rms=0.02))
+    case.queued_read(GATE)
+    case.beats(channel(case, 180, shaping=0.02, noise_rms=4.0, phase_rms=0.02))
+    case.status()
+    case.save()
+
+
+def gaps():
+    case = Case("gaps", 4)
+    case.write(PRIOR, shaped_priors())
+    stream = channel(case, 720, shaping=0.02, noise_rms=5.0, phase_rms=0.07, slips=[(333, 0, 1), (450, 1, 1)])
+    long_gaps = {203: 250, 407: 230, 520: 60}
+
+    def gap():
+        beat = gap.beat
+        gap.beat += 1
+        if beat in long_gaps:
+            return long_gaps[beat]
+        if 600 <= beat < 640:
+            return 1
+        draw = case.random.random()
+        if draw < 0.15:
+            return case.random.randint(1, 4)
+        if draw < 0.18:
+            return case.random.randint(8, 40)
+        return 0
+
+    gap.beat = 0
+    case.beats(stream, gap)
+    case.status()
+    case.save()
+
+
+def pilot_markers():
+    case = Case("pilots", 5)
+    case.write(PRIOR, shaped_priors())
+    slips = [(212, 0, 1), (340, 1, 3), (470, 0, 2)]
+    data, pilot = channel(case, 680, shaping=0.02, noise_rms=4.0, phase_rms=0.02, slips=slips)
+    data = list(data)
+    pilot = list(pilot)
+
+    def extra_beat():
+        return case.random.getrandbits(256)
+
+    # Edits from the end backwards, so that earlier positions hold
+    # Three lost beats in a row bring 17 intervals to 157 beats, near the
+    # 160 beyond which a record may be formed late
+    edits = [
+        (616, "spurious"),     # marker on a data beat at count 4, then the real one is ignored
+        (560, "late_twice"),   # late marker, then a second displaced marker in the same interval
+        (488, "missing"),
+        (440, "late"),         # one beat inserted ahead of the pilot: restart at count 1
+        (376, "early"),
+        (360, "early"),
+        (344, "early"),        # one beat lost ahead of the pilot: restart at count 7
+        (208, "missing"),
+        (168, "early4"),       # four beats lost: restart at count 4
+        (96, "late"),
+        (40, "missing"),
+    ]
+    for position, kind in edits:
+        assert pilot[position] == 1
+        if kind == "missing":
+            pilot[position] = 0
+        elif kind == "late":
+            data.insert(position, extra_beat())
+            pilot.insert(position, 0)
+        elif kind == "early":
+            del data[position - 1]
+            del pilot[position - 1]
+        elif kind == "early4":
+            del data[position - 4:position]
+            del pilot[position - 4:position]
+        elif kind == "late_twice":
+            data.insert(position, extra_beat())
+            pilot.insert(position, 0)
+            pilot[position + 4] = 1
+        elif kind == "spurious":
+            pilot[position - 4] = 1
+    case.beats((data, pilot))
+    values = case.status()
+    assert values[REALIGN] >= 7 and values[MISSING] >= 3, values
+    case.save()
+
+
+def slips():
+    case = Case("slips", 6)
+    case.write(PRIOR, shaped_priors())
+    settings = dict(shaping=0.015, noise_rms=4.0, phase_rms=0.02)
+    events = [(203, 0, 1), (203, 1, 3), (260, 0, 1), (264, 1, 2), (331, 0, 3), (336, 1, 1),
+              (395, 0, 2), (400, 0, 2), (452, 1, 3), (456, 1, 1)]
+    case.beats(channel(case, 480, slips=events, **settings))
+    case.write(CTRL, 0x2)
+    case.beats(channel(case, 96, slips=[(40, 0, 1)], **settings))
+    case.write(CTRL, 0x3)
+    case.write(SLIP, (6 << 8) | 4)
+    case.beats(channel(case, 200, slips=[(20, 0, 1), (100, 1, 3), (104, 1, 1)], **settings))
+    case.status()
+    case.save()
+
+
+def gate_lock():
+    case = Case("gate_lock", 7)
+    case.write(GRID, 16)
+    case.write(GATE, (4 << 16) | 0x40)
+    case.write(MIN_COUNT, 128)
+    case.write(PRIOR, shaped_priors())
+    case.beats(channel(case, 400, shaping=0.02))
+    locked = case.status()
+    assert locked[EST_X] & 0xFFFF == 0xFFFF, hex(locked[EST_X])
+    # The noiseless window leaves the threshold at the floor of 4 LSB^2, so
+    # noise shuts the gate until the count falls below the minimum, the
+    # estimates hold and the gate opens again. Status is read once there.
+    shut = None
+    data, pilot = channel(case, 520, shaping=0.02, noise_rms=8.0, phase_rms=0.03)
+    for beat in zip(data, pilot):
+        case.beat(*beat)
+        if shut is None and case.model.read(COUNT) & 0xFFF < 128:
+            shut = case.status()
+    assert shut is not None and shut[EST_X] == locked[EST_X], shut
+    recovered = case.status()
+    for address in (EST_X, EST_Y):
+        assert recovered[address] & 0xFFFF not in (0xFFFF, 0), hex(recovered[address])
+    assert (recovered[COUNT] & 0xFFF) >= 128, hex(recovered[COUNT])
+    case.save()
+
+
+def full_scale():
+    case = Case("full_scale", 8)
+    corners = (-128, 127, -127, 126, 0, -1, 1)
+
+    def corner_stream(beats, pilot_every=8):
+        data = []
+        pilot = []
+        for beat in range(beats):
+            symbols = []
+            for _ in range(16):
+                pair = []
+                for _ in range(2):
+                    if case.random.random() < 0.5:
+                        pair.append(case.random.choice(corners))
+                    else:
+                        pair.append(case.random.randint(-128, 127))
+                symbols.append(tuple(pair))
+            data.append(pack_symbols(symbols))
+            pilot.append(int(beat % pilot_every == 0))
+        return data, pilot
+
+    case.write(PRIOR, priors(63, 63, 63, 63))
+    case.beats(corner_stream(240))
+    case.write(GRID, 31)
+    case.write(PHASE, 255)
+    case.beats(corner_stream(200))
+    case.write(GRID, 1)
+    case.write(SLIP, 63)
+    case.beats(corner_stream(200))
+    case.write(GRID, 0)
+    case.write(PRIOR, priors(0, 63, 0, 63))
+    case.write(PILOT_X, 0x7F80)
+    case.write(PILOT_Y, 0x807F)
+    case.beats(corner_stream(200))
+    case.write(GRID, 18)
+    case.beats(channel(case, 200, noise_rms=40.0, grid=18, pilot_point=(127, -128)))
+
+    # Strong residual phase, so that the outer rings take the least scale
+    case.write(GRID, 16)
+    case.write(PRIOR, shaped_priors())
+    case.write(PILOT_X, 0x5050)
+    case.write(PILOT_Y, 0x5050)
+    case.beats(channel(case, 320, shaping=0.02, noise_rms=3.0, phase_rms=0.1))
+    phase = case.status()
+    assert (phase[EST_X] >> 16) * 98 >> 5 > 63, hex(phase[EST_X])
+    case.save()
+
+
+def configuration():
+    case = Case("config_axi", 9)
+    settings = dict(shaping=0.02, noise_rms=5.0, phase_rms=0.03)
+    case.write(PRIOR, shaped_priors(), order=1, skew=2)
+    case.beats(channel(case, 230, slips=[(100, 0, 1)], **settings))
+
+    # Reads and harmless writes beside the stream
+    case.queued_read(ID)
+    case.beats(channel(case, 10, **settings))
+    case.queued_read(PRIOR, rready_delay=3)
+    case.beats(channel(case, 10, **settings))
+    case.queued_write(PRIOR, 0xFFFF_FFFF, 0x0)
+    case.beats(channel(case, 10, **settings))
+    case.queued_write(0x100, 0x1234_5678, 0xF, order=2, skew=1)
+    case.beats(channel(case, 10, **settings))
+    case.queued_write(INTERVALS, 0xFFFF_FFFF, 0xF, order=1, skew=3, bready_delay=2)
+    case.beats(channel(case, 10, **settings))
+    case.queued_write(ID, 0, 0xF)
+    case.queued_read(ID)
+    case.beats(channel(case, 40, **settings))
+
+    # Configuration written during traffic, in every AXI order
+    case.write(PRIOR, priors(0, 1, 4, 9), order=0)
+    case.beats(channel(case, 45, slips=[(30, 1, 1)], **settings))
+    case.write(GATE, (8 << 16) | 0x30, order=1, skew=1)
+    case.beats(channel(case, 53, **settings))
+    case.write(SLIP, (7 << 8) | 9, order=2, skew=1, bready_delay=1)
+    case.beats(channel(case, 61, slips=[(20, 0, 3)], **settings))
+    case.write(PHASE, 60, order=2, skew=3, bready_delay=3)
+    case.beats(channel(case, 40, **settings))
+    case.write(MIN_COUNT, 200, order=1, skew=2)
+    case.beats(channel(case, 40, **settings))
+    case.write(PILOT_Y, 0x4F51, order=0, bready_delay=4)
+    case.beats(channel(case, 40, **settings))
+
+    # Byte strobes, read-only and unmapped addresses
+    case.write(PRIOR, priors(5, 5, 5, 5), strb=0x2)
+    case.read(PRIOR)
+    case.write(PRIOR, priors(2, 3, 8, 14), strb=0x5, order=1, skew=1)
+    case.read(PRIOR, rready_delay=2)
+    case.write(GATE, 0xABCD_0045, strb=0xC)
+    case.read(GATE)
+    case.write(GATE, 0x0000_0045, strb=0x1)
+    case.read(GATE)
+    case.write(ID, 0xFFFF_FFFF)
+    case.read(ID)
+    case.write(REALIGN, 0xFFFF_FFFF)
+    case.write(0x028, 0xFFFF_FFFF)
+    case.write(0xFFC, 0xFFFF_FFFF, order=2, skew=2)
+    for address in (0x028, 0x03C, 0x05C, 0x100, 0x800, 0xFFC):
+        case.read(address)
+
+    # One byte at a time into every register with fields
+    for address, value in ((CTRL, 0x0000_0002), (GRID, 0x0000_0011), (SLIP, 0x0000_0812),
+                           (MIN_COUNT, 0x0000_0150), (PHASE, 0x0000_0030), (PILOT_X, 0x0000_4C53),
+                           (PILOT_Y, 0x0000_524E), (GATE, 0x0012_0038)):
+        for byte in range(4):
+            case.write(address, value ^ 0xA5A5_A5A5, strb=0xF & ~(1 << byte))
+            case.read(address)
+            case.write(address, value, strb=1 << byte)
+        case.write(address, value)
+        case.read(address)
+    case.beats(channel(case, 60, grid=17, pilot_point=(83, 76), **settings))
+
+    # Read and write of one register in one cycle
+    case.read_write(PHASE, 33)
+    case.read(PHASE)
+    case.read_write(MIN_COUNT, 96, strb=0x1)
+    case.read(MIN_COUNT)
+    case.beats(channel(case, 160, **settings))
+    case.status()
+    case.save()
+
+
+def estimates():
+    case = Case("estimates", 10)
+    case.write(PRIOR, shaped_priors())
+
+    # Noise that rises and falls, so that the window sums sweep the
+    # reciprocal's mantissas, with the estimates read at every step
+    for noise in (1.0, 2.0, 3.0, 4.5, 6.0, 8.0, 11.0, 15.0, 20.0, 26.0, 18.0, 10.0, 5.0, 2.5):
+        case.beats(channel(case, 64, shaping=0.02, noise_rms=noise, phase_rms=0.04))
+        swept = case.status()
+
+    # A wide grid with little noise, for the largest ring scales
+    case.write(GRID, 18)
+    case.write(PILOT_X, 90 | (90 << 8))
+    case.write(PILOT_Y, 90 | (90 << 8))
+    case.beats(channel(case, 320, shaping=0.02, noise_rms=0.5, phase_rms=0.005, grid=18, pilot_point=(90, 90)))
+    clean = case.status()
+    assert clean[EST_X] & 0xFFFF > 8 * (swept[EST_X] & 0xFFFF), (hex(clean[EST_X]), hex(swept[EST_X]))
+
+    # Grid points with a few symbols near the decision boundaries, which the
+    # gate leaves out, so that the largest scales meet LLRs short of saturation
+    case.beats(boundary_stream(case, 320, 18, (90, 90)))
+    case.status()
+    case.save()
+
+
+TESTS = {
+    "workload": workload,
+    "core_reset": core_reset,
+    "axi_reset": axi_reset,
+    "gaps": gaps,
+    "pilots": pilot_markers,
+    "slips": slips,
+    "gate_lock": gate_lock,
+    "full_scale": full_scale,
+    "config_axi": configuration,
+    "estimates": estimates,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("tests", nargs="*", metavar="test", help=", ".join(TESTS))
+    names = parser.parse_args().tests or list(TESTS)
+    unknown = [name for name in names if name not in TESTS]
+    if unknown:
+        parser.error(f"unknown test {unknown[0]}")
+    CASES.mkdir(parents=True, exist_ok=True)
+    for name in names:
+        TESTS[name]()
+
+
+if __name__ == "__main__":
+    main()
