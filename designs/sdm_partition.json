@@ -55,7 +55,7 @@
     "data": [
       "tests/cases"
     ],
-    "instance": "dut.g_partition[0].u_partition",
+    "instance": "dut.u_partition_0",
     "seconds": 2,
     "plusargs": [
       "+test=workload",

@@ -413,36 +413,119 @@ module kearney_sdm
     .weighted_y(demap_weighted[1])
   );
 
-  // Partitions; 0 and 1 take lanes 0-3 and 4-7 of X, 2 and 3 those of Y
-  for (genvar q = 0; q < 4; q++) begin : g_partition
-    sdm_partition u_partition (
-      .core_clk(core_clk),
-      .core_rst_n(core_reset_n),
-      .scan_en(scan_en),
-      .scan_in(scan_in[4*q +: 4]),
-      .scan_out(scan_out[4*q +: 4]),
-      .sym_valid(sym_valid),
-      .sym_pilot(sym_pilot),
-      .sym_data(sym_data[64*q +: 64]),
-      .cfg_pilot_lane(q % 2 == 0),
-      .cfg_grid(cfg_grid),
-      .cfg_prior(cfg_prior),
-      .stat_valid(stat_valid[q]),
-      .stat_count(stat_count[q]),
-      .stat_energy(stat_energy[q]),
-      .stat_phase(stat_phase[q]),
-      .thr_valid(thr_valid[q/2]),
-      .thr_parity(thr_parity[q/2]),
-      .thr_energy(thr_energy[q/2]),
-      .rec_valid(rec_valid[q/2]),
-      .rec_addr(rec_addr[q/2]),
-      .rec_data(rec_data[q/2]),
-      .rec_ready(rec_ready[q]),
-      .llr_valid(partition_llr_valid[q]),
-      .llr_pilot(partition_llr_pilot[q]),
-      .llr_data(partition_llr_data[120*q +: 120])
-    );
-  end
+  // Partitions; 0 and 1 take lanes 0-3 and 4-7 of X, 2 and 3 those of Y, and lane 0 of 0 and 2
+  // carries the pilot
+  sdm_partition u_partition_0 (
+    .core_clk(core_clk),
+    .core_rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in[3:0]),
+    .scan_out(scan_out[3:0]),
+    .sym_valid(sym_valid),
+    .sym_pilot(sym_pilot),
+    .sym_data(sym_data[63:0]),
+    .cfg_pilot_lane(1'b1),
+    .cfg_grid(cfg_grid),
+    .cfg_prior(cfg_prior),
+    .stat_valid(stat_valid[0]),
+    .stat_count(stat_count[0]),
+    .stat_energy(stat_energy[0]),
+    .stat_phase(stat_phase[0]),
+    .thr_valid(thr_valid[0]),
+    .thr_parity(thr_parity[0]),
+    .thr_energy(thr_energy[0]),
+    .rec_valid(rec_valid[0]),
+    .rec_addr(rec_addr[0]),
+    .rec_data(rec_data[0]),
+    .rec_ready(rec_ready[0]),
+    .llr_valid(partition_llr_valid[0]),
+    .llr_pilot(partition_llr_pilot[0]),
+    .llr_data(partition_llr_data[119:0])
+  );
+
+  sdm_partition u_partition_1 (
+    .core_clk(core_clk),
+    .core_rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in[7:4]),
+    .scan_out(scan_out[7:4]),
+    .sym_valid(sym_valid),
+    .sym_pilot(sym_pilot),
+    .sym_data(sym_data[127:64]),
+    .cfg_pilot_lane(1'b0),
+    .cfg_grid(cfg_grid),
+    .cfg_prior(cfg_prior),
+    .stat_valid(stat_valid[1]),
+    .stat_count(stat_count[1]),
+    .stat_energy(stat_energy[1]),
+    .stat_phase(stat_phase[1]),
+    .thr_valid(thr_valid[0]),
+    .thr_parity(thr_parity[0]),
+    .thr_energy(thr_energy[0]),
+    .rec_valid(rec_valid[0]),
+    .rec_addr(rec_addr[0]),
+    .rec_data(rec_data[0]),
+    .rec_ready(rec_ready[1]),
+    .llr_valid(partition_llr_valid[1]),
+    .llr_pilot(partition_llr_pilot[1]),
+    .llr_data(partition_llr_data[239:120])
+  );
+
+  sdm_partition u_partition_2 (
+    .core_clk(core_clk),
+    .core_rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in[11:8]),
+    .scan_out(scan_out[11:8]),
+    .sym_valid(sym_valid),
+    .sym_pilot(sym_pilot),
+    .sym_data(sym_data[191:128]),
+    .cfg_pilot_lane(1'b1),
+    .cfg_grid(cfg_grid),
+    .cfg_prior(cfg_prior),
+    .stat_valid(stat_valid[2]),
+    .stat_count(stat_count[2]),
+    .stat_energy(stat_energy[2]),
+    .stat_phase(stat_phase[2]),
+    .thr_valid(thr_valid[1]),
+    .thr_parity(thr_parity[1]),
+    .thr_energy(thr_energy[1]),
+    .rec_valid(rec_valid[1]),
+    .rec_addr(rec_addr[1]),
+    .rec_data(rec_data[1]),
+    .rec_ready(rec_ready[2]),
+    .llr_valid(partition_llr_valid[2]),
+    .llr_pilot(partition_llr_pilot[2]),
+    .llr_data(partition_llr_data[359:240])
+  );
+
+  sdm_partition u_partition_3 (
+    .core_clk(core_clk),
+    .core_rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in[15:12]),
+    .scan_out(scan_out[15:12]),
+    .sym_valid(sym_valid),
+    .sym_pilot(sym_pilot),
+    .sym_data(sym_data[255:192]),
+    .cfg_pilot_lane(1'b0),
+    .cfg_grid(cfg_grid),
+    .cfg_prior(cfg_prior),
+    .stat_valid(stat_valid[3]),
+    .stat_count(stat_count[3]),
+    .stat_energy(stat_energy[3]),
+    .stat_phase(stat_phase[3]),
+    .thr_valid(thr_valid[1]),
+    .thr_parity(thr_parity[1]),
+    .thr_energy(thr_energy[1]),
+    .rec_valid(rec_valid[1]),
+    .rec_addr(rec_addr[1]),
+    .rec_data(rec_data[1]),
+    .rec_ready(rec_ready[3]),
+    .llr_valid(partition_llr_valid[3]),
+    .llr_pilot(partition_llr_pilot[3]),
+    .llr_data(partition_llr_data[479:360])
+  );
 
   assign scan_out[18:16] = 3'b000;
 

@@ -100,7 +100,7 @@ module sdm_broadcast
   // Kept for the checks only
   logic [5:0]                   form_index;
   logic [8:0]                   form_interval_start;
-  logic [5:0]                   word_record [5];
+  logic [29:0]                  word_record;
   logic [5:0]                   send_record;
   logic [5:0]                   writing_index;
   logic [8:0]                   send_distance;
@@ -345,7 +345,7 @@ module sdm_broadcast
     if (ring_write) begin
       for (int a = 0; a < 5; a++) begin
         if (ring_pair == 3'(a)) begin
-          word_record[a] <= ring_pair == 3'd0 ? form_index : writing_index;
+          word_record[6*a +: 6] <= ring_pair == 3'd0 ? form_index : writing_index;
         end
       end
       if (ring_pair == 3'd0) begin
@@ -361,10 +361,10 @@ module sdm_broadcast
   end
 
   formed_check: assert property (@(posedge clk)
-    !rst_n || !send_active || send_word == 3'd5 || word_record[send_word] == send_record);
+    !rst_n || !send_active || send_word == 3'd5 || word_record[6*send_word +: 6] == send_record);
 
   formed_first_check: assert property (@(posedge clk)
-    !rst_n || !send_start || word_record[0] == form_index);
+    !rst_n || !send_start || word_record[5:0] == form_index);
 
   // The send of a record begins before the read side starts its interval
   assign send_distance = beats_written - form_interval_start;

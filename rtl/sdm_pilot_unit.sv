@@ -26,6 +26,9 @@ module sdm_pilot_unit (
 
   logic [15:0]        held_x;
   logic [15:0]        held_y;
+  logic [15:0]        point_x;
+  logic [15:0]        point_y;
+  logic [3:0]         shift;
   logic signed [8:0]  difference_x_in_phase;
   logic signed [8:0]  difference_x_quadrature;
   logic signed [8:0]  difference_y_in_phase;
@@ -83,8 +86,8 @@ module sdm_pilot_unit (
     endcase
   endfunction
 
-  assign {reference_x_quadrature, reference_x_in_phase} = turned_pilot(cfg_pilot_x, turn);
-  assign {reference_y_quadrature, reference_y_in_phase} = turned_pilot(cfg_pilot_y, turn);
+  assign {reference_x_quadrature, reference_x_in_phase} = turned_pilot(point_x, turn);
+  assign {reference_y_quadrature, reference_y_in_phase} = turned_pilot(point_y, turn);
 
   sdm_clock_gate u_unit_gate (
     .clk(clk),
@@ -93,11 +96,14 @@ module sdm_pilot_unit (
     .gated_clk(unit_clk)
   );
 
-  // Received pilots
+  // Received pilots, with the pilot points and shift of the pilot beat
   always_ff @(posedge unit_clk) begin
     if (pilot_start) begin
       held_x <= symbol_x;
       held_y <= symbol_y;
+      point_x <= cfg_pilot_x;
+      point_y <= cfg_pilot_y;
+      shift <= cfg_pilot_shift;
     end
   end
 
@@ -155,19 +161,23 @@ module sdm_pilot_unit (
   // Scaled and saturated distances
   function automatic logic [4:0] metric(input logic [16:0] square_in_phase,
                                         input logic [16:0] square_quadrature,
-                                        input logic [3:0] shift);
+                                        input logic [3:0] amount);
     logic [17:0] distance;
-    distance = (18'(square_in_phase) + 18'(square_quadrature)) >> shift;
+    distance = (18'(square_in_phase) + 18'(square_quadrature)) >> amount;
     metric = distance > 18'd31 ? 5'd31 : distance[4:0];
   endfunction
 
-  assign metric_x = metric(square_x_in_phase, square_x_quadrature, cfg_pilot_shift);
-  assign metric_y = metric(square_y_in_phase, square_y_quadrature, cfg_pilot_shift);
+  assign metric_x = metric(square_x_in_phase, square_x_quadrature, shift);
+  assign metric_y = metric(square_y_in_phase, square_y_quadrature, shift);
 
-  always_ff @(posedge unit_clk) begin
-    if (square_valid) begin
-      metrics_x[5*square_turn +: 5] <= metric_x;
-      metrics_y[5*square_turn +: 5] <= metric_y;
+  // One register field per turn; an indexed part-select here came out of Yosys with a
+  // negative base, which the mutant and gate-level simulations read differently.
+  for (genvar t = 0; t < 4; t++) begin : g_metric
+    always_ff @(posedge unit_clk) begin
+      if (square_valid && square_turn == 2'(t)) begin
+        metrics_x[5*t +: 5] <= metric_x;
+        metrics_y[5*t +: 5] <= metric_y;
+      end
     end
   end
 
