@@ -670,7 +670,9 @@ module kearney_sdm_tb;
   // first two cycles after it ends, and must all be dropped, since the first
   // beat after a reset is taken at the third edge that samples it high. A
   // status read is made during the reset and another in the first AXI cycle
-  // after it ends.
+  // after it ends. With edge_read set, a first read is accepted at the third
+  // edge that samples the reset low, where the reset acts, so it still returns
+  // the value from before the reset.
   function automatic stream_entry_t random_beat(input bit reset, input bit ends_reset);
     stream_entry_t entry;
     entry.valid = 1'b1;
@@ -684,11 +686,21 @@ module kearney_sdm_tb;
 
   task automatic core_reset(input int cycles, input logic [11:0] during_addr, input logic [31:0] during_expected,
                             input logic [31:0] during_mask, input logic [11:0] after_addr,
-                            input logic [31:0] after_expected, input logic [31:0] after_mask);
+                            input logic [31:0] after_expected, input logic [31:0] after_mask,
+                            input bit edge_read, input logic [11:0] edge_addr, input logic [31:0] edge_expected);
     stream_entry_t entry;
     axi_op_t       op;
     wait_stream();
     wait_agent();
+    if (edge_read) begin
+      // The first edge that samples the reset low is an AXI edge, so the third is one too
+      axi_slot();
+      core_rst_n = 1'b0;
+      axi_read(edge_addr, edge_expected, '1, 0, 1'b0);
+      if (read_accepted != 0) begin
+        fail($sformatf("the read of 0x%03h was not accepted at the third edge of the core reset", edge_addr));
+      end
+    end
     entry = '0;
     entry.reset = 1'b1;
     for (int i = 0; i < cycles; i++) begin
@@ -742,7 +754,7 @@ module kearney_sdm_tb;
     int            number;
     string         line;
     string         op;
-    logic [31:0]   values[8];
+    logic [31:0]   values[10];
     logic [255:0]  beat_data;
     stream_entry_t entry;
     axi_op_t       queued;
@@ -757,7 +769,7 @@ module kearney_sdm_tb;
       if (line.len() < 2 || line.substr(0, 0) == "#") begin
         continue;
       end
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < 10; i++) begin
         values[i] = '0;
       end
       op = line.substr(0, 0);
@@ -789,8 +801,8 @@ module kearney_sdm_tb;
           cycle_limit = cycle + longint'(values[0]) * 5 / 4 + 2000;
         end
         "W", "R", "X", "A", "C", "S", "Q", "F", "E": begin
-          count = $sscanf(line.substr(2, line.len() - 1), "%h %h %h %h %h %h %h %h", values[0], values[1], values[2],
-                          values[3], values[4], values[5], values[6], values[7]);
+          count = $sscanf(line.substr(2, line.len() - 1), "%h %h %h %h %h %h %h %h %h", values[0], values[1], values[2],
+                          values[3], values[4], values[5], values[6], values[7], values[8]);
           wait_stream();
           wait_agent();
           case (op)
@@ -798,7 +810,8 @@ module kearney_sdm_tb;
             "R": axi_read(values[0][11:0], values[1], values[2], int'(values[3]), 1'b0);
             "X": axi_read_write(values[0][11:0], values[1], values[2][3:0], values[3], values[4]);
             "A": axi_reset(int'(values[0]), values[1][11:0], values[2], values[3], values[4][0], values[5][11:0], values[6]);
-            "C": core_reset(int'(values[0]), values[1][11:0], values[2], values[3], values[4][11:0], values[5], values[6]);
+            "C": core_reset(int'(values[0]), values[1][11:0], values[2], values[3], values[4][11:0], values[5], values[6],
+                            count == 9, values[7][11:0], values[8]);
             "S": begin
               if (outputs_seen != int'(values[0])) begin
                 fail($sformatf("%0d output beats so far, expected %0d (line %0d)", outputs_seen, values[0], number));

@@ -13,6 +13,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
+from model.arithmetic import SEEDS, mantissa_reciprocal, normalize, unpack_symbols  # noqa: E402
 from model.channel import make_stream, pack_symbols  # noqa: E402
 from model.sdm_model import SdmModel  # noqa: E402
 
@@ -47,6 +48,10 @@ FULL = 0xFFFF_FFFF
 SETTLE = 72
 QUIET = 64
 AFTER = 8
+# Cycles from a closing beat at the pins to the estimates of its window, with margin
+ESTIMATE_WAIT = 32
+# A pause after a closing beat in which the window completes and its scales are written
+PAUSE = 48
 AXI_COST = 16
 
 
@@ -158,13 +163,21 @@ class Case:
 
     # Resets
 
-    def core_reset(self, cycles, during=INTERVALS, after=EST_X):
+    def core_reset(self, cycles, during=INTERVALS, after=EST_X, edge=None):
+        # edge: a register read at the third edge that samples the reset low, where
+        # the reset acts, so that the read returns the value from before the reset
         self.idle(QUIET)
         self.sync()
+        edge_read = ""
+        if edge is not None:
+            edge_read = f" {edge:x} {self.model.read(edge):x}"
+            self.cycles += AXI_COST
+        before = self.model.read(edge) if edge is not None else None
         self.model.reset_core()
+        assert edge is None or self.model.read(edge) != before, "the read at the reset edge must tell old from new"
         self.phase = 0
         self.commands.append(f"C {cycles:x} {during:x} {self.model.read(during):x} {FULL:x} "
-                             f"{after:x} {self.model.read(after):x} {FULL:x}")
+                             f"{after:x} {self.model.read(after):x} {FULL:x}{edge_read}")
         self.cycles += cycles + 2 * AXI_COST
 
     def axi_reset(self, cycles, after=GRID, pending=None):
@@ -180,20 +193,26 @@ class Case:
         self.cycles += 2 * cycles + AXI_COST
         self.idle(AFTER)
 
-    # Framing after the plan's rules, kept apart from the model. A record is
-    # formed late, with an outcome that depends on cycle timing, only when 17
-    # intervals in a row last more than 160 beats.
+    # Framing after the plan's rules, kept apart from the model. Record k is formed
+    # late, with an outcome that depends on cycle timing, when intervals k - 1 to
+    # k + 15 last more than 160 beats together. A pause after the closing beat of
+    # k + 15 lets its window complete before the next beat, and the outcome is then
+    # exact as long as that beat comes before the one that reads out the last beat
+    # of k - 3, where the record is formed.
 
     def check_interval_lengths(self):
-        lengths = []
+        segments = [[]]
         count = 0
         length = 0
         restarted = False
         for line in self.commands:
             if line.startswith("C"):
+                segments.append([])
                 count = 0
                 length = 0
                 restarted = False
+            if line.startswith("I") and segments[-1] and length == 0:
+                segments[-1][-1][1] += int(line.split()[1])
             if not line.startswith("B"):
                 continue
             if line.split()[1] == "1" and count != 0 and not restarted:
@@ -201,14 +220,20 @@ class Case:
                 count = 0
             length += 1
             if count == 7:
-                lengths.append(length)
+                segments[-1].append([length, 0])
                 count = 0
                 length = 0
                 restarted = False
             else:
                 count += 1
-        longest = max(sum(lengths[i:i + 17]) for i in range(max(1, len(lengths) - 16)))
-        assert longest <= 160, f"{self.name}: 17 intervals last {longest} beats"
+        for intervals in segments:
+            # Two intervals of 8 beats stand before interval 0
+            lengths = [8, 8] + [length for length, _ in intervals]
+            pauses = [0, 0] + [pause for _, pause in intervals]
+            for record in range(len(intervals) - 15):
+                beats = sum(lengths[record + 1:record + 18])
+                exact = pauses[record + 17] >= PAUSE and beats <= 191 - lengths[record]
+                assert beats <= 160 or exact, f"{self.name}: record {record}, 17 intervals last {beats} beats"
         assert self.model.read(LATE) == 0
 
     # Output
@@ -287,6 +312,87 @@ def shaped_priors():
     return priors(0, 2, 6, 12)
 
 
+# Error energies that one symbol can carry within 4 LSB of its level, and their error vectors
+ERROR_VECTORS = {}
+for error_i in range(-4, 5):
+    for error_q in range(-4, 5):
+        if error_i * error_i + error_q * error_q <= 16:
+            ERROR_VECTORS.setdefault(error_i * error_i + error_q * error_q, []).append((error_i, error_q))
+ERROR_ENERGIES = sorted(ERROR_VECTORS)
+
+# Totals that n symbols can carry, for n up to 63
+REACHABLE = [{0}]
+for _ in range(63):
+    REACHABLE.append({low + energy for low in REACHABLE[-1] for energy in ERROR_ENERGIES})
+
+
+def split_energy(case, total, count):
+    """Error energies of count symbols, each near the mean, that add up to total."""
+    assert total in REACHABLE[count], total
+    energies = []
+    rest = total
+    for left in range(count - 1, -1, -1):
+        mean = rest / (left + 1)
+        choices = [energy for energy in ERROR_ENERGIES if rest - energy in REACHABLE[left]]
+        nearest = min(abs(energy - mean) for energy in choices)
+        energy = case.random.choice([energy for energy in choices if abs(energy - mean) <= nearest + 1])
+        energies.append(energy)
+        rest -= energy
+    return energies
+
+
+def rounding_edge(count, energy):
+    """True when the Newton step's product r0 d for the energy sum lies less than 2^9 below a
+    multiple of 2^15, so that an error in its bits 9 and up changes r1, and when a change of r1
+    by one moves the demap scale."""
+    mantissa, shift = normalize(energy)
+    seed = SEEDS[(mantissa >> 9) & 63]
+    correction = ((1 << 32) - mantissa * seed) >> 16
+    if (seed * correction) % (1 << 15) < (1 << 15) - (1 << 9):
+        return False
+    inverse = mantissa_reciprocal(mantissa)
+    scale = (count * inverse) >> shift
+    return scale < 65535 and (count * (inverse + 1)) >> shift != scale
+
+
+def interval_with_energies(case, energies, grid=16, pilot_point=(80, 80)):
+    """One aligned 8-beat interval whose data symbols of polarization p carry the error
+    energies energies[p], 63 of them, on random levels."""
+    order = [case.random.sample(energies[p], len(energies[p])) for p in range(2)]
+    data = []
+    for beat in range(8):
+        symbols = []
+        for i in range(16):
+            polarization, lane = divmod(i, 8)
+            if beat == 0 and lane == 0:
+                symbols.append(pilot_point)
+                continue
+            error = case.random.choice(ERROR_VECTORS[order[polarization].pop()])
+            levels = [(2 * case.random.randrange(8) - 7) * grid for _ in range(2)]
+            symbols.append((levels[0] + error[0], levels[1] + error[1]))
+        data.append(pack_symbols(symbols))
+    return data, [1] + [0] * 7
+
+
+def place_markers(data, lengths, pilot_point):
+    """Markers for intervals of the given lengths. An 8-beat interval has its marker on
+    its first beat, a longer one a displaced marker that restarts it, so that it
+    lasts 9 to 15 beats. Lane 0 of each polarization carries the pilot point there."""
+    data = list(data)
+    pilot = [0] * len(data)
+    beat = 0
+    for length in lengths:
+        marker = beat + length - 8
+        symbols = unpack_symbols(data[marker])
+        symbols[0] = pilot_point
+        symbols[8] = pilot_point
+        data[marker] = pack_symbols(symbols)
+        pilot[marker] = 1
+        beat += length
+    assert beat == len(data)
+    return data, pilot
+
+
 # Test cases
 
 def workload():
@@ -315,14 +421,14 @@ def core_reset():
 
     # Reset mid-interval, with outputs flowing
     case.beats(channel(case, 300, slips=[(150, 1, 2)], **settings))
-    case.core_reset(30)
+    case.core_reset(30, edge=EST_X)
 
     # Reset before the first LLR leaves
     case.beats(channel(case, 420, slips=[(250, 0, 1)], **settings))
     case.status()
     case.read(GRID)
     case.beats(channel(case, 101, **settings))
-    case.core_reset(40, during=EST_Y, after=COUNT)
+    case.core_reset(40, during=EST_Y, after=COUNT, edge=EST_Y)
 
     case.beats(channel(case, 330, **settings))
     case.status()
@@ -442,6 +548,33 @@ def pilot_markers():
     case.beats((data, pilot))
     values = case.status()
     assert values[REALIGN] >= 7 and values[MISSING] >= 3, values
+
+    # Six intervals of 15 beats and one of 12 stretch intervals k - 1 to k + 15
+    # to 178 and 182 beats for twelve records. Each of them is fetched before its
+    # window is done, because the read side nears it, and the window completes in
+    # the pause after its last interval, before the record is formed, so its
+    # scales must be read again. No record is late.
+    case.core_reset(16, during=REALIGN, after=LATE)
+    lengths = [8] * 40 + [15] * 6 + [12] + [8] * 44
+    total = sum(lengths)
+    noisy = make_stream(total // 2, case.random.randrange(1 << 30), shaping=0.02, noise_rms=6.0, phase_rms=0.03)
+    quiet = make_stream(total - total // 2, case.random.randrange(1 << 30), shaping=0.02, noise_rms=3.0,
+                        phase_rms=0.03)
+    data, pilot = place_markers(noisy.data + quiet.data, lengths, (80, 80))
+    closing = set()
+    beat = 0
+    for length in lengths:
+        beat += length
+        closing.add(beat - 1)
+
+    def gap():
+        gap.beat += 1
+        return PAUSE if gap.beat - 1 in closing else 0
+
+    gap.beat = 0
+    case.beats((data, pilot), gap)
+    values = case.status()
+    assert values[REALIGN] == 7 and values[LATE] == 0, values
     case.save()
 
 
@@ -458,6 +591,20 @@ def slips():
     case.write(SLIP, (6 << 8) | 4)
     case.beats(channel(case, 200, slips=[(20, 0, 1), (100, 1, 3), (104, 1, 1)], **settings))
     case.status()
+
+    # An interval without a usable pilot (missing, then displaced) whose next pilot
+    # shows a half turn. Its states come from the next pilot alone, and with the low
+    # slip weight the second state's weight shows in the LLRs.
+    data, pilot = channel(case, 160, slips=[(44, 0, 2), (100, 1, 2)], **settings)
+    pilot = list(pilot)
+    markers = [beat for beat, marker in enumerate(pilot) if marker]
+    pilot[markers[5]] = 0
+    pilot[markers[9]] = 0
+    pilot[markers[9] + 3] = 1
+    case.beats((data, pilot))
+    case.beats(channel(case, 200, **settings))
+    values = case.status()
+    assert values[MISSING] >= 1 and values[REALIGN] >= 3, values
     case.save()
 
 
@@ -532,6 +679,16 @@ def full_scale():
     case.beats(channel(case, 320, shaping=0.02, noise_rms=3.0, phase_rms=0.1))
     phase = case.status()
     assert (phase[EST_X] >> 16) * 98 >> 5 > 63, hex(phase[EST_X])
+
+    # Priors far steeper than any shaping of the plan, at a noise level where the
+    # inner neighbour of a sliced level of amplitude 3 or 5 often has the least
+    # metric while the outer neighbour's metric, with its prior, passes 128, so
+    # that the compares on clipped metrics see both orders near the top of their
+    # range
+    case.write(PRIOR, priors(0, 40, 63, 63))
+    case.beats(channel(case, 800, shaping=0.02, noise_rms=4.5, phase_rms=0.01))
+    steep = case.status()
+    assert 1200 < steep[EST_Y] & 0xFFFF < 2600, hex(steep[EST_Y])
     case.save()
 
 
@@ -631,6 +788,42 @@ def estimates():
     # gate leaves out, so that the largest scales meet LLRs short of saturation
     case.beats(boundary_stream(case, 320, 18, (90, 90)))
     case.status()
+
+    # Error energies chosen interval by interval, so that the window's energy sum
+    # of each polarization lands on values whose reciprocal lies just below a
+    # rounding step of the Newton step, where an error in a low product bit
+    # changes r1 and the demap scale. The estimates are read after every window.
+    case.core_reset(16)
+    case.write(GRID, 16)
+    case.write(PILOT_X, 0x5050)
+    case.write(PILOT_Y, 0x5050)
+    history = [[], []]
+    edges = 0
+    for interval in range(112):
+        energies = []
+        for polarization in range(2):
+            leaving = history[polarization][-32] if len(history[polarization]) >= 32 else 0
+            base = case.model.window_energy[polarization] - leaving
+            count = min(len(history[polarization]) + 1, 32) * 63
+            low, high = 63, 4 * 63
+            targets = [total for total in range(low, high + 1) if rounding_edge(count, base + total)]
+            if interval >= 8 and targets:
+                total = case.random.choice(targets)
+            else:
+                # No total lands on a step; keep the mean near 2 LSB^2 a symbol
+                total = case.random.randint(low, high) if base < 2 * count else case.random.randint(low, 2 * 63)
+            history[polarization].append(total)
+            energies.append(split_energy(case, total, 63))
+        case.beats(interval_with_energies(case, energies))
+        for polarization in range(2):
+            assert case.model.window_count[polarization] == min(len(history[polarization]), 32) * 63
+            assert case.model.window_energy[polarization] == sum(history[polarization][-32:])
+            edges += rounding_edge(case.model.window_count[polarization], case.model.window_energy[polarization])
+        case.idle(ESTIMATE_WAIT)
+        case.read(EST_X)
+        case.read(EST_Y)
+    print(f"estimates: {edges} windows at a rounding step of the reciprocal")
+    assert edges >= 100, edges
     case.save()
 
 
