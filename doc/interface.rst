@@ -225,6 +225,9 @@ leaves for the first 192 beats after a core reset. While ``sym_valid`` is
 low the last 192 beats stay in the block until traffic resumes. The block
 sustains 16 symbols a cycle for any pattern of ``sym_valid``.
 
+While ``llr_valid`` is low, ``llr_pilot`` and ``llr_data`` are not specified
+and must not be used.
+
 Registers
 ---------
 
@@ -393,9 +396,10 @@ exact effect on the stream:
    * - gate_enable, GATE, MIN_COUNT, PHASE
      - The closing beat of every interval, for the window update it starts.
    * - GRID for the ring scales, slip weight, slip_enable
-     - The forming of the record of interval k. This is the later of the
-       closing beat of interval k + 15 and, for k of 3 or more, the input
-       beat that reads out the last beat of interval k - 3.
+     - The forming of the record of interval k, which is its deadline beat
+       for k of 3 or more, and for k of 0 to 2 the closing beat of interval
+       k + 15 or the deadline beat if that comes first (see record deadlines
+       below).
    * - PRIOR, GRID for the demap slicer
      - The input beat that starts the readout of every interval (the input
        beat 192 beats after the interval's first beat).
@@ -414,13 +418,59 @@ intervals after the write, and the estimates settle 32 intervals after
 that. The ordinary use is to set the registers before traffic starts, or to
 reset the core after a change.
 
-A record is formed late when the window of interval k + 15 has not been
-completed when the readout of interval k - 1 starts. Its scales are then the
-ones left in its slot by the window 32 intervals before, and LATE counts
-the interval. This needs the 17 intervals from k - 1 to k + 15 to last about
-176 beats or more together, which only many displaced markers can cause.
-Its exact onset depends on cycle timing, so a testbench compares LLRs only
-for streams in which any 17 consecutive intervals last at most 160 beats.
+Record deadlines
+----------------
+
+Interval k is demapped with its record, which holds the ring scales of the
+window centered on k (intervals k - 16 to k + 15), the slip states from its
+two bounding pilots and its beat count. Every record has a deadline beat,
+counted over the valid beats since the last core reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Record
+     - Deadline beat
+   * - k of 3 or more
+     - The input beat that reads out the last beat of interval k - 3, which
+       is input beat s + 191, where s is the first beat of interval k - 2
+   * - k of 0 to 2
+     - Input beat s + 175, where s is the first beat of interval k - 1, and
+       interval -1 is taken to start at beat -8 (record 0 has deadline beat
+       167)
+
+The record is late when the closing beat of interval k + 15 comes at or after
+its deadline beat. It is on time when that closing beat is taken from the
+port 32 or more core cycles before the edge that takes the deadline beat.
+Between the two the outcome depends on cycle timing, and a testbench that
+compares LLRs keeps its streams out of that band, for example with 32 idle
+cycles after every closing beat.
+
+A late record is formed at its deadline beat with the scales left in its
+slot of the record memory. These are the scales of record k - 32, or for k
+below 32 those left from before the last core reset, which are undefined
+after power-up. Its slip states and beat count are exact. LATE counts the
+interval once, for both polarizations.
+
+At full rate, record k of 3 or more is late when intervals k - 2 to k + 15
+last 192 beats or more together, and on time when they last 160 beats or
+less. For records 0 to 2 the same holds for intervals k - 1 to k + 15 with
+176 and 144 beats, where interval -1 counts 8 beats. Intervals last more
+than 8 beats only after displaced markers, so a late record needs many of
+them close together.
+
+Status timing
+-------------
+
+Counting the ``core_clk`` edge that takes the closing beat of interval j
+from the port as edge 0, COUNT takes the gated counts of the windows that
+end with j at edge 6, and EST_X and EST_Y take their demap scale and phase
+factor at edge 19. A window whose gated count is below MIN_COUNT leaves the
+demap scale and phase factor as they are, except that a phase sum of 0 or
+less still sets the phase factor to 0. A read returns the value that the
+register holds just before the ``axi_clk`` edge at which its address is
+accepted.
 
 AXI4-Lite behaviour
 -------------------
@@ -491,8 +541,9 @@ input high. What each reset alone does:
      - Not accepted, and a response not yet given is dropped.
 
 No port accepts a transfer while the logic behind it is in reset. The record
-memories are not cleared by a reset, and the block never reads a record word
-that has not been written since the reset, except in the late case above.
+memories are not cleared by a reset. A record takes its scales from the
+record memory as current only once its window has completed since the
+reset, so a word from before the reset is used only by a late record.
 
 Partition ports
 ---------------

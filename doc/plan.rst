@@ -416,17 +416,29 @@ The wait
 The window of interval k runs from k - 16 to k + 15. At full rate with
 8-beat intervals and interval k starting at beat 8k, the last beat of k + 15
 enters at beat 8k + 127. The window sums, the reciprocal and the record
-memory write are done by about beat 8k + 150. The record is formed and sent
-one interval ahead of use, by beat 8k + 184, and the first beat of k is read
+memory write are done by about beat 8k + 150. The record is formed two
+intervals ahead of use, at beat 8k + 175, and sent during the interval
+before k, whose first beat is read at 8k + 184. The first beat of k is read
 at 8k + 192. We fix the wait at 192 beats (24 intervals), which leaves about
-30 cycles of margin at full rate and more with gaps (design review, DR-3).
+25 cycles of margin at full rate and more with gaps (design review, DR-3).
 
-A record is formed at the later of two events: the window of k + 15 is
-done, and interval k - 3 has left the back end, which empties the
-partition's staging register. If the window is not done when the readout of
-k - 1 starts, the record is formed late from the estimates left in its slot,
-and LATE counts it. Only a run of displaced markers that makes 17 intervals
-last some 176 beats can cause that.
+The record of k (3 or more) is formed at the input beat that reads out the
+last beat of interval k - 3, so that it reaches the partitions in time for
+the readout of k even at full rate. The first three records are formed once
+their window is done, or at an earlier deadline of their own. A record whose
+window is not done at its deadline is formed late from the estimates left in
+its slot, and LATE counts it. Only a run of displaced markers that makes 18
+intervals last 192 beats or more can cause that. The interface document
+gives the deadline of every record.
+
+The broadcast fetches a record from the record memory early, when the read
+side nears it, and reads its scales again until its window is done. A word
+in the record memory survives a core reset, and its tag may match a record
+of the new run, so the broadcast takes the scales as current only when the
+estimator's count of written records covers the record. At full rate a
+record's fetch must fit between two deadlines, eight cycles apart, while the
+estimator's leaving-term reads take two of every eight read cycles. The
+fetch therefore offers its first read in the cycle it starts.
 
 Estimator loop
 --------------
@@ -796,6 +808,7 @@ table above). They hold the reciprocal, S0 and the gate threshold to exact
 division, run the gate lock-out case of DR-6 (32 LSB level spacing, gate 4,
 floor 4 LSB², minimum count 128, a noiseless stretch and then 8 LSB of
 noise) to recovery, check the missing, early, late and single displaced
-markers, and run 125 intervals of random data. ``model/channel.py`` makes
+markers, hold the late records of random interval lengths to the deadline
+rule of the interface document, and run 125 intervals of random data. ``model/channel.py`` makes
 shaped 64QAM streams with noise, residual phase and slips for the
 testbench.

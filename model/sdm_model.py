@@ -15,6 +15,11 @@ WINDOW_INTERVALS = 32
 CENTER_OFFSET = 15
 HISTORY = 4096
 
+# Records 0 to 2 are fetched, and formed if they must, 17 beats before the readout of the
+# interval before them starts; interval -1 is taken to start 8 beats before interval 0
+EARLY_RECORDS = 3
+EARLY_LEAD = 17
+
 ID_VALUE = 0x5D4D0100
 
 REGISTER_DEFAULTS = {
@@ -45,6 +50,7 @@ REGISTER_MASKS = {
 @dataclass
 class Interval:
     index: int
+    start: int = 0
     length: int = 0
     pilot_first: bool = False
     pilot_position: int = NO_POSITION
@@ -93,8 +99,9 @@ def symbol_value(value):
 
 class SdmModel:
 
-    # One call of beat() is one valid beat. Window updates, thresholds and record broadcasts
-    # are taken as done before the beat that needs them, as at full rate with nominal framing.
+    # One call of beat() is one valid beat. The window, thresholds and estimates of an
+    # interval count as done from the beat after its closing beat, as when enough idle cycles
+    # follow the closing beat or the next beat that needs them is far enough away.
 
     def __init__(self, slip_states=2):
         if not 1 <= slip_states <= 4:
@@ -171,7 +178,8 @@ class SdmModel:
         self.read_interval = -1
         self.read_grid = 16
         self.read_priors = (0, 0, 0, 0)
-        self.left_back_end = -1
+        self.read_past = -1
+        self.next_record = 0
 
         self.intervals = {}
         self.windows = [{}, {}]
@@ -183,6 +191,7 @@ class SdmModel:
         index = self.closed_intervals
         interval = Interval(
             index=index,
+            start=self.beats_written,
             grid=self._grid(),
             thresholds=(self.thresholds[0][index % 2], self.thresholds[1][index % 2]),
         )
@@ -295,32 +304,45 @@ class SdmModel:
 
         self.closed_intervals += 1
         self.current = None
-        if index >= CENTER_OFFSET:
-            self._try_record(index - CENTER_OFFSET)
+        self._advance_records()
 
     # Record broadcast
 
-    def _try_record(self, record):
-        if record in self.records[0]:
-            return
-        if self.closed_intervals <= record + CENTER_OFFSET:
-            return
-        if record >= 3 and self.left_back_end < record - 3:
-            return
-        self._form_record(record)
+    def _early_deadline(self, record):
+        # Input beat at which record 0, 1 or 2 is formed if its window is not done by then
+        if record == 0:
+            return DELAY_BEATS - 8 - EARLY_LEAD
+        before = self.intervals.get(record - 1)
+        if before is None:
+            return None
+        return before.start + DELAY_BEATS - EARLY_LEAD
 
-    def _form_record(self, record):
+    def _advance_records(self):
+        # Records are formed in order. Record k of 3 or more is formed at the input beat that reads
+        # out the last beat of interval k - 3, and records 0 to 2 once their window is done or at
+        # their early deadline. A window closed by the beat in progress is not done yet.
+        while True:
+            record = self.next_record
+            done = self.closed_intervals > record + CENTER_OFFSET
+            if record < EARLY_RECORDS:
+                deadline = self._early_deadline(record)
+                due = done or (deadline is not None and self.beats_written >= deadline)
+            else:
+                due = self.read_past >= record - 3
+            if not due:
+                return
+            self._form_record(record, late=not done)
+            self.next_record += 1
+
+    def _form_record(self, record, late):
         grid = self._grid()
         slip_enable = self.registers[0x004] & 1
         slip_weight = self.registers[0x010] & 63
-        late = False
         for polarization in (0, 1):
             memory = self.memories[polarization]
             own = memory.framing(record)
             following = memory.framing(record + 1)
-            demap_scale, phase, tag = memory.estimate(record)
-            if tag != (record + CENTER_OFFSET) % 64:
-                late = True
+            demap_scale, phase, _ = memory.estimate(record)
 
             if slip_enable:
                 before = own["metrics"] if own["pilot_ok"] else [0] * 4
@@ -334,20 +356,17 @@ class SdmModel:
                 interval=record, states=states, scales=ring_scales(demap_scale, phase, grid),
                 length=own["length"], pilot_first=own["pilot_first"],
                 pilot_position=own["pilot_position"], demap_scale=demap_scale,
-                phase_factor=phase, late=False)
+                phase_factor=phase, late=late)
             self.records[polarization].pop(record - HISTORY, None)
 
+        # One count for the interval, whose records of both polarizations are late together
         if late:
             self.late_count = saturating_increment(self.late_count, 16)
-            for polarization in (0, 1):
-                self.records[polarization][record].late = True
 
     # Read side
 
     def _start_readout(self, index):
-        for record in (index, index + 1):
-            if record not in self.records[0]:
-                self._form_record(record)
+        assert self.next_record > index + 1, "records are formed before the readout needs them"
         self.read_interval = index
         self.read_grid = self._grid()
         self.read_priors = self._priors()
@@ -363,9 +382,6 @@ class SdmModel:
             record = self.records[polarization][index]
             llrs.append(demap_symbol(received, record.scales, self.read_priors, self.read_grid,
                                      record.states))
-        if position == self.intervals[index].length - 1:
-            self.left_back_end = index
-            self._try_record(index + 3)
         return int(pilot_beat), pack_llrs(llrs)
 
     # One valid beat
@@ -377,6 +393,9 @@ class SdmModel:
             entry = self.buffer[(self.beats_written - DELAY_BEATS) % BUFFER_WORDS]
             if entry[2] == 0:
                 self._start_readout(entry[1])
+            if entry[2] == self.intervals[entry[1]].length - 1:
+                self.read_past = entry[1]
+        self._advance_records()
 
         if self.current is None:
             self._open_interval()

@@ -454,6 +454,96 @@ def test_single_displaced_marker():
     assert 96 in pilot_beats
 
 
+# Record deadlines
+
+def marked_lengths(lengths, seed):
+    # Beats for intervals of the given lengths: an interval longer than 8 beats gets a
+    # displaced marker that restarts it
+    generator = random.Random(seed)
+    beats = []
+    for length in lengths:
+        marker = length - 8
+        for position in range(length):
+            beats.append((generator.getrandbits(256), int(position == marker)))
+    return beats
+
+
+def deadline_lates(lengths):
+    # Late records after the interface's rule, from the interval lengths alone
+    starts = [0]
+    for length in lengths:
+        starts.append(starts[-1] + length)
+    late = []
+    for record in range(len(lengths) - 15):
+        if record < 3:
+            deadline = (starts[record - 1] if record > 0 else -8) + 175
+        else:
+            deadline = starts[record - 2] + 191
+        if deadline >= starts[-1]:
+            break
+        if starts[record + 16] - 1 >= deadline:
+            late.append(record)
+    return late
+
+
+def formed_records(model, beats):
+    formed = []
+    form = model._form_record
+
+    def record_form(record, late):
+        formed.append((record, late, model.beats_written))
+        form(record, late)
+
+    model._form_record = record_form
+    for data, pilot in beats:
+        model.beat(data, pilot)
+    return formed
+
+
+def test_records_at_their_deadlines():
+    lengths = ([15] * 5 + [12] + [8] * 10 + [9, 14] + [8] * 20 + [15] * 6 + [13] + [8] * 20
+               + [15] * 6 + [14] + [8] * 20 + [15] * 9 + [8] * 30)
+    model = SdmModel()
+    formed = formed_records(model, marked_lengths(lengths, 41))
+    late = [record for record, is_late, _ in formed if is_late]
+    assert late == deadline_lates(lengths)
+    assert late[0] == 1 and 0 not in late and 2 not in late
+    assert model.read(0x048) == len(late)
+
+    # Records of 3 or more are formed at their deadline beat whether late or not
+    starts = [0]
+    for length in lengths:
+        starts.append(starts[-1] + length)
+    assert all(beat == starts[record - 2] + 191 for record, _, beat in formed if record >= 3)
+
+
+def test_random_lengths_meet_the_deadline_rule():
+    generator = random.Random(42)
+    for _ in range(20):
+        lengths = [generator.choice([8, 8, 9, 12, 15]) for _ in range(90)]
+        model = SdmModel()
+        formed = formed_records(model, marked_lengths(lengths, generator.randrange(1 << 30)))
+        assert [record for record, is_late, _ in formed if is_late] == deadline_lates(lengths)
+
+
+def test_word_from_before_reset_is_not_taken_as_current():
+    # After 120 intervals the slot of record 30 holds the scales of record 94, whose tag is
+    # that of record 30. Record 30 of the new run is formed from its own window.
+    stream = make_stream(960, seed=43, noise_rms=3.0)
+    model = SdmModel()
+    run(model, stream)
+    stale = model.memories[0].estimate(30)
+    assert stale[2] == (30 + 15) % 64
+    model.reset_core()
+    second = make_stream(8 * 60, seed=44, noise_rms=9.0)
+    run(model, second)
+    assert model.read(0x048) == 0
+    record = model.records[0][30]
+    assert not record.late
+    assert (record.demap_scale, record.phase_factor) != stale[:2]
+    assert (record.demap_scale, record.phase_factor) == model.memories[0].estimate(30)[:2]
+
+
 # Sustained traffic
 
 def test_sustained_random_data():

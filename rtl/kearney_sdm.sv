@@ -98,7 +98,7 @@ module kearney_sdm
   logic [15:0]  late_total;
   logic [31:0]  interval_total;
   logic [1:0]   late_events;
-  logic [1:0]   late_increment;
+  logic         late_interval;
   logic [4:0]   close_delay;
 
   // Partition interfaces, index q = partition
@@ -283,8 +283,9 @@ module kearney_sdm
     end
   end
 
-  // Status counters
-  assign late_increment = 2'(late_events[0]) + 2'(late_events[1]);
+  // Status counters; LATE counts intervals, and the records of both polarizations go late in
+  // the same cycle
+  assign late_interval = |late_events;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -299,10 +300,8 @@ module kearney_sdm
       if (missing_event && missing_total != 16'hFFFF) begin
         missing_total <= missing_total + 16'd1;
       end
-      if (17'(late_total) + 17'(late_increment) > 17'h0FFFF) begin
-        late_total <= 16'hFFFF;
-      end else begin
-        late_total <= late_total + 16'(late_increment);
+      if (late_interval && late_total != 16'hFFFF) begin
+        late_total <= late_total + 16'd1;
       end
       if (interval_close) begin
         interval_total <= interval_total + 32'd1;
@@ -359,6 +358,7 @@ module kearney_sdm
 
     sdm_sram_64x64 u_record_memory (
       .clk(core_clk),
+      .rst_n(core_reset_n),
       .write_enable(record_write_enable[p]),
       .write_address(record_write_address[p]),
       .write_data(record_write_data[p]),
@@ -382,7 +382,7 @@ module kearney_sdm
       .fetch_request(fetch_request[p]),
       .fetch_address(fetch_address[p]),
       .fetch_grant(fetch_grant[p]),
-      .record_read_data(record_read_data[p][63:29]),
+      .record_read_data(record_read_data[p][58:29]),
       .rec_ready_a(rec_ready[2*p]),
       .rec_ready_b(rec_ready[2*p+1]),
       .rec_valid(rec_valid[p]),
@@ -551,14 +551,17 @@ module kearney_sdm
     end
   end
 
-  framing_check: assert property (@(posedge core_clk)
-    !core_reset_n || stat_valid[0] == close_delay[4]);
+  // The checks are off while the reset input or its synchronized copy is low. The input comes
+  // from the pins, so it also keeps them off from a random start, before the synchronizer holds
+  // a defined value.
+  framing_check: assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_reset_n)
+    stat_valid[0] == close_delay[4]);
 
   polarization_check: assert property (@(posedge core_clk)
-    !core_reset_n || demap_start[0] == demap_start[1]);
+    disable iff (!core_rst_n || !core_reset_n)
+    demap_start[0] == demap_start[1]);
 
-  lockstep_check: assert property (@(posedge core_clk)
-    !core_reset_n || (&partition_llr_valid == |partition_llr_valid
-                      && &partition_llr_pilot == |partition_llr_pilot));
+  lockstep_check: assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_reset_n)
+    &partition_llr_valid == |partition_llr_valid && &partition_llr_pilot == |partition_llr_pilot);
 
 endmodule

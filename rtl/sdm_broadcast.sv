@@ -31,7 +31,7 @@ module sdm_broadcast
   output logic                  fetch_request,
   output logic [5:0]            fetch_address,
   input  logic                  fetch_grant,
-  input  logic [63:29]          record_read_data,
+  input  logic [58:29]          record_read_data,
 
   // Record words toward the polarization's two partitions
   input  logic                  rec_ready_a,
@@ -113,10 +113,12 @@ module sdm_broadcast
                            || read_lead <= 9'(RECORD_FETCH_LEAD) || read_lead[8]);
 
   // Reads: word 1 of the record, its word 0, and word 0 of the next record; a record whose word 1
-  // was stale reads it again while it waits to be formed
+  // was stale reads it again while it waits to be formed. The first read is offered in the cycle
+  // the fetch starts, so that a fetch that loses two cycles to the estimator's reads still ends
+  // within the eight cycles of an interval at full rate.
   assign read_in_flight = return_valid_first || return_valid_second;
   assign reread_request = fetched_full && fetched_stale && !read_in_flight && !form_start;
-  assign fetch_request = (fetch_active && issue_step != 2'd3) || reread_request;
+  assign fetch_request = fetch_start || (fetch_active && issue_step != 2'd3) || reread_request;
 
   always_comb begin
     case (fetch_active ? issue_step : 2'd0)
@@ -140,7 +142,7 @@ module sdm_broadcast
     end else begin
       if (fetch_start) begin
         fetch_active <= 1'b1;
-        issue_step <= 2'd0;
+        issue_step <= fetch_grant ? 2'd1 : 2'd0;
       end else if (fetch_grant) begin
         issue_step <= issue_step + 2'd1;
       end
@@ -159,8 +161,11 @@ module sdm_broadcast
         fetched_full <= 1'b0;
       end
 
+      // The record memory keeps its words over a core reset, so a word whose tag matches may
+      // still be from before it; the scales are current only once the estimator has written
+      // them, which it did before this read when the center index covers the record
       if (return_valid_second && return_step_second == 2'd0) begin
-        fetched_stale <= record_read_data[63:58] != fetch_index + 6'd15;
+        fetched_stale <= !center_done;
       end
 
       late_event <= form_start && fetched_stale;
@@ -340,6 +345,19 @@ module sdm_broadcast
     rec_data <= word_selected;
   end
 
+  // Checks run from the first edge after a reset has acted. The start value keeps them off in
+  // a simulation that begins from random register values, where the synchronized reset is
+  // itself undefined for the first edges.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Every word of a record is formed before the send reads it
   always_ff @(posedge word_clk) begin
     if (ring_write) begin
@@ -360,20 +378,20 @@ module sdm_broadcast
     end
   end
 
-  formed_check: assert property (@(posedge clk)
-    !rst_n || !send_active || send_word == 3'd5 || word_record[6*send_word +: 6] == send_record);
+  formed_check: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !send_active || send_word == 3'd5 || word_record[6*send_word +: 6] == send_record);
 
-  formed_first_check: assert property (@(posedge clk)
-    !rst_n || !send_start || word_record[5:0] == form_index);
+  formed_first_check: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !send_start || word_record[5:0] == form_index);
 
   // The send of a record begins before the read side starts its interval
   assign send_distance = beats_written - form_interval_start;
 
-  deadline_check: assert property (@(posedge clk)
-    !rst_n || !send_start || send_distance <= 9'(DELAY_BEATS) || send_distance[8]);
+  deadline_check: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !send_start || send_distance <= 9'(DELAY_BEATS) || send_distance[8]);
 
   // Records are sent in order
-  order_check: assert property (@(posedge clk)
-    !rst_n || !send_start || form_index + 6'd1 == fetch_index);
+  order_check: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !send_start || form_index + 6'd1 == fetch_index);
 
 endmodule

@@ -68,8 +68,21 @@ module sdm_delay_buffer
 
   assign read_data = read_upper ? read_upper_data : read_lower_data;
 
+  // Checks run from the first edge after a reset has acted. The start value keeps them off in
+  // a simulation that begins from random register values, where the synchronized reset is
+  // itself undefined for the first edges.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A word is read only after 192 beats have been written since reset, so it was written
-  unwritten_read_check: assert property (@(posedge clk) disable iff (!rst_n)
+  unwritten_read_check: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(read_issue && !primed));
 
 endmodule

@@ -493,14 +493,29 @@ module sdm_estimator
     end
   end
 
+  // Checks run from the first edge after a reset has acted. The start value keeps them off in
+  // a simulation that begins from random register values, where the synchronized reset is
+  // itself undefined for the first edges.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Both partitions close every interval in the same cycle
-  lockstep_check: assert property (@(posedge clk) !rst_n || stat_valid_a == stat_valid_b);
+  lockstep_check: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    stat_valid_a == stat_valid_b);
 
   // Intervals last at least eight cycles, so the loop edges are free for the next one
-  overlap_check: assert property (@(posedge clk) !rst_n || !(stat_valid_a && |stage));
+  overlap_check: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(stat_valid_a && |stage));
 
   // The center record's scales are written before the next ones arrive
-  pending_check: assert property (@(posedge clk)
-    !rst_n || !(demap_done && demap_centered && center_pending));
+  pending_check: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(demap_done && demap_centered && center_pending));
 
 endmodule

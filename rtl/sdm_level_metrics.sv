@@ -204,8 +204,19 @@ module sdm_level_metrics
     end
   end
 
-  // Exactly one role is the lowest, because ties go to the first one
-  lowest_check: assert property (@(posedge clk) lowest != 0 && (lowest & (lowest - 1)) == 0);
+  // Exactly one role is the lowest, because ties go to the first one. The stage has no reset and
+  // takes a value at every edge, so the check starts at the second edge; the start value keeps it
+  // off before that in a simulation that begins from random register values.
+  logic stage_written;
+
+  initial stage_written = 1'b0;
+
+  always_ff @(posedge clk) begin
+    stage_written <= 1'b1;
+  end
+
+  lowest_check: assert property (@(posedge clk) disable iff (!stage_written)
+    lowest != 0 && (lowest & (lowest - 1)) == 0);
 
   always_ff @(posedge clk) begin
     for (int role = 0; role < ROLES; role++) begin

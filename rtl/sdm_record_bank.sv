@@ -194,19 +194,32 @@ module sdm_record_bank
     end
   end
 
+  // Checks run from the first edge after a reset has acted. The start value keeps them off in
+  // a simulation that begins from random register values, where the synchronized reset is
+  // itself undefined for the first edges.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A record word while the staging register is full would overwrite a record not yet copied
-  staging_overrun_check: assert property (@(posedge clk) disable iff (!rst_n)
+  staging_overrun_check: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(rec_valid && staging_full));
 
   // The read side starts an interval, or reads ring scales, only from a bank that holds its record
-  late_record_check: assert property (@(posedge clk) disable iff (!rst_n)
+  late_record_check: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(frame_start && !loaded[frame_bank]));
 
-  bank_in_use_check: assert property (@(posedge clk) disable iff (!rst_n)
+  bank_in_use_check: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(ring_valid && !loaded[ring_bank]));
 
   // A record carries 8 to 15 beats and 1 to SLIP_STATES states
-  record_length_check: assert property (@(posedge clk) disable iff (!rst_n)
+  record_length_check: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(copy && (staging_control.framing.length < 4'd8
                || staging_control.count == '0 || 32'(staging_control.count) > SLIP_STATES)));
 

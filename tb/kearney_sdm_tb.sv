@@ -719,6 +719,19 @@ module kearney_sdm_tb;
     axi_read(during_addr, during_expected, during_mask, 0, 1'b0);
   endtask
 
+  // Short core reset right behind the last beat, while that beat is still in the front end.
+  // The stream must hold no beat that has yet to leave as LLRs, and no status is read.
+  task automatic core_pulse(input int cycles);
+    stream_entry_t entry;
+    entry = '0;
+    entry.reset = 1'b1;
+    for (int i = 0; i < cycles; i++) begin
+      stream_queue.push_back(entry);
+    end
+    stream_queue.push_back(random_beat(1'b0, 1'b1));
+    stream_queue.push_back(random_beat(1'b0, 1'b0));
+  endtask
+
   // Vector files
   task automatic load_expected(input string path);
     int           file;
@@ -799,6 +812,10 @@ module kearney_sdm_tb;
         "T": begin
           count = $sscanf(line.substr(2, line.len() - 1), "%d", values[0]);
           cycle_limit = cycle + longint'(values[0]) * 5 / 4 + 2000;
+        end
+        "K": begin
+          count = $sscanf(line.substr(2, line.len() - 1), "%d", values[0]);
+          core_pulse(int'(values[0]));
         end
         "W", "R", "X", "A", "C", "S", "Q", "F", "E": begin
           count = $sscanf(line.substr(2, line.len() - 1), "%h %h %h %h %h %h %h %h %h", values[0], values[1], values[2],

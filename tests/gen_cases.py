@@ -48,7 +48,8 @@ FULL = 0xFFFF_FFFF
 SETTLE = 72
 QUIET = 64
 AFTER = 8
-# Cycles from a closing beat at the pins to the estimates of its window, with margin
+# Cycles from a closing beat at the pins until the estimates and the record scales of its
+# window are in place, with margin
 ESTIMATE_WAIT = 32
 # A pause after a closing beat in which the window completes and its scales are written
 PAUSE = 48
@@ -77,6 +78,7 @@ class Case:
         self.ordinal = 0
         self.outputs = 0
         self.cycles = 0
+        self.late_before_reset = 0
         self.phase = 0
         self.since_beat = SETTLE
 
@@ -173,12 +175,23 @@ class Case:
             edge_read = f" {edge:x} {self.model.read(edge):x}"
             self.cycles += AXI_COST
         before = self.model.read(edge) if edge is not None else None
+        self.late_before_reset += self.model.late_count
         self.model.reset_core()
         assert edge is None or self.model.read(edge) != before, "the read at the reset edge must tell old from new"
         self.phase = 0
         self.commands.append(f"C {cycles:x} {during:x} {self.model.read(during):x} {FULL:x} "
                              f"{after:x} {self.model.read(after):x} {FULL:x}{edge_read}")
         self.cycles += cycles + 2 * AXI_COST
+
+    def short_core_reset(self, cycles):
+        # Right behind the last beat, which is still in the front end when the reset acts.
+        # No LLR may be on its way, so the delay buffer must not be primed yet.
+        assert self.model.beats_written < 192
+        self.late_before_reset += self.model.late_count
+        self.model.reset_core()
+        self.phase = 0
+        self.commands.append(f"K {cycles}")
+        self.cycles += cycles + 2
 
     def axi_reset(self, cycles, after=GRID, pending=None):
         # pending: (address, value) of a write whose response, and that of a
@@ -193,48 +206,77 @@ class Case:
         self.cycles += 2 * cycles + AXI_COST
         self.idle(AFTER)
 
-    # Framing after the plan's rules, kept apart from the model. Record k is formed
-    # late, with an outcome that depends on cycle timing, when intervals k - 1 to
-    # k + 15 last more than 160 beats together. A pause after the closing beat of
-    # k + 15 lets its window complete before the next beat, and the outcome is then
-    # exact as long as that beat comes before the one that reads out the last beat
-    # of k - 3, where the record is formed.
+    # Records and their deadlines after the interface's rules, kept apart from the model.
+    # Record k of 3 or more must be formed at the input beat that reads out the last beat
+    # of interval k - 3, and records 0 to 2 at input beat s + 175, where s is the first
+    # beat of interval k - 1 (-8 for k = 0). The record is late when the closing beat of
+    # interval k + 15 comes at or after that beat, and on time when it comes at least
+    # ESTIMATE_WAIT cycles before it. Between the two the outcome depends on cycle timing,
+    # which the vectors avoid. A late record takes the scales left in its slot, which must
+    # then have been written since power-up, because a gate-level run starts the record
+    # memories from random values.
 
-    def check_interval_lengths(self):
-        segments = [[]]
+    def segments(self):
+        """Intervals after each core reset as (first beat, closing beat), and the cycle of
+        each beat, counting only beats and idle cycles, so a lower bound."""
+        segments = [([], [])]
+        cycle = 0
         count = 0
-        length = 0
+        start = 0
         restarted = False
         for line in self.commands:
-            if line.startswith("C"):
-                segments.append([])
+            kind = line.split()[0]
+            if kind in ("C", "K"):
+                segments.append(([], []))
                 count = 0
-                length = 0
+                start = 0
                 restarted = False
-            if line.startswith("I") and segments[-1] and length == 0:
-                segments[-1][-1][1] += int(line.split()[1])
-            if not line.startswith("B"):
-                continue
-            if line.split()[1] == "1" and count != 0 and not restarted:
-                restarted = True
-                count = 0
-            length += 1
-            if count == 7:
-                segments[-1].append([length, 0])
-                count = 0
-                length = 0
-                restarted = False
-            else:
-                count += 1
-        for intervals in segments:
-            # Two intervals of 8 beats stand before interval 0
-            lengths = [8, 8] + [length for length, _ in intervals]
-            pauses = [0, 0] + [pause for _, pause in intervals]
-            for record in range(len(intervals) - 15):
-                beats = sum(lengths[record + 1:record + 18])
-                exact = pauses[record + 17] >= PAUSE and beats <= 191 - lengths[record]
-                assert beats <= 160 or exact, f"{self.name}: record {record}, 17 intervals last {beats} beats"
-        assert self.model.read(LATE) == 0
+            elif kind == "I":
+                cycle += int(line.split()[1])
+            elif kind == "B":
+                intervals, cycles = segments[-1]
+                beat = len(cycles)
+                cycles.append(cycle)
+                cycle += 1
+                if line.split()[1] == "1" and count != 0 and not restarted:
+                    restarted = True
+                    count = 0
+                if count == 7:
+                    intervals.append((start, beat))
+                    count = 0
+                    start = beat + 1
+                    restarted = False
+                else:
+                    count += 1
+        return segments
+
+    def check_deadlines(self):
+        late = 0
+        written = set()
+        for intervals, cycles in self.segments():
+            record = 0
+            while True:
+                if record == 0:
+                    deadline = -8 + 175
+                elif record < 3 and record - 1 < len(intervals):
+                    deadline = intervals[record - 1][0] + 175
+                elif record >= 3 and record - 2 < len(intervals):
+                    deadline = intervals[record - 2][0] + 191
+                else:
+                    break
+                if deadline >= len(cycles):
+                    break
+                window = record + 15
+                closing = intervals[window][1] if window < len(intervals) else None
+                if closing is None or closing >= deadline:
+                    assert record >= 32 or record % 32 in written, f"{self.name}: record {record} late on an unwritten slot"
+                    late += 1
+                else:
+                    slack = cycles[deadline] - cycles[closing]
+                    assert slack >= ESTIMATE_WAIT, f"{self.name}: record {record} decided by cycle timing"
+                record += 1
+            written |= {(window - 15) % 32 for window in range(15, len(intervals))}
+        assert late == self.late_before_reset + self.model.late_count, (late, self.model.late_count)
 
     # Output
 
@@ -242,7 +284,7 @@ class Case:
         self.commands.append("F")
 
     def save(self):
-        self.check_interval_lengths()
+        self.check_deadlines()
         self.idle(QUIET)
         self.sync()
         self.commands.append("E")
@@ -430,6 +472,11 @@ def core_reset():
     case.beats(channel(case, 101, **settings))
     case.core_reset(40, during=EST_Y, after=COUNT, edge=EST_Y)
 
+    # A reset of one cycle right behind the closing beat of an interval, which is
+    # still in the front end when the reset acts. It must neither close an
+    # interval nor reach the sums of the new interval 0.
+    case.beats(channel(case, 104, **settings))
+    case.short_core_reset(1)
     case.beats(channel(case, 330, **settings))
     case.status()
     case.read(PRIOR)
@@ -499,6 +546,29 @@ def gaps():
     case.save()
 
 
+def framed_beats(case, lengths, pause=0, noise=(6.0, 3.0)):
+    """Intervals of the given lengths, noisier in the first half, with a pause after the
+    closing beat of every interval when pause is set."""
+    total = sum(lengths)
+    noisy = make_stream(total // 2, case.random.randrange(1 << 30), shaping=0.02, noise_rms=noise[0],
+                        phase_rms=0.03)
+    quiet = make_stream(total - total // 2, case.random.randrange(1 << 30), shaping=0.02, noise_rms=noise[1],
+                        phase_rms=0.03)
+    data, pilot = place_markers(noisy.data + quiet.data, lengths, (80, 80))
+    closing = set()
+    beat = 0
+    for length in lengths:
+        beat += length
+        closing.add(beat - 1)
+
+    def gap():
+        gap.beat += 1
+        return pause if gap.beat - 1 in closing else 0
+
+    gap.beat = 0
+    case.beats((data, pilot), gap)
+
+
 def pilot_markers():
     case = Case("pilots", 5)
     case.write(PRIOR, shaped_priors())
@@ -511,14 +581,13 @@ def pilot_markers():
         return case.random.getrandbits(256)
 
     # Edits from the end backwards, so that earlier positions hold
-    # Three lost beats in a row bring 17 intervals to 157 beats, near the
-    # 160 beyond which a record may be formed late
+    # Two lost beats close together bring 18 intervals to 158 beats, near the
+    # 160 within which every record is formed in time at full rate
     edits = [
         (616, "spurious"),     # marker on a data beat at count 4, then the real one is ignored
         (560, "late_twice"),   # late marker, then a second displaced marker in the same interval
         (488, "missing"),
         (440, "late"),         # one beat inserted ahead of the pilot: restart at count 1
-        (376, "early"),
         (360, "early"),
         (344, "early"),        # one beat lost ahead of the pilot: restart at count 7
         (208, "missing"),
@@ -546,35 +615,45 @@ def pilot_markers():
         elif kind == "spurious":
             pilot[position - 4] = 1
     case.beats((data, pilot))
-    values = case.status()
-    assert values[REALIGN] >= 7 and values[MISSING] >= 3, values
 
-    # Six intervals of 15 beats and one of 12 stretch intervals k - 1 to k + 15
-    # to 178 and 182 beats for twelve records. Each of them is fetched before its
-    # window is done, because the read side nears it, and the window completes in
-    # the pause after its last interval, before the record is formed, so its
-    # scales must be read again. No record is late.
+    # More intervals, so that the record memory holds words of records 64 to 95
+    # when the core is reset below, whose tags equal those of records 0 to 31
+    case.beats(channel(case, 288, shaping=0.02, noise_rms=4.0, phase_rms=0.02))
+    values = case.status()
+    assert values[REALIGN] >= 6 and values[MISSING] >= 3, values
+    assert 112 <= values[INTERVALS] <= 140, values
+
+    # Six intervals of 15 beats and one of 12 stretch intervals k - 2 to k + 15
+    # to 190 beats for twelve records. Each of them is fetched before its window
+    # is done, because the read side nears it, and finds in its slot a word from
+    # before the reset with a matching tag. The window completes in the pause
+    # after its last interval, and the record must read its scales again. No
+    # record is late.
     case.core_reset(16, during=REALIGN, after=LATE)
-    lengths = [8] * 40 + [15] * 6 + [12] + [8] * 44
-    total = sum(lengths)
-    noisy = make_stream(total // 2, case.random.randrange(1 << 30), shaping=0.02, noise_rms=6.0, phase_rms=0.03)
-    quiet = make_stream(total - total // 2, case.random.randrange(1 << 30), shaping=0.02, noise_rms=3.0,
-                        phase_rms=0.03)
-    data, pilot = place_markers(noisy.data + quiet.data, lengths, (80, 80))
-    closing = set()
-    beat = 0
-    for length in lengths:
-        beat += length
-        closing.add(beat - 1)
+    framed_beats(case, [8] * 40 + [15] * 6 + [12] + [8] * 44, pause=PAUSE)
 
-    def gap():
-        gap.beat += 1
-        return PAUSE if gap.beat - 1 in closing else 0
-
-    gap.beat = 0
-    case.beats((data, pilot), gap)
+    # Two displaced markers three intervals apart, then full rate. The read side
+    # then starts records at another phase of the estimator's own reads, where a
+    # record fetch loses two cycles to them, and the broadcast must still keep
+    # up with intervals of eight beats.
+    framed_beats(case, [14, 8, 8, 9] + [8] * 44)
     values = case.status()
-    assert values[REALIGN] == 7 and values[LATE] == 0, values
+    assert values[REALIGN] == 9 and values[LATE] == 0, values
+
+    # Records at their deadlines, with a pause after every closing beat so that
+    # each window is complete before the next beat. Intervals 0 to 15 last 167
+    # beats, so record 0 is just in time (its window closes at beat 166, the
+    # deadline is beat 167), record 1 is just late (intervals 0 to 16 last 176
+    # beats) and record 2 just in time again. Further on, 18 intervals of 191
+    # beats keep twelve records just in time, 18 of 192 make twelve just late,
+    # and nine intervals of 15 beats make a longer run of late records. LATE
+    # counts each late interval once.
+    case.core_reset(16, during=LATE, after=LATE)
+    lengths = ([15] * 5 + [12] + [8] * 10 + [9, 14] + [8] * 20 + [15] * 6 + [13] + [8] * 20
+               + [15] * 6 + [14] + [8] * 20 + [15] * 9 + [8] * 30)
+    framed_beats(case, lengths, pause=PAUSE, noise=(5.0, 5.0))
+    values = case.status()
+    assert values[LATE] == case.model.late_count and values[LATE] >= 25, values
     case.save()
 
 
