@@ -2,7 +2,7 @@
 package sdm_pkg;
 
   // Slip states combined per symbol; 1 to 4 are supported
-  localparam int SLIP_STATES = 2;
+  localparam int SLIP_STATES = 1;
 
   // Stream geometry
   localparam int LANES = 4;
