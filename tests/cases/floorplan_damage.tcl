@@ -1,5 +1,5 @@
 # Bad floorplan for the floorplan check: an LLR pin on the south edge, an SRAM
-# turned away from the lanes, and a scan chain cut after its first flop
+# turned away from the lanes, and a scan chain cut at its first flop
 
 set block [ord::get_db_block]
 
@@ -20,16 +20,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Chain 0 cut
+# Chain 0 cut at its first flop, behind the port buffer
 set net [[$block findBTerm "scan_in\[0\]"] getNet]
-foreach iterm [$net getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    set first [$iterm getInst]
+for {set depth 0} {$depth < 4} {incr depth} {
+  set next ""
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      $iterm disconnect
+    } elseif {[$iterm isInputSignal]} {
+      set next [[[$iterm getInst] findITerm Y] getNet]
+    }
   }
-}
-set cut [[$first findITerm QN] getNet]
-foreach iterm [$cut getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    $iterm disconnect
+  if {$next eq ""} {
+    break
   }
+  set net $next
 }

@@ -1,0 +1,201 @@
+# KEARNEY-SDM build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+SIGNOFF ?= signoff
+OPENROAD ?= openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# The platform sets its own list, so ours goes on the command line. DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Synthesis also bars SLVT: ABC would take it wherever it is fastest, a third of all
+# cells. Timing repair may still swap critical cells to SLVT.
+SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
+
+PARTITION_SETTINGS = DESIGN_CONFIG=flow/sdm_partition/config.mk WORK_HOME=build/sdm_partition
+PARTITION_FLOW = $(ORFS) $(PARTITION_SETTINGS)
+PARTITION_SYNTH = $(ORFS_SYNTH) $(PARTITION_SETTINGS)
+PARTITION_RESULTS = build/sdm_partition/results/asap7/sdm_partition/base
+PARTITION_REPORTS = build/sdm_partition/reports/asap7/sdm_partition/base
+TOP_SETTINGS = DESIGN_CONFIG=flow/kearney_sdm/config.mk WORK_HOME=build/kearney_sdm
+TOP_FLOW = $(ORFS) $(TOP_SETTINGS)
+TOP_SYNTH = $(ORFS_SYNTH) $(TOP_SETTINGS)
+TOP_RESULTS = build/kearney_sdm/results/asap7/kearney_sdm/base
+TOP_REPORTS = build/kearney_sdm/reports/asap7/kearney_sdm/base
+
+LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+  $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+
+.PHONY: all
+all: partition-place top-synth
+
+# Stale stages
+# ORFS tracks its own inputs but not our hooks or outlines. A hook newer than the
+# database of its stage removes that database, and ORFS reruns from there.
+define stale
+	@for hook in $(2); do \
+	  if [ -e $(1) ] && [ $$hook -nt $(1) ]; then echo "$$hook changed: rerun from $(notdir $(1))"; rm -f $(1); fi; \
+	done
+endef
+
+# RTL snapshot
+# Synthesis reads a copy of the design's files, renewed only where a file changed.
+# An edit that lands while a later stage runs then cannot start a synthesis there,
+# which would miss the synthesis-only settings.
+define snapshot
+	@mkdir -p $(2)
+	@for file in $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)); do \
+	  cmp -s $$file $(2)/$$(basename $$file) || cp $$file $(2)/; \
+	done
+endef
+
+.PHONY: partition-stale
+partition-stale:
+	$(call stale,$(PARTITION_RESULTS)/2_1_floorplan.odb,flow/sdm_partition/outline.mk flow/sdm_partition/func.sdc flow/scripts/pins_partition.tcl flow/scripts/scan_swap.tcl)
+	$(call stale,$(PARTITION_RESULTS)/3_3_place_gp.odb,flow/scripts/scan_stitch.tcl flow/scripts/global_place_post.tcl)
+	$(call stale,$(PARTITION_RESULTS)/4_1_cts.odb,flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/wire_rc.tcl)
+
+# Partition stages
+.PHONY: partition-synth partition-floorplan partition-global-place partition-place partition-cts partition-route partition-final
+partition-synth: partition-stale
+	$(call snapshot,designs/sdm_partition.json,build/sdm_partition/rtl)
+	$(PARTITION_SYNTH) synth
+partition-floorplan: partition-synth
+	$(PARTITION_FLOW) floorplan
+partition-global-place: partition-synth
+	$(PARTITION_FLOW) 3_3_place_gp
+partition-place: partition-synth
+	$(PARTITION_FLOW) place
+	cp $(PARTITION_RESULTS)/3_place.odb build/sdm_partition/placed.odb
+partition-cts: partition-synth
+	$(PARTITION_FLOW) cts
+partition-route: partition-synth
+	$(PARTITION_FLOW) route
+partition-final: partition-synth
+	$(PARTITION_FLOW) finish
+
+# Partition views for the top, from the placed partition, one corner a session
+# (with both corners loaded, the fast view would get the slow clock-to-output)
+.PHONY: partition-abstract
+partition-abstract: partition-place
+	$(PARTITION_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+	$(PARTITION_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	$(PARTITION_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typical
+
+# Partition reports
+.PHONY: partition-cells partition-timing top-timing
+partition-cells: partition-synth
+	CHECK_ODB=$(PARTITION_RESULTS)/1_synth.odb $(OPENROAD) flow/scripts/cell_count.tcl
+partition-timing: partition-place
+	CHECK_ODB=$(PARTITION_RESULTS)/3_place.odb CHECK_SDC=flow/sdm_partition/func.sdc \
+	  LIB_FILES="$(SLOW_LIBS)" $(OPENROAD) flow/scripts/report_timing.tcl \
+	  | tee $(PARTITION_REPORTS)/placed_timing.txt
+
+.PHONY: top-stale
+top-stale:
+	$(call stale,$(TOP_RESULTS)/2_1_floorplan.odb,flow/kearney_sdm/outline.mk flow/kearney_sdm/func.sdc flow/scripts/pins_top.tcl flow/scripts/scan_swap.tcl flow/scripts/corridors_top.tcl flow/scripts/floorplan_post_top.tcl)
+	$(call stale,$(TOP_RESULTS)/3_3_place_gp.odb,flow/scripts/scan_stitch.tcl flow/scripts/global_place_post.tcl)
+	$(call stale,$(TOP_RESULTS)/4_1_cts.odb,flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/wire_rc.tcl)
+
+# Top stages
+# The top's netlist takes the partition as a black box from its slow view.
+.PHONY: top-netlist top-synth top-floorplan top-place
+top-netlist: partition-abstract
+	$(call snapshot,designs/kearney_sdm.json,build/kearney_sdm/rtl)
+	$(TOP_SYNTH) $(TOP_RESULTS)/1_2_yosys.v
+top-synth: top-netlist
+	$(TOP_SYNTH) synth
+top-floorplan: top-synth top-stale
+	$(TOP_FLOW) floorplan
+top-place: top-synth top-stale
+	$(TOP_FLOW) place
+top-timing: top-place
+	CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_SDC=flow/kearney_sdm/func.sdc \
+	  LIB_FILES="$(SLOW_LIBS) $(PARTITION_RESULTS)/sdm_partition_slow.lib" \
+	  $(OPENROAD) flow/scripts/report_timing.tcl | tee $(TOP_REPORTS)/placed_timing.txt
+
+# Floorplan and scan targets
+FLOORPLAN_ODB = build/sdm_partition/placed.odb
+
+.PHONY: check-floorplan check-floorplan-bad check-floorplan-top
+check-floorplan:
+	CHECK_ODB=$(FLOORPLAN_ODB) CHECK_CONFIG=flow/sdm_partition/config.mk \
+	  $(OPENROAD) flow/scripts/check_floorplan.tcl
+
+check-floorplan-top: top-place
+	CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_CONFIG=flow/kearney_sdm/config.mk \
+	  $(OPENROAD) flow/scripts/check_floorplan.tcl
+
+# The bad case damages a copy of the placed partition. The check must fail on it.
+check-floorplan-bad:
+	CHECK_ODB=$(FLOORPLAN_ODB) CHECK_DAMAGE=tests/cases/floorplan_damage.tcl \
+	  CHECK_CONFIG=flow/sdm_partition/config.mk \
+	  $(OPENROAD) flow/scripts/check_floorplan.tcl; \
+	status=$$?; \
+	if [ $$status -eq 0 ]; then echo "check-floorplan-bad: the check passed a damaged floorplan"; exit 1; fi; \
+	echo "check-floorplan-bad: the check failed as it must"
+
+# CI: the partition through global placement, held to its constraints, macros,
+# supplies and floorplan, then early sign-off on it. CI places a variant of its own
+# from the same netlist, without the timing- and routability-driven passes, which
+# judge nothing that CI checks and take most of the time.
+CI_RESULTS = build/sdm_partition/results/asap7/sdm_partition/ci
+CI_FLOW = $(PARTITION_FLOW) FLOW_VARIANT=ci SYNTH_NETLIST_FILES=$(PARTITION_RESULTS)/1_2_yosys.v \
+  GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+
+.PHONY: ci ci-function ci-partition ci-top cases
+ci: ci-function ci-partition ci-top
+
+# Model, bench and mutants at both levels, and the four-state reset check
+ci-function:
+	python3 -m pytest -q -p no:cacheprovider model
+	$(SIGNOFF) run signoff/sdm_partition.toml --only lock,design,bench,mutants \
+	  --out build/signoff_function_partition
+	$(SIGNOFF) run signoff/kearney_sdm.toml --only lock,design,bench,mutants \
+	  --out build/signoff_function_top
+	bash tests/reset_xcheck.sh
+
+# Bench vectors from the reference model
+cases:
+	python3 tests/gen_cases.py
+
+ci-partition: partition-synth
+	$(CI_FLOW) 3_3_place_gp
+	for mode in func shift; do \
+	  CHECK_ODB=$(CI_RESULTS)/3_3_place_gp.odb CHECK_SDC=flow/sdm_partition/$$mode.sdc \
+	    LIB_FILES="$(SLOW_LIBS)" $(OPENROAD) flow/scripts/ci_checks.tcl || exit 1; \
+	done
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(CI_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory check-floorplan-bad FLOORPLAN_ODB=$(CI_RESULTS)/3_3_place_gp.odb
+	$(SIGNOFF) run signoff/sdm_partition.toml --early $(CI_RESULTS)/3_3_place_gp.odb \
+	  --out build/signoff_early_partition_ci
+
+# The top's netlist, with the partition as a black box from the CI placement's view
+TOP_CI_RESULTS = build/kearney_sdm/results/asap7/kearney_sdm/ci
+ci-top: ci-partition
+	$(CI_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_3_place_gp CORNERS=slow
+	$(call snapshot,designs/kearney_sdm.json,build/kearney_sdm/rtl)
+	$(TOP_SYNTH) FLOW_VARIANT=ci PARTITION_VIEWS=$(CI_RESULTS) $(TOP_CI_RESULTS)/1_2_yosys.v
+	$(SIGNOFF) run signoff/kearney_sdm.toml --early $(TOP_CI_RESULTS)/1_2_yosys.v \
+	  --out build/signoff_early_top_ci
+
+# Early sign-off
+.PHONY: early-partition early-top
+early-partition: partition-place
+	$(SIGNOFF) run signoff/sdm_partition.toml --early build/sdm_partition/placed.odb \
+	  --out build/signoff_early_partition
+early-top: top-netlist
+	$(SIGNOFF) run signoff/kearney_sdm.toml --early $(TOP_RESULTS)/1_2_yosys.v \
+	  --out build/signoff_early_top
+
+.PHONY: clean-partition clean-top
+clean-partition:
+	rm -rf build/sdm_partition
+clean-top:
+	rm -rf build/kearney_sdm

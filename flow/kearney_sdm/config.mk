@@ -1,0 +1,64 @@
+# kearney_sdm flow settings
+
+export PLATFORM = asap7
+export DESIGN_NAME = kearney_sdm
+export DESIGN_NICKNAME = kearney_sdm
+
+# Sources, from the snapshot that synthesis takes, and constraints
+# The partition's own module is left out: its slow view stands in for it.
+TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/kearney_sdm.json"))["files"]))')
+export VERILOG_FILES = $(addprefix build/kearney_sdm/rtl/,$(filter-out sdm_partition.sv,$(notdir $(TOP_RTL))))
+export SDC_FILE = flow/kearney_sdm/func.sdc
+export FLOW_SDC = flow/kearney_sdm/func.sdc
+export FLOW_SCAN_EN_FREE = 1
+export ABC_CLOCK_PERIOD_IN_PS = 927.5
+
+# Hardened partition and record SRAMs
+# Synthesis takes the partition as a black box from its slow view. A black box made
+# from its RTL would carry its local parameters, which the netlist readers refuse.
+PARTITION_VIEWS ?= build/sdm_partition/results/asap7/sdm_partition/base
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PARTITION_VIEWS)/sdm_partition.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PARTITION_VIEWS)/sdm_partition_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners: synthesis at the slow one, repair at both
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_VIEWS)/sdm_partition_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_VIEWS)/sdm_partition_fast.lib
+export LAYER_PARASITICS_FILE = flow/scripts/wire_rc.tcl
+
+# Synthesis, as for the partition
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# Floorplan
+include flow/kearney_sdm/outline.mk
+export FOOTPRINT_TCL = flow/scripts/pins_top.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/floorplan_post_top.tcl
+export MACRO_PLACEMENT_TCL = flow/scripts/macros_top.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = flow/scripts/pdn_top.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement and scan
+export POST_GLOBAL_PLACE_TCL = flow/scripts/global_place_post.tcl
+export SCAN_CHAINS = core_clk {16 17} axi_clk {18}
+export SCAN_SYNCHRONIZED_PORTS = core_rst_n axi_rst_n
+export PLACE_DENSITY = 0.62
+export POST_DETAIL_PLACE_TCL = flow/scripts/detail_place_post.tcl
+
+# Clock tree and repair
+export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
+export POST_CTS_TCL = flow/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 40
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,2 @@
+# After detailed placement: supplies for the repair buffers
+global_connect

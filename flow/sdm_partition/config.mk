@@ -1,0 +1,60 @@
+# sdm_partition flow settings
+
+export PLATFORM = asap7
+export DESIGN_NAME = sdm_partition
+export DESIGN_NICKNAME = sdm_partition
+
+# Sources, from the snapshot that synthesis takes, and constraints
+export VERILOG_FILES = $(addprefix build/sdm_partition/rtl/,$(notdir $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/sdm_partition.json"))["files"]))')))
+export SDC_FILE = flow/sdm_partition/func.sdc
+export FLOW_SDC = flow/sdm_partition/func.sdc
+export FLOW_SCAN_EN_FREE = 1
+export ABC_CLOCK_PERIOD_IN_PS = 927.5
+
+# Delay-buffer SRAM, typical view only
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners: synthesis at the slow one, repair at both
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = flow/scripts/wire_rc.tcl
+
+# Synthesis
+# LVT comes first, so flops and clock buffers are LVT. Synthesis bars SLVT (see the
+# Makefile) and repair swaps only critical cells to it, to stay well under a quarter.
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# Floorplan
+include flow/sdm_partition/outline.mk
+export FOOTPRINT_TCL = flow/scripts/pins_partition.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = flow/scripts/macros_partition.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = flow/scripts/pdn_partition.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement and scan
+export POST_GLOBAL_PLACE_TCL = flow/scripts/global_place_post.tcl
+export SCAN_CHAINS = core_clk {0 1 2 3}
+export PLACE_DENSITY = 0.62
+export POST_DETAIL_PLACE_TCL = flow/scripts/detail_place_post.tcl
+
+# Clock tree and repair
+export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
+export POST_CTS_TCL = flow/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 40
+export HOLD_SLACK_MARGIN = 10

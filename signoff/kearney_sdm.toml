@@ -1,0 +1,48 @@
+include = "signoff/kearney_sdm.limits.toml"
+design = "designs/kearney_sdm.json"
+related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/kearney_sdm/results/asap7/kearney_sdm/base/1_2_yosys.v"
+odb = "build/kearney_sdm/results/asap7/kearney_sdm/base/6_final.odb"
+gds = "build/kearney_sdm/results/asap7/kearney_sdm/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/kearney_sdm/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/kearney_sdm/shift.sdc"]
+
+[[macro]]
+name = "sdm_partition"
+lef = "build/sdm_partition/results/asap7/sdm_partition/base/sdm_partition.lef"
+gds = "build/sdm_partition/results/asap7/sdm_partition/base/6_final.gds"
+lib = { slow = "build/sdm_partition/results/asap7/sdm_partition/base/sdm_partition_slow.lib", typical = "build/sdm_partition/results/asap7/sdm_partition/base/sdm_partition_typical.lib", fast = "build/sdm_partition/results/asap7/sdm_partition/base/sdm_partition_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each sampled by its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "while shifting, the synchronizer flops take SI and the reset inputs are not sampled"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
