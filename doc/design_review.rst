@@ -4,8 +4,12 @@ Design review
 The plan was reviewed twice before design work, by readers who had the
 requirements and the plan and nothing else. Each row below is a fault that
 the reviewers showed with a concrete case, the change made to the plan, and
-the test or run that covers it. The status column says what has been run so
-far and names the run.
+the test or run that covers it.
+
+Every bench run and model test named below passes on the present RTL (run S3
+in ``runs/function.rst``). The runs for DR-10 (placed slack of each loop stage
+and a measured loop latency), DR-11 (routed utilization) and DR-12 (corridor
+check on the routed top) have not been made yet.
 
 First review
 ------------
@@ -63,7 +67,7 @@ First review
      - high
      - Register floor on the threshold, estimate held below a register
        minimum count, pass-all threshold after reset.
-     - Bench run ``noiseless`` (noiseless stretch, then noise).
+     - Bench run ``gate_lock`` (noiseless stretch, then noise).
    * - DR-7
      - Window sums were not reset, so a core reset alone in traffic left
        old energy in the sums for good.
@@ -84,7 +88,7 @@ First review
      - One pilot point per polarization in a register; every record
        carries its interval's beat count; a displaced or missing marker
        flags the interval and its slip metrics are not used.
-     - Bench run ``markers`` (missing, early and late marker).
+     - Bench run ``pilots`` (missing, early and late marker).
    * - DR-10
      - Two dependent multiplies in one stage of the estimator loop cannot
        fit 730 ps at SS.
@@ -127,7 +131,7 @@ Second review
      - high
      - Below the minimum count the gate gets the pass-all scale, and only
        the demap scales are held.
-     - Model test of the case; bench run ``noiseless``.
+     - Model test of the case; bench run ``gate_lock``.
    * - R2-2
      - Pilots left as data LLRs and entered the noise statistics, and the
        FEC could not find them.
@@ -135,14 +139,14 @@ Second review
      - A strap marks the pilot lane on partitions 0 and 2; pilots are
        kept out of the statistics, their LLRs are zero, and ``llr_pilot``
        marks the beat.
-     - Bench runs ``workload`` and ``markers``.
+     - Bench runs ``workload`` and ``pilots``.
    * - R2-3
      - A late marker made a one-beat interval, so three records were in
        use at once with two registers.
      - high
      - A marker restarts the beat count without closing the interval,
        once an interval, so every interval has 8 to 15 beats.
-     - Model framing test; bench run ``markers``.
+     - Model framing test; bench run ``pilots``.
    * - R2-4
      - With gaps in the input, a new threshold reached the gate one
        interval early.

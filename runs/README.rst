@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is a run of the flow or of the sign-off command that decided
+something. Times are ps at SS, 0.63 V, 100 C with 5% OCV, from the flow's own
+reports unless the run is a sign-off run. Area is standard-cell area. The
+records below the table give cause and fix where a run changed the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level, RTL
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells, area
+   * - Y0
+     - partition, first RTL (before ``75eef75``)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 77,000 (Yosys, hierarchical)
+   * - P0
+     - partition, trial RTL (``f4f8c36``), ``SLIP_STATES`` 2
+     - detailed placement
+     - -70.9
+     - -2,405
+     -
+     - not routed
+     - not run
+     -
+   * - P1
+     - partition, as P0
+     - detailed placement
+     - -22.2
+     - -2,163
+     - -8.7
+     - not routed
+     - not run
+     - 55,418, 6,874 um2
+   * - T1
+     - top on P1's views, ``aa38021``
+     - detailed placement
+     - -262.5
+     - -372,476
+     - -44.8
+     - not routed
+     - not run
+     - 66,109, 8,127 um2
+   * - S2
+     - both levels, ``de3be60``, ``SLIP_STATES`` 2
+     - sign-off ``design,bench,coverage,mutants``
+     -
+     -
+     -
+     -
+     -
+     - mutants: top 29/30 (19/20), partition 30/30 (19/20)
+   * - S3
+     - both levels, ``5d38cab``, ``SLIP_STATES`` 1
+     - sign-off ``design,bench,coverage,mutants``
+     -
+     -
+     -
+     -
+     -
+     - mutants: top 28/30 (19/20), partition 30/30 (19/20)
+
+Records: ``sizing.rst`` (Y0 and the arithmetic that followed),
+``placement.rst`` (P0, P1, T1), ``function.rst`` (S2, S3).
