@@ -613,48 +613,76 @@ still in flight (design review, DR-4).
 Size
 ----
 
-These are the planned figures. The first synthesis counts cells per unit,
-``SLIP_STATES`` is then set within 1 to 4 to come nearest 112,000 placed
-cells, and this table is corrected to what was measured.
+The plan gave 24,000 cells a partition and 16,000 at the top, 112,000 in all.
+The first synthesis measured three times that in the partition, most of it in
+eight full-width level metrics per dimension and a 16-bit gate multiply in
+every lane. The gate then moved to the energy domain and the demap to a
+window of five levels. The table gives the planned figures beside what the
+present RTL maps to: ASAP7 cells at SS with RVT, mapped unit by unit in
+Yosys and ABC (``runs/sizing.rst``), and the flow's own counts of run P1 and T1
+for the levels.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 16 34
+   :widths: 44 14 14 28
 
    * - Part
-     - Cells
+     - Planned
+     - Measured
      - Notes
    * - Lane front end
      - 1,200
-     - Slicer, squares, gate, sums
+     - 2,239
+     - Slicer, squares, phase term, gate, sums
    * - Lane back end
      - 3,800
-     - Metric tables, min trees of ``SLIP_STATES`` states, saturation
-   * - Partition control, delay buffer, record and threshold registers,
-       scan
+     - 7,544
+     - Two 12 by 9 products, five-level metrics (2,200 a dimension),
+       slip combine (1,271 at two states)
+   * - Record bank, interval sum, buffer and framing control
      - 4,000
+     - 3,000
      -
    * - Partition
      - 24,000
-     - Two ``fakeregfile_128x64``
+     - 37,226
+     - ``SLIP_STATES`` 1 (39,572 at 2); the flow counted 51,502 at 2 (P1)
    * - Pilot unit
      - 1,500
+     - 1,998
      -
    * - Estimators
      - 2 × 4,500
-     - Window sums, reciprocal, ring scales
+     - 2 × 9,283
+     - Window sums, two reciprocals, threshold loop
+   * - Broadcast and ring scales
+     - in the next row
+     - 2 × 6,973
+     - Two ring scales a cycle, four products each
+   * - Demap-scale unit
+     -
+     - 2,232
+     - Shared by both estimators
    * - AXI4-Lite registers
      - 2,000
+     - 847
      -
-   * - Output bank, broadcast, synchronizers
+   * - Output bank, synchronizers
      - 3,500
+     - 486
      -
    * - Top
      - 16,000
-     - Two ``fakeregfile_64x64``
+     - 38,214
+     - Two ``fakeregfile_64x64``; the flow placed 66,109 cells (T1)
    * - Total
      - 112,000
-     - Ten SRAMs
+     - 187,118
+     - Four partitions and the top as mapped; 287,781 placed in P1 and T1
+
+``SLIP_STATES`` is 1, the accepted value nearest 112,000 cells: one slip state
+saves 2,346 cells a partition. The block is still well over the plan, and the
+size is open.
 
 Floorplan
 ---------
