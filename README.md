@@ -64,6 +64,8 @@ The test command, which CI runs, is
 It runs the model's tests, `signoff run --only lock,design,bench,mutants` at
 both levels, the partition through global placement with its constraint,
 macro, supply and floorplan checks, and `signoff run --early` on both levels.
+It took 43 minutes on commit `ac5aa8e` from a fresh clone, most of it in
+the mutant runs and the partition's synthesis and placement.
 
 | Target | What it builds |
 |---|---|
