@@ -1,4 +1,4 @@
-# Scan helpers shared by the stitch and the floorplan check
+# Scan procedures for the stitch and the floorplan check
 
 # Port behind an input pin, through buffers, inverters and clock gates
 proc source_port_of {iterm} {
