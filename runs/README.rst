@@ -54,6 +54,24 @@ records below the table give cause and fix where a run changed the design.
      - not routed
      - not run
      - 66,109, 8,127 um2
+   * - P2
+     - partition, ``5d38cab``, ``SLIP_STATES`` 1
+     - clock tree
+     - -54.9 (placed -10.3)
+     - -109.5 (placed -37.0)
+     - +15.5
+     - not routed
+     - not run
+     - 47,795 synthesized, 6,032 um2
+   * - T2
+     - top on P2's views, ``5d38cab``
+     - detailed placement
+     - -180.3
+     - -28,259
+     -
+     - not routed
+     - not run
+     - 55,649 synthesized, 7,310 um2
    * - S2
      - both levels, ``de3be60``, ``SLIP_STATES`` 2
      - sign-off ``design,bench,coverage,mutants``

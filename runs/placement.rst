@@ -23,16 +23,24 @@ netlist again with the flow's present settings and ended at::
 which is within the 46 ps (5% of the period) that this stage allows. The flow's
 hold WNS was -8.7 ps before the tree. The placed partition has 55,418 standard cells,
 6,874 um2 of them, and the core is 46.5% used by cells and SRAMs, against the
-53% that the outline expects after the tree, repair and routing. Which flow
-setting moved P0 to P1 was not recorded; P1's settings are the committed ones.
+53% that the outline expects after the tree, repair and routing. Between P0 and P1
+the stitch began to buffer every scan hop longer than 10 um: in P0 a 54 um hop
+loaded a functional QN net and cost 53 ps.
 
-A rerun on the RTL of ``de3be60`` (still ``SLIP_STATES`` 2) was in detailed
-placement when this record was written, with its worst path from the
-``scan_en`` port into a back-end metric register::
+P2: partition on the present RTL
+--------------------------------
 
-   Startpoint: scan_en (input port clocked by core_clk)
-   Endpoint: g_back[1].u_lane/g_dimension[1].u_metrics/near_4[0][4]$_DFF_P_
-                                   -29.63   slack (VIOLATED)
+P2 synthesized commit ``5d38cab`` (``SLIP_STATES`` 1, 47,795 cells, 6,032 um2)
+into a smaller outline of 81.76 um by 191.7 um, sized the same way. With the
+project's own report (``flow/scripts/report_timing.tcl``, functional SDC) it
+ended detailed placement at WNS -10.3 ps, TNS -37.0 ps, six endpoints, all in
+the lane front ends' phase-term and cross-square stages. After the clock tree
+(278 to 353 ps of insertion, 1,841 hold buffers) it ended at WNS -54.9 ps, TNS
+-109.5 ps, hold +15.5 ps. Both failing paths run from the raw ``sym_valid``
+port into the enables of the back-end configuration clock gates, whose clock
+arrives about 185 ps before the mean register arrival that the port budget
+counts from. The fix is in the RTL: take the registered valid into those
+enables. SLVT was 2.5% of cells after the tree.
 
 T1: top
 -------
@@ -56,6 +64,19 @@ About 350 um of wire after the partition's own 178 ps leaves no room in the
 budget. The fix is structural: take each partition chain through a top
 register in the west column before its port, or give the chains of the east
 partitions pins of their own nearer the north-west corner. It is open.
+
+T2 placed the top of ``5d38cab`` (55,649 synthesized cells) on P2's post-tree
+views in a die of 355.2 um by 246.0 um, 1.44 to 1, with 33 M7 corridors
+holding 33.5% of the tracks. With ideal top clocks it ended at WNS -180.3 ps,
+TNS -28,259 ps. The worst paths:
+
+- the south-strip ``input_pilot`` register to the framing and closed-interval
+  registers in the band, about 200 um of wire and a high-fanout enable
+  (-180 ps): needs a register stage at the band;
+- partition 3's scan ports to the west pins in functional mode (-135 ps);
+- the closed-interval gate into the estimator (-88 ps), the pilot unit
+  (-73 ps), the reciprocal (-59 ps) and partition 1 into the estimator
+  (-67 ps).
 
 Not run
 -------

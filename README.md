@@ -29,13 +29,13 @@ been routed. Nothing is signed off. The function figures come from commit
 | Bench against the reference model | every run passes | 10 of 10 runs pass | S3 |
 | Mutants, all / control | 26 of 30 / 14 of 20 | top 28 / 19, partition 30 / 19 | S3 |
 | Coverage, lines / branches | 90% / 90% | top 100% / 99.1%, partition 100% / 98.4% | S3 |
-| Partition setup at SS after placement | within about 5% (-46 ps) | -22.2 ps, TNS -2,163 ps | P1 |
-| Top setup at SS after placement | met | -262.5 ps, TNS -372,476 ps | T1 |
-| Partition cells | about 24,000 (ceiling 48,000) | 51,502 synthesized, 55,418 placed | P1 |
-| Top cells | about 16,000 (ceiling 32,000) | 66,109 placed | T1 |
+| Partition setup at SS after placement | within about 5% (-46 ps) | -10.3 ps, TNS -37.0 ps; -54.9 ps after the tree | P2 |
+| Top setup at SS after placement | met | -180.3 ps, TNS -28,259 ps (ideal top clocks) | T2 |
+| Partition cells | about 24,000 (ceiling 48,000) | 47,795 synthesized | P2 |
+| Top cells | about 16,000 (ceiling 32,000, 48,000 synthesized) | 55,649 synthesized | T2 |
 | Total placed cells | about 112,000 | 287,781 (4 x 55,418 + 66,109) | P1, T1 |
-| Partition utilization | 53% routed | 46.5% placed (not routed) | P1 |
-| Die | near 1.5:1 | 364.9 um by 251.4 um, 1.45:1 | T1 |
+| Partition utilization | 53% routed | 46.2% placed, 48.1% after the tree | P2 |
+| Die | near 1.5:1 | 355.2 um by 246.0 um, 1.44:1 | T2 |
 | Estimator loop | at most 12 cycles | 12 by the stage table, not yet measured by script | |
 | Routing, DRC, LVS, IR drop, power, hold at FF | see the specification | not run | |
 | ECO revision at 888.9 ps | within 4% of cells | not started | |
@@ -44,9 +44,8 @@ Run S3 is `signoff run --only design,bench,coverage,mutants` at both levels on
 commit `5d38cab`. The measured cell counts are about 2.5 times the plan's. The
 level metrics of the lane back ends and the exact estimator and ring-scale
 arithmetic at the top are most of it (`runs/sizing.rst`). `SLIP_STATES` is now
-1, the accepted value nearest 112,000 cells. Runs P1 and T1 placed the trial
-RTL with `SLIP_STATES = 2`, before the fixes of `de3be60`, and are to be
-repeated on the present RTL.
+1, the accepted value nearest 112,000 cells. Runs P2 and T2 placed the present
+RTL; P1 and T1 placed the trial RTL with `SLIP_STATES = 2`.
 
 Open items are listed in `signoff/pending`, each with its figure.
 
