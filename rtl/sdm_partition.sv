@@ -66,7 +66,6 @@ module sdm_partition
 
   // Front end configuration and thresholds
   grid_multiples_t                    cfg_multiples;
-  logic                               grid_clk;
   grid_multiples_t                    grid_slice;
   grid_multiples_t                    grid_error;
   logic [1:0]                         threshold_clk;
@@ -98,7 +97,6 @@ module sdm_partition
   logic [FRAME_BITS-1:0]              frame_pilot_position;
 
   // Back end configuration and beat control, stages 1 to 9
-  logic [1:0]                         back_clk;
   grid_multiples_t                    back_grid [2];
   logic [PRIORS*PRIOR_BITS-1:0]       back_priors [2];
   grid_multiples_t                    slice_grid;
@@ -164,15 +162,12 @@ module sdm_partition
   assign front_sample = sym_valid && (input_valid ? beat_last : beat_first);
   assign cfg_multiples = grid_multiples(cfg_grid);
 
-  sdm_clock_gate u_grid_gate (
-    .clk(core_clk),
-    .enable(front_sample),
-    .test_enable(scan_en),
-    .gated_clk(grid_clk)
-  );
-
-  always_ff @(posedge grid_clk) begin
-    grid_slice <= cfg_multiples;
+  // The grid step is a register with an enable, not behind a clock gate: its enable comes from
+  // sym_valid at the pins, and a clock gate's enable would lose the clock tree's insertion delay
+  always_ff @(posedge core_clk) begin
+    if (front_sample) begin
+      grid_slice <= cfg_multiples;
+    end
   end
 
   // The error stage runs one beat behind the slice
@@ -285,21 +280,17 @@ module sdm_partition
     .sample_bank(back_sample_bank)
   );
 
-  // Back end grid step and priors, one register per bank
+  // Back end grid step and priors, one register per bank, with enables rather than clock gates
+  // for the same reason as the front end's grid step
   for (genvar b = 0; b < 2; b++) begin : g_back_config
     grid_multiples_t              grid_value;
     logic [PRIORS*PRIOR_BITS-1:0] prior_setting;
 
-    sdm_clock_gate u_back_gate (
-      .clk(core_clk),
-      .enable(back_sample && back_sample_bank == 1'(b)),
-      .test_enable(scan_en),
-      .gated_clk(back_clk[b])
-    );
-
-    always_ff @(posedge back_clk[b]) begin
-      grid_value <= cfg_multiples;
-      prior_setting <= cfg_prior;
+    always_ff @(posedge core_clk) begin
+      if (back_sample && back_sample_bank == 1'(b)) begin
+        grid_value <= cfg_multiples;
+        prior_setting <= cfg_prior;
+      end
     end
 
     assign back_grid[b] = grid_value;
