@@ -80,13 +80,20 @@ partition-route: partition-synth
 partition-final: partition-synth
 	$(PARTITION_FLOW) finish
 
-# Partition views for the top, from the placed partition, one corner a session
-# (with both corners loaded, the fast view would get the slow clock-to-output)
+# Partition views for the top, from the routed partition, one corner a session
+# (with several corners loaded, the fast view would get the slow clock-to-output)
+corner_libs = $(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)) \
+  $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+
 .PHONY: partition-abstract
-partition-abstract: partition-place
-	$(PARTITION_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
-	$(PARTITION_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
-	$(PARTITION_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typical
+partition-abstract: partition-final
+	for corner in slow fast typical; do \
+	  case $$corner in slow) libs="$(call corner_libs,SS)";; fast) libs="$(call corner_libs,FF)";; \
+	    *) libs="$(call corner_libs,TT)";; esac; \
+	  VIEW_ODB=$(PARTITION_RESULTS)/6_final.odb VIEW_SPEF=$(PARTITION_RESULTS)/6_final.spef \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(PARTITION_RESULTS) LIB_FILES="$$libs" \
+	    $(OPENROAD) flow/scripts/partition_view.tcl > $(PARTITION_REPORTS)/view_$$corner.log || exit 1; \
+	done
 
 # Partition reports
 .PHONY: partition-cells partition-timing top-timing
@@ -155,11 +162,22 @@ ci: ci-function ci-partition ci-top
 # Model, bench and mutants at both levels, and the four-state reset check
 ci-function:
 	python3 -m pytest -q -p no:cacheprovider model
-	$(SIGNOFF) run signoff/sdm_partition.toml --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/sdm_partition.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff_function_partition
-	$(SIGNOFF) run signoff/kearney_sdm.toml --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/kearney_sdm.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff_function_top
 	bash tests/reset_xcheck.sh
+	$(MAKE) --no-print-directory loop-latency loop-latency-bad
+
+# Estimator loop latency in cycles, at most 12; the bad case holds it to 11 and must fail
+.PHONY: loop-latency loop-latency-bad
+loop-latency:
+	bash tests/loop_latency.sh
+
+loop-latency-bad:
+	bash tests/loop_latency.sh --limit 11 --out build/loop_latency_bad; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "loop-latency-bad: expected exit 1, got $$status"; exit 1; fi; \
+	echo "loop-latency-bad: the check failed as it must"
 
 # Bench vectors from the reference model
 cases:
