@@ -62,3 +62,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 10
+
+# Final report
+export PRE_FINAL_REPORT_TCL = flow/scripts/final_pre_top.tcl

@@ -64,6 +64,32 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# axi_clk reaches the west column's few registers far sooner than core_clk reaches the
+# die, and the two are timed as one synchronous pair, so its root is delayed to the mean
+# core_clk arrival at the slow corner.
+if {[llength [get_clocks -quiet axi_clk]]} {
+  set port_net [[$block findBTerm axi_clk] getNet]
+  set pin_box [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
+  set micron [$block getDbUnitsPerMicron]
+  set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $micron + 3}]
+  set root_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $micron}]
+  set step 0
+  while {$step < 24} {
+    set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}]
+    if {$gap < 20} {
+      break
+    }
+    set name axi_clk_delay_$step
+    insert_buffer -net [$port_net getName] -buffer_cell BUFx4f_ASAP7_75t_L \
+      -location [list $root_x $root_y] \
+      -buffer_name $name -net_name ${name}_out
+    set port_net [[$block findBTerm axi_clk] getNet]
+    estimate_parasitics -placement
+    incr step
+  }
+  utl::info FLW 933 "axi_clk delayed by $step buffers, [format %.1f $gap] ps short of the core_clk mean"
+}
+
 # Setup and hold repair, then legal places for the new cells
 repair_timing_helper
 detailed_placement

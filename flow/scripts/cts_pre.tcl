@@ -2,10 +2,11 @@
 
 # The tree builder would give the SRAMs a macro tree of their own, clocked well
 # ahead of the flops. Their clock pins are hung on the register tree afterwards.
+# The partitions stay on the macro tree, which allows for their insertion delay.
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock]} {
+  if {![$master isBlock] || ![string match fakeregfile* [$master getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {

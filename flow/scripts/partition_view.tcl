@@ -1,0 +1,26 @@
+# Partition timing view of one corner, and its abstract LEF
+# Environment: VIEW_ODB, VIEW_SPEF, VIEW_CORNER, LIB_FILES, VIEW_DIR. One corner a session,
+# because with several loaded the fast view takes the slow clock-to-output.
+
+# Scan enable stays free, so that the view keeps the shift arcs for the top's shift mode
+set ::env(PARTITION_VIEW) 1
+set ::env(FLOW_SCAN_EN_FREE) 1
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(VIEW_ODB)
+read_spef $::env(VIEW_SPEF)
+set ::clock_tree_built 1
+read_sdc flow/sdm_partition/func.sdc
+set_propagated_clock [all_clocks]
+
+# The view carries the partition's own insertion delay; the top adds its tree's
+set_clock_latency -source 0 [all_clocks]
+
+set corner $::env(VIEW_CORNER)
+write_timing_model -library_name sdm_partition_$corner \
+  $::env(VIEW_DIR)/sdm_partition_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/sdm_partition.lef
+}
+report_clock_latency -include_internal_latency
