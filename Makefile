@@ -36,12 +36,15 @@ SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_
 all: partition-place top-synth
 
 # Stale stages
-# ORFS tracks its own inputs but not our hooks or outlines. A hook newer than the
-# database of its stage removes that database, and ORFS reruns from there.
+# ORFS tracks its own inputs by date, but not our hooks or outlines. Each stage's
+# database keeps a stamp of its hooks' content; when the content changes, the database
+# is removed and ORFS reruns from there.
 define stale
-	@for hook in $(2); do \
-	  if [ -e $(1) ] && [ $$hook -nt $(1) ]; then echo "$$hook changed: rerun from $(notdir $(1))"; rm -f $(1); fi; \
-	done
+	@stamp=$(1).inputs; sum=$$(cat $(2) | sha1sum | cut -c1-40); \
+	if [ -e $(1) ] && [ -e $$stamp ] && [ "$$(cat $$stamp)" != "$$sum" ]; then \
+	  echo "inputs of $(notdir $(1)) changed: rerun from there"; rm -f $(1); \
+	fi; \
+	mkdir -p $(dir $(1)); echo $$sum > $$stamp
 endef
 
 # RTL snapshot
@@ -85,14 +88,27 @@ partition-final: partition-synth
 corner_libs = $(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)) \
   $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
 
-.PHONY: partition-abstract
+.PHONY: partition-abstract partition-early-views
 partition-abstract: partition-final
+	$(MAKE) --no-print-directory partition-views VIEW_ODB=$(PARTITION_RESULTS)/6_final.odb \
+	  VIEW_SPEF=$(PARTITION_RESULTS)/6_final.spef VIEW_DIR=$(PARTITION_RESULTS)
+
+# Early views from the placed partition, which let the top start before the partition is
+# routed. Their LEF lacks the routed layers' obstructions, so the top is routed only on
+# the routed partition's views.
+partition-early-views: partition-place
+	mkdir -p build/sdm_partition/early
+	$(MAKE) --no-print-directory partition-views VIEW_ODB=$(PARTITION_RESULTS)/3_place.odb \
+	  VIEW_SPEF= VIEW_DIR=build/sdm_partition/early
+
+.PHONY: partition-views
+partition-views:
 	for corner in slow fast typical; do \
 	  case $$corner in slow) libs="$(call corner_libs,SS)";; fast) libs="$(call corner_libs,FF)";; \
 	    *) libs="$(call corner_libs,TT)";; esac; \
-	  VIEW_ODB=$(PARTITION_RESULTS)/6_final.odb VIEW_SPEF=$(PARTITION_RESULTS)/6_final.spef \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(PARTITION_RESULTS) LIB_FILES="$$libs" \
-	    $(OPENROAD) flow/scripts/partition_view.tcl > $(PARTITION_REPORTS)/view_$$corner.log || exit 1; \
+	  VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(VIEW_SPEF) VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) \
+	    LIB_FILES="$$libs" $(OPENROAD) flow/scripts/partition_view.tcl \
+	    > $(VIEW_DIR)/view_$$corner.log || exit 1; \
 	done
 
 # Partition reports
@@ -111,21 +127,49 @@ top-stale:
 	$(call stale,$(TOP_RESULTS)/4_1_cts.odb,flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/wire_rc.tcl)
 
 # Top stages
-# The top's netlist takes the partition as a black box from its slow view.
-.PHONY: top-netlist top-synth top-floorplan top-place
-top-netlist: partition-abstract
+# The top's netlist takes the partition as a black box from a view of its ports, written
+# from the partition's floorplan, so that it is synthesized once whatever the partition's
+# later views. The early run places the top on the placed partition's views, before the
+# partition is routed; the base run takes the routed partition's views.
+TOP_NETLIST = build/kearney_sdm/results/asap7/kearney_sdm/netlist/1_2_yosys.v
+TOP_BASE = $(TOP_FLOW) SYNTH_NETLIST_FILES=$(TOP_NETLIST)
+TOP_EARLY = $(TOP_FLOW) FLOW_VARIANT=early SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
+  PARTITION_VIEWS=build/sdm_partition/early
+
+.PHONY: partition-port-view top-netlist top-synth top-floorplan top-place top-cts top-route top-final
+partition-port-view: partition-floorplan
+	mkdir -p build/sdm_partition/ports
+	VIEW_ODB=$(PARTITION_RESULTS)/2_1_floorplan.odb VIEW_SPEF= VIEW_CORNER=slow \
+	  VIEW_DIR=build/sdm_partition/ports LIB_FILES="$(call corner_libs,SS)" \
+	  $(OPENROAD) flow/scripts/partition_view.tcl > build/sdm_partition/ports/view_slow.log
+top-netlist: partition-port-view
 	$(call snapshot,designs/kearney_sdm.json,build/kearney_sdm/rtl)
-	$(TOP_SYNTH) $(TOP_RESULTS)/1_2_yosys.v
-top-synth: top-netlist
-	$(TOP_SYNTH) synth
+	$(TOP_SYNTH) FLOW_VARIANT=netlist PARTITION_VIEWS=build/sdm_partition/ports $(TOP_NETLIST)
+top-synth: top-netlist partition-abstract
+	$(TOP_BASE) synth
 top-floorplan: top-synth top-stale
-	$(TOP_FLOW) floorplan
+	$(TOP_BASE) floorplan
 top-place: top-synth top-stale
-	$(TOP_FLOW) place
+	$(TOP_BASE) place
+top-cts: top-synth top-stale
+	$(TOP_BASE) cts
+top-route: top-synth top-stale
+	$(TOP_BASE) route
+top-final: top-synth top-stale
+	$(TOP_BASE) finish
 top-timing: top-place
 	CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_SDC=flow/kearney_sdm/func.sdc \
 	  LIB_FILES="$(SLOW_LIBS) $(PARTITION_RESULTS)/sdm_partition_slow.lib" \
 	  $(OPENROAD) flow/scripts/report_timing.tcl | tee $(TOP_REPORTS)/placed_timing.txt
+
+# Early top placement on the placed partition's views
+EARLY_RESULTS = build/kearney_sdm/results/asap7/kearney_sdm/early
+.PHONY: top-early
+top-early: top-netlist partition-early-views
+	$(TOP_EARLY) place
+	CHECK_ODB=$(EARLY_RESULTS)/3_place.odb CHECK_SDC=flow/kearney_sdm/func.sdc \
+	  LIB_FILES="$(SLOW_LIBS) build/sdm_partition/early/sdm_partition_slow.lib" \
+	  $(OPENROAD) flow/scripts/report_timing.tcl > build/kearney_sdm/early_timing.txt
 
 # Floorplan and scan targets
 FLOORPLAN_ODB = build/sdm_partition/placed.odb

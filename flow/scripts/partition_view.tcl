@@ -1,5 +1,5 @@
 # Partition timing view of one corner, and its abstract LEF
-# Environment: VIEW_ODB, VIEW_SPEF, VIEW_CORNER, LIB_FILES, VIEW_DIR. One corner a session,
+# Environment: VIEW_ODB, VIEW_SPEF (empty before routing), VIEW_CORNER, LIB_FILES, VIEW_DIR. One corner a session,
 # because with several loaded the fast view takes the slow clock-to-output.
 
 # Scan enable stays free, so that the view keeps the shift arcs for the top's shift mode
@@ -9,7 +9,13 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(VIEW_ODB)
-read_spef $::env(VIEW_SPEF)
+if {$::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
+  source flow/scripts/wire_rc.tcl
+  estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 read_sdc flow/sdm_partition/func.sdc
 set_propagated_clock [all_clocks]
