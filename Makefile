@@ -93,12 +93,12 @@ partition-abstract: partition-final
 	$(MAKE) --no-print-directory partition-views VIEW_ODB=$(PARTITION_RESULTS)/6_final.odb \
 	  VIEW_SPEF=$(PARTITION_RESULTS)/6_final.spef VIEW_DIR=$(PARTITION_RESULTS)
 
-# Early views from the placed partition, which let the top start before the partition is
-# routed. Their LEF lacks the routed layers' obstructions, so the top is routed only on
+# Early views from the partition after its clock tree, which let the top start before the
+# partition is routed. Their LEF lacks the routed layers' obstructions, so the top is routed only on
 # the routed partition's views.
-partition-early-views: partition-place
+partition-early-views: partition-cts
 	mkdir -p build/sdm_partition/early
-	$(MAKE) --no-print-directory partition-views VIEW_ODB=$(PARTITION_RESULTS)/3_place.odb \
+	$(MAKE) --no-print-directory partition-views VIEW_ODB=$(PARTITION_RESULTS)/4_cts.odb \
 	  VIEW_SPEF= VIEW_DIR=build/sdm_partition/early
 
 .PHONY: partition-views
@@ -192,6 +192,54 @@ check-floorplan-bad:
 	if [ $$status -eq 0 ]; then echo "check-floorplan-bad: the check passed a damaged floorplan"; exit 1; fi; \
 	echo "check-floorplan-bad: the check failed as it must"
 
+# Specification targets: utilization, channels, SLVT, placed cells, M7 corridors
+TARGET_PARTITION_ODB = $(PARTITION_RESULTS)/6_final.odb
+TARGET_TOP_ODB = $(TOP_RESULTS)/6_final.odb
+TARGET_ONLY =
+TARGET_SETTINGS = TARGET_PARTITION_ODB=$(TARGET_PARTITION_ODB) TARGET_TOP_ODB=$(TARGET_TOP_ODB) \
+  TARGET_ONLY=$(TARGET_ONLY)
+
+.PHONY: check-targets check-targets-bad
+check-targets:
+	$(TARGET_SETTINGS) $(OPENROAD) flow/scripts/check_targets.tcl
+
+# The bad case damages the loaded levels in memory. Every item judged must fail.
+check-targets-bad:
+	@output=$$($(TARGET_SETTINGS) TARGET_DAMAGE=tests/cases/targets_damage.tcl \
+	  $(OPENROAD) flow/scripts/check_targets.tcl 2>&1); \
+	status=$$?; \
+	echo "$$output" | grep -e '^TARGET' -e '^damage'; \
+	if [ $$status -eq 0 ] || ! echo "$$output" | grep -q '^TARGET [^ ]* FAIL ' \
+	    || echo "$$output" | grep -q -e '^TARGET [^ ]* PASS ' -e 'not judged'; then \
+	  echo "check-targets-bad: an item passed or was not judged on a damaged design"; exit 1; \
+	fi; \
+	echo "check-targets-bad: every item judged failed as it must"
+
+# Estimator loop: setup slack of each stage at SS, the partition's stages and the top's
+LOOP_PARTITION_ODB = build/sdm_partition/placed.odb
+LOOP_TOP_ODB = $(TOP_RESULTS)/3_place.odb
+LOOP_PARTITION = LOOP_ODB=$(LOOP_PARTITION_ODB) LOOP_SDC=flow/sdm_partition/func.sdc \
+  LIB_FILES="$(SLOW_LIBS)" FLOW_HOME=$(FLOW_HOME)
+LOOP_TOP = LOOP_ODB=$(LOOP_TOP_ODB) LOOP_SDC=flow/kearney_sdm/func.sdc \
+  LIB_FILES="$(SLOW_LIBS) $(PARTITION_RESULTS)/sdm_partition_slow.lib" FLOW_HOME=$(FLOW_HOME)
+
+.PHONY: loop-slack loop-slack-partition loop-slack-bad
+loop-slack: loop-slack-partition
+	$(LOOP_TOP) $(OPENROAD) flow/scripts/loop_slack.tcl
+loop-slack-partition:
+	$(LOOP_PARTITION) $(OPENROAD) flow/scripts/loop_slack.tcl
+
+# The bad case renames the partition's threshold registers. The check must find edge 12 empty.
+loop-slack-bad:
+	@output=$$($(LOOP_PARTITION) LOOP_DAMAGE=tests/cases/targets_damage.tcl \
+	  $(OPENROAD) flow/scripts/loop_slack.tcl 2>&1); \
+	status=$$?; \
+	echo "$$output" | grep -e '^LOOP' -e '^damage'; \
+	if [ $$status -eq 0 ] || ! echo "$$output" | grep -q '^LOOP_STAGE 12 - no register matches'; then \
+	  echo "loop-slack-bad: the check did not find the renamed stage empty"; exit 1; \
+	fi; \
+	echo "loop-slack-bad: the check failed as it must"
+
 # CI: the partition through global placement, held to its constraints, macros,
 # supplies and floorplan, then early sign-off on it. CI places a variant of its own
 # from the same netlist, without the timing- and routability-driven passes, which
@@ -235,6 +283,10 @@ ci-partition: partition-synth
 	done
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(CI_RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory check-floorplan-bad FLOORPLAN_ODB=$(CI_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory check-targets-bad TARGET_ONLY=partition \
+	  TARGET_PARTITION_ODB=$(CI_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory loop-slack-partition loop-slack-bad \
+	  LOOP_PARTITION_ODB=$(CI_RESULTS)/3_3_place_gp.odb
 	$(SIGNOFF) run signoff/sdm_partition.toml --early $(CI_RESULTS)/3_3_place_gp.odb \
 	  --out build/signoff_early_partition_ci
 
