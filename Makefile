@@ -103,6 +103,7 @@ partition-early-views: partition-cts
 
 .PHONY: partition-views
 partition-views:
+	mkdir -p $(VIEW_DIR)
 	for corner in slow fast typical; do \
 	  case $$corner in slow) libs="$(call corner_libs,SS)";; fast) libs="$(call corner_libs,FF)";; \
 	    *) libs="$(call corner_libs,TT)";; esac; \
@@ -240,6 +241,42 @@ loop-slack-bad:
 	fi; \
 	echo "loop-slack-bad: the check failed as it must"
 
+# Scan shift simulation through every chain, on netlists written from the placed
+# databases without supply pins. The top's check is flat, with the partition's netlist.
+SCAN_PARTITION_ODB ?= build/sdm_partition/placed.odb
+SCAN_TOP_ODB ?= $(TOP_RESULTS)/3_place.odb
+SCAN_PARTITION_NETLIST ?= build/scan_shift/sdm_partition.v
+SCAN_TOP_NETLIST ?= build/scan_shift/kearney_sdm.v
+SCAN_SHIFT = python3 tests/scan_shift.py
+
+build/scan_shift/sdm_partition.v: $(SCAN_PARTITION_ODB)
+	@mkdir -p $(@D)
+	echo 'read_db $<; write_verilog $@' | $(OPENROAD)
+build/scan_shift/kearney_sdm.v: $(SCAN_TOP_ODB)
+	@mkdir -p $(@D)
+	echo 'read_db $<; write_verilog $@' | $(OPENROAD)
+
+.PHONY: scan-shift-partition scan-shift-top scan-shift-bad
+scan-shift-partition: $(SCAN_PARTITION_NETLIST)
+	$(SCAN_SHIFT) --top sdm_partition --hold core_rst_n=1 --out build/scan_shift/partition \
+	  $(SCAN_PARTITION_NETLIST)
+scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST)
+	$(SCAN_SHIFT) --top kearney_sdm --hold core_rst_n=1 --hold axi_rst_n=1 --out build/scan_shift/top \
+	  $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST)
+
+# The bad case breaks three chains of a copy of the partition's netlist, one of them
+# so that only the simulation can find it. The check must fail every broken chain.
+scan-shift-bad: $(SCAN_PARTITION_NETLIST)
+	@mkdir -p build/scan_shift
+	$(SCAN_SHIFT) --damage --top sdm_partition --hold core_rst_n=1 --out build/scan_shift/bad \
+	  $(SCAN_PARTITION_NETLIST) > build/scan_shift/bad.log; \
+	status=$$?; cat build/scan_shift/bad.log; \
+	if [ $$status -ne 1 ]; then echo "scan-shift-bad: exit $$status, not a failed check"; exit 1; fi
+	awk '/^DAMAGE /{sub(":$$", "", $$2); damaged[$$2] = 1} /^CHAIN .* FAIL$$/{failed[$$2] = 1} \
+	  END{for (port in damaged) if (!(port in failed)) {print "scan-shift-bad: " port " passed"; bad = 1}; exit bad}' \
+	  build/scan_shift/bad.log
+	@echo "scan-shift-bad: the check failed every broken chain, as it must"
+
 # CI: the partition through global placement, held to its constraints, macros,
 # supplies and floorplan, then early sign-off on it. CI places a variant of its own
 # from the same netlist, without the timing- and routability-driven passes, which
@@ -287,6 +324,8 @@ ci-partition: partition-synth
 	  TARGET_PARTITION_ODB=$(CI_RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory loop-slack-partition loop-slack-bad \
 	  LOOP_PARTITION_ODB=$(CI_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory scan-shift-partition scan-shift-bad \
+	  SCAN_PARTITION_ODB=$(CI_RESULTS)/3_3_place_gp.odb
 	$(SIGNOFF) run signoff/sdm_partition.toml --early $(CI_RESULTS)/3_3_place_gp.odb \
 	  --out build/signoff_early_partition_ci
 

@@ -57,7 +57,7 @@ set_output_delay {*}$axi -max [expr {0.45 * $axi_period}] $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
 # Scan: chains 0 to 17 on core_clk, chain 18 on axi_clk
-set core_scan_in [get_ports scan_en]
+set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 18} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
@@ -71,6 +71,13 @@ set_input_delay {*}$axi -max [expr {0.40 * $axi_period}] [get_ports {scan_in[18]
 set_input_delay {*}$axi -min 0 [get_ports {scan_in[18]}]
 set_output_delay {*}$axi -max [expr {0.40 * $axi_period}] [get_ports {scan_out[18]}]
 set_output_delay {*}$axi -min 0 [get_ports {scan_out[18]}]
+
+# The flow leaves scan_en free but times it from the clock edge. Sign-off holds it low in
+# this mode and times it in shift mode, so the flow needs only to buffer it, not to race
+# the clock gates' early test-enable checks.
+set scan_en_budget [expr {[info exists ::env(FLOW_SCAN_EN_FREE)] ? 0 : 0.40}]
+set_input_delay {*}$core -max [expr {$scan_en_budget * $core_period}] [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # Asynchronous resets
 set core_reset_stage [get_pins u_core_sync/first_stage*/D]

@@ -169,20 +169,37 @@ dict for {clock indices} $::env(SCAN_CHAINS) {
       set previous [output_net $inst QN]
       set driver $inst
     }
+    # The port's old driver, a tie cell behind the buffer that synthesis puts on a
+    # port, loses its loads here. It goes back to the tie, because write_verilog would
+    # keep its net under the port's name and so give the port a second driver.
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     set tied [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $previous
-    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+    while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+      set driver ""
+      set loads 0
       foreach iterm [$tied getITerms] {
-        set inst [$iterm getInst]
-        if {[string match TIE* [[$inst getMaster] getName]] && [llength [$tied getITerms]] == 1} {
-          odb::dbInst_destroy $inst
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          incr loads
         }
       }
-      if {[llength [$tied getITerms]] == 0} {
-        odb::dbNet_destroy $tied
+      if {$loads > 0 || $driver eq ""} {
+        break
       }
+      set master [[$driver getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master]} {
+        set next [[$driver findITerm A] getNet]
+      } elseif {[string match TIE* $master]} {
+        set next "NULL"
+      } else {
+        break
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $tied
+      set tied $next
     }
 
     puts $report "chain $index clock $clock length [llength $order]"

@@ -48,10 +48,17 @@ set_input_delay {*}$core -max [expr {0.55 * $core_period}] [get_ports {cfg_*}]
 set_input_delay {*}$core -min 0 [get_ports {cfg_*}]
 set_input_delay {*}$core -max [expr {0.55 * $core_period}] [get_ports core_rst_n]
 set_input_delay {*}$core -min 0 [get_ports core_rst_n]
-set_input_delay {*}$core -max [expr {0.55 * $core_period}] [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core -max [expr {0.55 * $core_period}] [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max [expr {0.55 * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# The flow leaves scan_en free but times it from the clock edge. Sign-off holds it low in
+# this mode and times it in shift mode, so the flow needs only to buffer it, not to race
+# the clock gates' early test-enable checks.
+set scan_en_budget [expr {[info exists ::env(FLOW_SCAN_EN_FREE)] ? 0 : 0.55}]
+set_input_delay {*}$core -max [expr {$scan_en_budget * $core_period}] [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # Estimator loop and record broadcast in the north band
 set_output_delay {*}$core -max [expr {0.65 * $core_period}] [get_ports {stat_*}]

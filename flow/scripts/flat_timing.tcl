@@ -1,0 +1,55 @@
+# Flat timing across both levels in sta: the top's final netlist with the partition's
+# netlist linked into its four instances, each level with its own extracted parasitics.
+# Environment: FLAT_TOP and FLAT_PARTITION (the sign-off output folders of the two levels),
+# FLAT_CORNER (the SPEF's corner name), FLAT_MODE (func or shift), LIB_FILES, and
+# FLAT_BAD for the bad case, which adds 2 ns of setup uncertainty.
+
+foreach variable {FLAT_TOP FLAT_PARTITION FLAT_CORNER FLAT_MODE LIB_FILES} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    puts "FLAT ERROR $variable is not set"
+    exit 2
+  }
+}
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set top_netlist $::env(FLAT_TOP)/layout/final.v
+set partition_netlist $::env(FLAT_PARTITION)/layout/final.v
+set top_spef $::env(FLAT_TOP)/parasitics/$corner.spef
+set partition_spef $::env(FLAT_PARTITION)/parasitics/$corner.spef
+foreach file [list $top_netlist $partition_netlist $top_spef $partition_spef] {
+  if {![file readable $file]} {
+    puts "FLAT ERROR $file cannot be read"
+    exit 2
+  }
+}
+
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_verilog $partition_netlist
+read_verilog $top_netlist
+link_design kearney_sdm
+
+# Parasitics of each level; every partition copy takes the partition's own
+read_spef $top_spef
+foreach instance {u_partition_0 u_partition_1 u_partition_2 u_partition_3} {
+  read_spef -path $instance $partition_spef
+}
+
+set ::clock_tree_built 1
+read_sdc flow/kearney_sdm/$mode.sdc
+set_propagated_clock [all_clocks]
+if {[info exists ::env(FLAT_BAD)]} {
+  set_clock_uncertainty -setup 2000 [all_clocks]
+}
+
+# Summary, then the worst paths
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+report_checks -path_delay max -group_path_count 3 -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+set verdict [expr {$setup >= 0 && $hold >= 0 ? "PASS" : "FAIL"}]
+puts [format "FLAT %s %s setup %.1f hold %.1f %s" $mode $corner $setup $hold $verdict]
+exit [expr {$verdict eq "PASS" ? 0 : 1}]
