@@ -67,7 +67,8 @@
       "+test=gate_lock",
       "+test=full_scale",
       "+test=config_axi",
-      "+test=estimates"
+      "+test=estimates",
+        "+test=config_midinterval"
     ]
   },
   "spec": "doc/plan.rst",

@@ -5,6 +5,7 @@ Run from the repository root: python3 tests/gen_cases.py [test ...]
 """
 
 import argparse
+import copy
 import random
 import re
 import sys
@@ -15,7 +16,7 @@ sys.path.insert(0, str(ROOT))
 
 from model.arithmetic import SEEDS, mantissa_reciprocal, normalize, unpack_symbols  # noqa: E402
 from model.channel import make_stream, pack_symbols  # noqa: E402
-from model.sdm_model import SdmModel  # noqa: E402
+from model.sdm_model import BUFFER_WORDS, DELAY_BEATS, SdmModel  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 
@@ -906,6 +907,66 @@ def estimates():
     case.save()
 
 
+def configuration_midinterval():
+    case = Case("config_midinterval", 11)
+    grid = 16
+    settings = dict(shaping=0.02, noise_rms=8.0, phase_rms=0.03)
+    case.write(PRIOR, shaped_priors())
+
+    # Pauses part way through an interval, at every position and both parities. The read side
+    # is 24 intervals behind, so it pauses at the same position of an interval of the same
+    # parity, whose remaining beats must keep the grid step and priors taken at its start.
+    pauses = []
+    for position in range(1, 8):
+        pauses.append((0, position, GRID if position % 2 else PRIOR))
+        pauses.append((1, position, PRIOR if position % 2 else GRID))
+    case.random.shuffle(pauses)
+    grids = iter([20, 13, 18, 22, 15, 19, 16])
+    prior_values = iter([priors(8, 0, 4, 20), priors(0, 6, 1, 9), priors(10, 2, 12, 0), priors(0, 9, 3, 16),
+                         priors(5, 0, 8, 2), priors(1, 12, 0, 14), shaped_priors()])
+
+    def resume(beats, shadow):
+        # The remaining beats of the read side's interval, demapped with the new settings
+        # taken at once, must change the LLRs of every partition, or the pause tests nothing
+        data, pilot = channel(case, beats, grid=grid, **settings)
+        if shadow is None:
+            case.beats((data, pilot))
+            return
+        remaining = 8 - case.model.buffer[(case.ordinal - DELAY_BEATS) % BUFFER_WORDS][2]
+        first = len(case.expected)
+        case.beats((data, pilot))
+        expected = [int(line.split()[2], 16) for line in case.expected[first:first + remaining]]
+        early = [shadow.beat(*beat)[1] for beat in zip(data[:remaining], pilot[:remaining])]
+        for partition in range(4):
+            field = ((1 << 120) - 1) << (120 * partition)
+            assert any((old ^ new) & field for old, new in zip(expected, early)), (first, partition)
+
+    # First pause once the read side runs
+    target = 25
+    shadow = None
+    for parity, position, address in pauses:
+        target += case.random.randint(2, 4)
+        target += (target - parity) % 2
+        resume(8 * target + position - case.ordinal, shadow)
+
+        # Read side at the same position of an interval of the same parity
+        _, interval, read_position, _ = case.model.buffer[(case.ordinal - DELAY_BEATS) % BUFFER_WORDS]
+        assert (interval % 2, read_position) == (parity, position), (interval, read_position)
+
+        if address == GRID:
+            grid = next(grids)
+            case.write(GRID, grid)
+        else:
+            case.write(PRIOR, next(prior_values))
+        shadow = copy.deepcopy(case.model)
+        shadow.read_grid = shadow._grid()
+        shadow.read_priors = shadow._priors()
+
+    resume(32 - case.phase, shadow)
+    case.status()
+    case.save()
+
+
 TESTS = {
     "workload": workload,
     "core_reset": core_reset,
@@ -917,6 +978,7 @@ TESTS = {
     "full_scale": full_scale,
     "config_axi": configuration,
     "estimates": estimates,
+    "config_midinterval": configuration_midinterval,
 }
 
 
