@@ -78,7 +78,7 @@
       "+test=full_scale",
       "+test=config_axi",
       "+test=estimates",
-        "+test=config_midinterval"
+      "+test=config_midinterval"
     ]
   },
   "spec": "doc/plan.rst",
