@@ -133,7 +133,8 @@ top-stale:
 # later views. The early run places the top on the placed partition's views, before the
 # partition is routed; the base run takes the routed partition's views.
 TOP_NETLIST = build/kearney_sdm/results/asap7/kearney_sdm/netlist/1_2_yosys.v
-TOP_BASE = $(TOP_FLOW) SYNTH_NETLIST_FILES=$(TOP_NETLIST)
+TOP_VIEWS ?= $(PARTITION_RESULTS)
+TOP_BASE = $(TOP_FLOW) SYNTH_NETLIST_FILES=$(TOP_NETLIST) PARTITION_VIEWS=$(TOP_VIEWS)
 TOP_EARLY = $(TOP_FLOW) FLOW_VARIANT=early SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
   PARTITION_VIEWS=build/sdm_partition/early
 

@@ -32,8 +32,101 @@ proc register_leaf_nets {root} {
   return $leaves
 }
 
-# Each SRAM clock pin joins the nearest leaf net of its own tree
+# Nets of a clock tree below a root net, with their drivers
+proc tree_nets {root} {
+  set found [list $root]
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [$output getNet] ni $found} {
+        lappend found [$output getNet]
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Partition insertion delay from its timing view
+proc block_insertion {master_name} {
+  foreach lib_file $::env(ADDITIONAL_LIBS) {
+    if {![string match "*${master_name}_slow.lib" $lib_file]} {
+      continue
+    }
+    set text [read [open $lib_file]]
+    if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+      return $value
+    }
+  }
+  utl::error FLW 934 "No insertion delay for $master_name in ADDITIONAL_LIBS"
+}
+
+# Each partition clock pin joins the tree net whose driver's arrival plus the partition's
+# own insertion delay comes nearest the mean register arrival, counting 0.5 ps a micron
+# of the wire to the pin.
+set partition_pins {}
+set sram_pins {}
 foreach entry $::sram_clock_pins {
+  lassign $entry iterm root_name
+  if {[string match fakeregfile* [[[$iterm getInst] getMaster] getName]]} {
+    lappend sram_pins $entry
+  } else {
+    lappend partition_pins $entry
+  }
+}
+if {[llength $partition_pins]} {
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+}
+foreach entry $partition_pins {
+  lassign $entry iterm root_name
+  set master_name [[[$iterm getInst] getMaster] getName]
+  set target [expr {[mean_clock_arrival core_clk slow] - [block_insertion $master_name]}]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_cost 0
+  foreach net [tree_nets [$block findNet $root_name]] {
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set pin [get_pins [$driver getName]]
+      set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if {![dict exists $arrival core_clk]} {
+        continue
+      }
+      set corners [dict get $arrival core_clk]
+      set corner [expr {[dict exists $corners slow] ? "slow" : [lindex [dict keys $corners] 0]}]
+      set time [sta::time_sta_ui [dict get $corners $corner]]
+      lassign [$driver getAvgXY] found x y
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double([$block getDbUnitsPerMicron])}]
+      set cost [expr {abs($time + 0.5 * $distance - $target)}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 936 "No clock tree net found for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  utl::info FLW 935 "[[$iterm getInst] getName] on [$best getName], [format %.1f $best_cost] ps from a target arrival of [format %.1f $target] ps"
+}
+
+# Each SRAM clock pin joins the nearest leaf net of its own tree
+foreach entry $sram_pins {
   lassign $entry iterm root_name
   set root [$block findNet $root_name]
   lassign [$iterm getAvgXY] found pin_x pin_y

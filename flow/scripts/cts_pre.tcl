@@ -2,11 +2,14 @@
 
 # The tree builder would give the SRAMs a macro tree of their own, clocked well
 # ahead of the flops. Their clock pins are hung on the register tree afterwards.
-# The partitions stay on the macro tree, which allows for their insertion delay.
+# At the top the partitions' clock pins leave too: the macro tree reached them over
+# 330 um of wire at 690 ps and held the register tree back to match, 985 ps in all.
+# They are hung afterwards on the tree net whose arrival makes up for their own
+# insertion delay.
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] || ![string match fakeregfile* [$master getName]]} {
+  if {![$master isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -19,4 +22,4 @@ foreach inst [[ord::get_db_block] getInsts] {
     $iterm disconnect
   }
 }
-utl::info FLW 931 "Held [llength $::sram_clock_pins] SRAM clock pins out of the tree"
+utl::info FLW 931 "Held [llength $::sram_clock_pins] macro clock pins out of the tree"
