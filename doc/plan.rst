@@ -76,12 +76,12 @@ that many beats. A displaced or missing marker costs the slip metrics of its
 interval and nothing else. The interface document gives the cases and their
 counters.
 
-The top's copy runs in lockstep with the partitions. Its input registers
-and the rest of the top's core logic are fenced into the band, so the
-framing, the pilot unit and the closed-interval registers sit together and
-the only long wires are those from the south pins to the input registers
-(run T2 missed setup by 180 ps with the input registers in the south strip,
-200 um from the framing).
+The top's copy runs one cycle behind the partitions. Its input registers sit
+at the south pins, about 200 um from the band, so the band registers valid,
+pilot, lane 0 of each polarization and the configuration it samples once
+more (run T2 missed setup by 180 ps without that stage). The band still closes
+each interval four cycles before the interval's statistics arrive, and the
+status counters count one cycle later than the partitions' framing.
 
 Arithmetic
 ----------

@@ -1,8 +1,8 @@
 // KEARNEY-SDM top level: four demap partitions, two per polarization, and the common logic around
-// them. The band registers the stream's valid and pilot bits and lane 0 of each polarization
-// straight from the south pins, and frames intervals exactly as the partitions do. It holds the
-// pilot unit, an estimator, a record memory and a record broadcast per polarization, and the LLR
-// output registers. The west column holds the AXI4-Lite registers and the reset synchronizers.
+// them. The south strip registers the stream's valid and pilot bits and lane 0 of each
+// polarization; the band registers them again and frames intervals as the partitions do, one
+// cycle behind them. The band holds the pilot unit, an estimator, a record memory and a record
+// broadcast per polarization, and the LLR output registers. The west column holds the AXI4-Lite registers and the reset synchronizers.
 module kearney_sdm
   import sdm_pkg::*;
 (
@@ -65,11 +65,20 @@ module kearney_sdm
   logic [15:0]  cfg_pilot_x;
   logic [15:0]  cfg_pilot_y;
 
-  // Input registers and framing
+  // South strip and framing
   logic         input_valid;
   logic         input_pilot;
   logic [15:0]  input_lane_x;
   logic [15:0]  input_lane_y;
+  logic         band_valid;
+  logic         band_pilot;
+  logic [15:0]  band_lane_x;
+  logic [15:0]  band_lane_y;
+  logic [7:0]   band_gate;
+  logic [15:0]  band_floor;
+  logic [3:0]   band_pilot_shift;
+  logic [15:0]  band_pilot_x;
+  logic [15:0]  band_pilot_y;
   logic         beat_first;
   logic         beat_is_pilot;
   logic         interval_close;
@@ -99,7 +108,7 @@ module kearney_sdm
   logic [31:0]  interval_total;
   logic [1:0]   late_events;
   logic         late_interval;
-  logic [4:0]   close_delay;
+  logic [3:0]   close_delay;
 
   // Partition interfaces, index q = partition
   logic [3:0]   stat_valid;
@@ -199,8 +208,8 @@ module kearney_sdm
     .status_count_y(window_count[1])
   );
 
-  // Input registers, fenced into the band; beats that arrive while the core is in reset are
-  // dropped here and in the partitions alike
+  // South strip; beats that arrive while the core is in reset are dropped here and in the
+  // partitions alike
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       input_valid <= 1'b0;
@@ -215,13 +224,36 @@ module kearney_sdm
     input_lane_y <= sym_data[143:128];
   end
 
+  // Band stage: the strip's registers sit at the south pins, 200 um from the framing, the pilot
+  // unit and the closed-interval registers in the band. Everything that the band takes from the
+  // strip or samples from the configuration passes one more register here, so the band runs one
+  // cycle behind the strip and still closes each interval four cycles ahead of its statistics.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      band_valid <= 1'b0;
+    end else begin
+      band_valid <= input_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    band_pilot <= input_pilot;
+    band_lane_x <= input_lane_x;
+    band_lane_y <= input_lane_y;
+    band_gate <= cfg_gate;
+    band_floor <= cfg_floor;
+    band_pilot_shift <= cfg_pilot_shift;
+    band_pilot_x <= cfg_pilot_x;
+    band_pilot_y <= cfg_pilot_y;
+  end
+
   // Interval framing, the same as in every partition
   // verilator lint_off PINCONNECTEMPTY
   sdm_framing u_framing (
     .clk(core_clk),
     .rst_n(core_reset_n),
-    .beat_valid(input_valid),
-    .beat_pilot(input_pilot),
+    .beat_valid(band_valid),
+    .beat_pilot(band_pilot),
     .beat_count(),
     .beat_position(),
     .beat_first(beat_first),
@@ -238,7 +270,7 @@ module kearney_sdm
   );
   // verilator lint_on PINCONNECTEMPTY
 
-  assign pilot_start = input_valid && beat_first && beat_is_pilot;
+  assign pilot_start = band_valid && beat_first && beat_is_pilot;
 
   // Write side of the partitions' delay buffers
   always_ff @(posedge core_clk) begin
@@ -255,17 +287,17 @@ module kearney_sdm
     .rst_n(core_reset_n),
     .scan_en(scan_en),
     .pilot_start(pilot_start),
-    .symbol_x(input_lane_x),
-    .symbol_y(input_lane_y),
-    .cfg_pilot_x(cfg_pilot_x),
-    .cfg_pilot_y(cfg_pilot_y),
-    .cfg_pilot_shift(cfg_pilot_shift),
+    .symbol_x(band_lane_x),
+    .symbol_y(band_lane_y),
+    .cfg_pilot_x(band_pilot_x),
+    .cfg_pilot_y(band_pilot_y),
+    .cfg_pilot_shift(band_pilot_shift),
     .metrics_x(metrics_x),
     .metrics_y(metrics_y)
   );
 
   // Closed interval, with the gate constant and floor of its closing beat, held until its
-  // statistics arrive five cycles later
+  // statistics arrive four cycles later
   sdm_clock_gate u_close_gate (
     .clk(core_clk),
     .enable(interval_close || !core_reset_n),
@@ -278,8 +310,8 @@ module kearney_sdm
       closed_framing <= {close_pilot_ok, close_pilot_position, close_pilot_first, close_length};
       closed_metrics_x <= metrics_x;
       closed_metrics_y <= metrics_y;
-      closed_gate <= cfg_gate;
-      closed_floor <= cfg_floor;
+      closed_gate <= band_gate;
+      closed_floor <= band_floor;
     end
   end
 
@@ -541,13 +573,13 @@ module kearney_sdm
     .llr_data(llr_data)
   );
 
-  // The top frames intervals in lockstep with the partitions, whose statistics arrive at loop
-  // edge 5; the closed interval's fields are held for them
+  // The band frames intervals one cycle behind the partitions, whose statistics arrive at loop
+  // edge 5, four cycles after the band closes the interval; the closed fields are held for them
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      close_delay <= 5'd0;
+      close_delay <= 4'd0;
     end else begin
-      close_delay <= {close_delay[3:0], interval_close};
+      close_delay <= {close_delay[2:0], interval_close};
     end
   end
 
@@ -555,7 +587,7 @@ module kearney_sdm
   // from the pins, so it also keeps them off from a random start, before the synchronizer holds
   // a defined value.
   framing_check: assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_reset_n)
-    stat_valid[0] == close_delay[4]);
+    stat_valid[0] == close_delay[3]);
 
   polarization_check: assert property (@(posedge core_clk)
     disable iff (!core_rst_n || !core_reset_n)
