@@ -71,9 +71,16 @@ proc block_insertion {master_name} {
   utl::error FLW 934 "No insertion delay for $master_name in ADDITIONAL_LIBS"
 }
 
-# Each partition clock pin joins the tree net whose driver's arrival plus the partition's
-# own insertion delay comes nearest the mean register arrival, counting 0.5 ps a micron
-# of the wire to the pin.
+# Each partition clock pin is fed from the tree net whose arrival, plus a repeated wire to
+# the pin and the partition's own insertion delay, comes nearest the mean register arrival.
+# The wire gets a BUFx12 every 100 um or less, each segment counted as 25 ps and
+# 0.0028 ps a square micron. Hung on the tree directly, four such wires on a net near the
+# root delayed every register by 220 ps.
+proc wire_delay {distance} {
+  set segments [expr {max(1, int(ceil($distance / 100.0)))}]
+  return [expr {25.0 * $segments + 0.0028 * $distance * $distance / $segments}]
+}
+
 set partition_pins {}
 set sram_pins {}
 foreach entry $::sram_clock_pins {
@@ -89,6 +96,8 @@ if {[llength $partition_pins]} {
   set ::clock_tree_built 1
   set_propagated_clock [all_clocks]
 }
+set micron [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach entry $partition_pins {
   lassign $entry iterm root_name
   set master_name [[[$iterm getInst] getMaster] getName]
@@ -97,6 +106,9 @@ foreach entry $partition_pins {
   set best ""
   set best_cost 0
   foreach net [tree_nets [$block findNet $root_name]] {
+    if {[string match *_clock_repeater* [$net getName]]} {
+      continue
+    }
     foreach driver [$net getITerms] {
       if {![$driver isOutputSignal]} {
         continue
@@ -110,19 +122,51 @@ foreach entry $partition_pins {
       set corner [expr {[dict exists $corners slow] ? "slow" : [lindex [dict keys $corners] 0]}]
       set time [sta::time_sta_ui [dict get $corners $corner]]
       lassign [$driver getAvgXY] found x y
-      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double([$block getDbUnitsPerMicron])}]
-      set cost [expr {abs($time + 0.5 * $distance - $target)}]
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($micron)}]
+      set cost [expr {abs($time + [wire_delay $distance] - $target)}]
       if {$best eq "" || $cost < $best_cost} {
         set best $net
         set best_cost $cost
+        set best_x $x
+        set best_y $y
+        set best_distance $distance
       }
     }
   }
   if {$best eq ""} {
     utl::error FLW 936 "No clock tree net found for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  utl::info FLW 935 "[[$iterm getInst] getName] on [$best getName], [format %.1f $best_cost] ps from a target arrival of [format %.1f $target] ps"
+
+  # Repeaters along the L from the net's driver, first along x, then along y
+  set segments [expr {max(1, int(ceil($best_distance / 100.0)))}]
+  set span_x [expr {$pin_x - $best_x}]
+  set span_y [expr {$pin_y - $best_y}]
+  set total [expr {abs($span_x) + abs($span_y)}]
+  set net $best
+  set name [string map {/ _} [[$iterm getInst] getName]]_clock_repeater
+  for {set index 0} {$index < $segments} {incr index} {
+    set along [expr {$total * $index / double($segments)}]
+    if {$along <= abs($span_x)} {
+      set x [expr {$best_x + ($span_x < 0 ? -$along : $along)}]
+      set y $best_y
+    } else {
+      set x $pin_x
+      set rest [expr {$along - abs($span_x)}]
+      set y [expr {$best_y + ($span_y < 0 ? -$rest : $rest)}]
+    }
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_$index]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_${index}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set net $output
+  }
+  $iterm connect $net
+  estimate_parasitics -placement
+  utl::info FLW 935 "[[$iterm getInst] getName] on [$best getName] through $segments repeaters,\
+    [format %.1f $best_cost] ps from a target arrival of [format %.1f $target] ps"
 }
 
 # Each SRAM clock pin joins the nearest leaf net of its own tree
@@ -167,13 +211,13 @@ if {[llength [get_clocks -quiet axi_clk]]} {
   set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $micron + 3}]
   set root_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $micron}]
   set step 0
-  while {$step < 24} {
+  while {$step < 40} {
     set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}]
     if {$gap < 20} {
       break
     }
     set name axi_clk_delay_$step
-    insert_buffer -net [$port_net getName] -buffer_cell BUFx4f_ASAP7_75t_L \
+    insert_buffer -net [$port_net getName] -buffer_cell BUFx2_ASAP7_75t_L \
       -location [list $root_x $root_y] \
       -buffer_name $name -net_name ${name}_out
     set port_net [[$block findBTerm axi_clk] getNet]
