@@ -58,3 +58,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 10
+
+# Routing
+# Run P3's router stalled near 340 violations at the delay-buffer SRAM's pin edge after
+# its fifth pass, and each later pass took up to 7 minutes, so the router stops there.
+export DETAILED_ROUTE_END_ITERATION = 5
