@@ -278,6 +278,41 @@ scan-shift-bad: $(SCAN_PARTITION_NETLIST)
 	  build/scan_shift/bad.log
 	@echo "scan-shift-bad: the check failed every broken chain, as it must"
 
+# Flat timing across both levels in sta, from the sign-off runs' netlists and parasitics,
+# at SS and FF in both modes. The bad case adds 2 ns of setup uncertainty and must fail.
+SIGNOFF_TOP_OUT ?= build/signoff/kearney_sdm
+SIGNOFF_PARTITION_OUT ?= build/signoff/sdm_partition
+FLAT = FLAT_TOP=$(SIGNOFF_TOP_OUT) FLAT_PARTITION=$(SIGNOFF_PARTITION_OUT) sta -no_init -no_splash -exit
+
+.PHONY: flat-timing flat-timing-bad
+flat-timing:
+	@mkdir -p build/flat_timing; status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  case $$corner in slow) libs="$(call corner_libs,SS)";; *) libs="$(call corner_libs,FF)";; esac; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner LIB_FILES="$$libs" $(FLAT) flow/scripts/flat_timing.tcl \
+	    > build/flat_timing/$${mode}_$${corner}.log 2>&1 || status=1; \
+	  grep -h '^FLAT' build/flat_timing/$${mode}_$${corner}.log || { echo "FLAT $$mode $$corner did not run"; status=1; }; \
+	done; done; exit $$status
+
+flat-timing-bad:
+	@mkdir -p build/flat_timing; \
+	FLAT_BAD=1 FLAT_MODE=func FLAT_CORNER=slow LIB_FILES="$(call corner_libs,SS)" $(FLAT) \
+	  flow/scripts/flat_timing.tcl > build/flat_timing/bad.log 2>&1; status=$$?; \
+	grep -h '^FLAT' build/flat_timing/bad.log; \
+	if [ $$status -ne 1 ]; then echo "flat-timing-bad: expected exit 1, got $$status"; exit 1; fi; \
+	echo "flat-timing-bad: the check failed as it must"
+
+# Clock insertion delay and skew of each level at SS, from its final database
+.PHONY: clock-report
+clock-report:
+	CLOCK_ODB=$(PARTITION_RESULTS)/6_final.odb CLOCK_SPEF=$(PARTITION_RESULTS)/6_final.spef \
+	  CLOCK_SDC=flow/sdm_partition/func.sdc LIB_FILES="$(call corner_libs,SS)" \
+	  $(OPENROAD) flow/scripts/clock_report.tcl | grep -e '^CLOCK' -e '^BLOCK'
+	CLOCK_ODB=$(TOP_RESULTS)/6_final.odb CLOCK_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  CLOCK_SDC=flow/kearney_sdm/func.sdc \
+	  LIB_FILES="$(call corner_libs,SS) $(PARTITION_RESULTS)/sdm_partition_slow.lib" \
+	  $(OPENROAD) flow/scripts/clock_report.tcl | grep -e '^CLOCK' -e '^BLOCK'
+
 # CI: the partition through global placement, held to its constraints, macros,
 # supplies and floorplan, then early sign-off on it. CI places a variant of its own
 # from the same netlist, without the timing- and routability-driven passes, which

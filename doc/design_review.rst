@@ -6,10 +6,13 @@ requirements and the plan and nothing else. Each row below is a fault that
 the reviewers showed with a concrete case, the change made to the plan, and
 the test or run that covers it.
 
-Every bench run and model test named below passes on the present RTL (run S3
-in ``runs/function.rst``). The runs for DR-10 (placed slack of each loop stage
-and a measured loop latency), DR-11 (routed utilization) and DR-12 (corridor
-check on the routed top) have not been made yet.
+Every bench run and model test named below passes on the present RTL (runs
+S4 and S5 in ``runs/function.rst``). For DR-10 the bench measures the loop at
+12 cycles for all 215 intervals of the ``workload`` and ``gaps`` runs (run L1),
+and the partition's loop stages have 12.6 ps or more of placed slack at SS (run
+P3, edge 3 the least); the top's stages are measured on the placed top, which
+this pass has not reached. DR-11 (routed utilization) and DR-12 (corridor check
+on the routed top) wait for the routed levels.
 
 First review
 ------------

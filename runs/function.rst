@@ -29,6 +29,20 @@ the top's bench, so its bench figures are the top's.
      - 100% / 99.1%
      - 28 / 30, 19 / 20
      - 30 / 30, 19 / 20
+   * - S4
+     - ``e3892b8``
+     - 1
+     - 10 of 10 runs
+     - 100% / 99.1%
+     - 28 / 30, 19 / 20
+     - 30 / 30, 19 / 20
+   * - S5
+     - ``20902a2``
+     - 1
+     - 11 of 11 runs
+     -
+     - 28 / 30, 20 / 20
+     -
 
 The workload run prints ``FIGURE symbols_per_cycle 16.000``. The ten runs take
 about 3 s of simulation together.
@@ -52,6 +66,32 @@ used. Survivor 15 adds 1 to every pilot metric of an interval without a usable
 pilot. With two slip states the ``slips`` run catches it (S2), because the
 offset moves the second state's weight. With one state the offset is the same
 for every state and can't change which state is chosen, so no input reaches it.
+
+S4 is ``signoff run --only coverage,mutants`` at both levels after the
+partition's configuration registers lost their clock gates (partition
+coverage 100% / 98.4%). It leaves survivors 1 and 15 as above, and two new
+ones::
+
+   survivor 107 (control, top): rtl/sdm_partition.sv:290: 'back_sample &&
+     back_sample_bank == 1'(b)' stuck at 1 as the condition of 'if (...)', in the
+     logic of u_partition_3.g_back_config[1].grid_value
+   survivor 107 (control, partition): rtl/sdm_framing.sv:83: bit 3 of
+     'position + 4'd1' inverted in 'if (beat_last) begin', in the logic of
+     u_framing.position
+
+The first loads the back end's bank-1 grid step on every cycle. No run changed
+the configuration part way through a bank-1 interval on the read side, so the
+new run ``config_midinterval`` pauses the stream at each position of an
+interval, on both parities, and rewrites GRID or PRIOR in the pause. S5 is the
+bench and mutant check of the top with that run added, before it was committed
+(a copy of the design file with the one line, on 2 cores): all eleven runs pass,
+and mutant 107 is caught by ``config_midinterval``. The partition's survivor
+changes bit 3 of its framing copy's beat position on every beat after the
+first. The partition reads the position only through ``beat_first`` (its
+length and pilot-position outputs are unconnected there), and the mutated
+sequence 0, 9, 2, 11, and so on reaches zero again only after 16 beats, while
+an interval has at most 15. No input of the partition can therefore show it,
+but the prover did not decide it within its minute.
 
 Faults found by the bench
 -------------------------
