@@ -17,35 +17,37 @@ banks (orange) beside the two delay-buffer SRAMs on the east edge.
 
 ## Status
 
-This is the trial netlist. The RTL, the reference model and the bench are at
-full size and pass together; both levels have been placed, and neither has
-been routed. Nothing is signed off. The function figures come from commit
-`5d38cab` (run S3) and the layout figures from the runs named in the table
-(see `runs/`).
+This is the first full pass (placement to routing, clock trees, GDS and whole
+sign-off runs at both levels), which is not finished. The RTL, the reference
+model and the bench pass together at full size. The partition has been taken
+through routing, the top through placement and its clock tree. RTL freeze has
+not been declared. Nothing is signed off. The figures below name their runs,
+which are recorded in `runs/`; the function figures come from commit
+`20902a2`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 16 symbols a cycle | 16.000 | bench `workload`, S3 |
-| Bench against the reference model | every run passes | 10 of 10 runs pass | S3 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | top 28 / 19, partition 30 / 19 | S3 |
-| Coverage, lines / branches | 90% / 90% | top 100% / 99.1%, partition 100% / 98.4% | S3 |
-| Partition setup at SS after placement | within about 5% (-46 ps) | -10.3 ps, TNS -37.0 ps; -54.9 ps after the tree | P2 |
-| Top setup at SS after placement | met | -180.3 ps, TNS -28,259 ps (ideal top clocks) | T2 |
-| Partition cells | about 24,000 (ceiling 48,000) | 47,795 synthesized | P2 |
+| Throughput | 16 symbols a cycle | 16.000 | bench `workload`, S5 |
+| Bench against the reference model | every run passes | 11 of 11 runs pass | S5 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | top 28 / 20 (S5), partition 30 / 19 (S4) | S4, S5 |
+| Coverage, lines / branches | 90% / 90% | top 100% / 99.1%, partition 100% / 98.4% | S4 |
+| Estimator loop | at most 12 cycles | 12 cycles in all 215 intervals | L1 |
+| Partition loop stages, placed slack at SS | met | +12.6 ps or more (edge 3 the least) | P3 |
+| Partition setup at SS | within about 5% (-46 ps) after placement, met after routing | -59.4 ps placed, -34.4 ps after the tree, -44.4 ps after global route (flow view, `scan_en` at the port budget) | P3 |
+| Partition cells | about 24,000 (ceiling 48,000) | 48,141 synthesized | P3 |
 | Top cells | about 16,000 (ceiling 32,000, 48,000 synthesized) | 55,649 synthesized | T2 |
 | Total placed cells | about 112,000 | 287,781 (4 x 55,418 + 66,109) | P1, T1 |
-| Partition utilization | 53% routed | 46.2% placed, 48.1% after the tree | P2 |
+| Partition utilization | 53% routed | 48% after global route | P3 |
+| Partition routing | no violation | 341 violations at one SRAM's pin edge when stopped | P3 |
+| Top clock tree | registers on port paths within 5% of the period (46 ps) of the mean | mean 475 ps, latest register 163 ps after it (tree trial) | `runs/clock_tree.rst` |
 | Die | near 1.5:1 | 355.2 um by 246.0 um, 1.44:1 | T2 |
-| Estimator loop | at most 12 cycles | 12 by the stage table, not yet measured by script | |
-| Routing, DRC, LVS, IR drop, power, hold at FF | see the specification | not run | |
+| DRC, LVS, IR drop, power, hold at FF | see the specification | not run | |
 | ECO revision at 888.9 ps | within 4% of cells | not started | |
 
-Run S3 is `signoff run --only design,bench,coverage,mutants` at both levels on
-commit `5d38cab`. The measured cell counts are about 2.5 times the plan's. The
-level metrics of the lane back ends and the exact estimator and ring-scale
-arithmetic at the top are most of it (`runs/sizing.rst`). `SLIP_STATES` is now
-1, the accepted value nearest 112,000 cells. Runs P2 and T2 placed the present
-RTL; P1 and T1 placed the trial RTL with `SLIP_STATES = 2`.
+The measured cell counts are about 2.5 times the plan's. The level metrics of
+the lane back ends and the exact estimator and ring-scale arithmetic at the top
+are most of it (`runs/sizing.rst`). `SLIP_STATES` is 1, the accepted value
+nearest 112,000 cells.
 
 Open items are listed in `signoff/pending`, each with its figure.
 
@@ -60,18 +62,27 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's tests, `signoff run --only lock,design,bench,mutants` at
-both levels, the partition through global placement with its constraint,
-macro, supply and floorplan checks, and `signoff run --early` on both levels.
-It took 43 minutes on commit `ac5aa8e` from a fresh clone, most of it in
-the mutant runs and the partition's synthesis and placement.
+It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`
+at both levels, the four-state reset check, the estimator loop latency, the
+partition through global placement with its constraint, macro, supply,
+floorplan and target checks, the loop-stage slack, the scan shift simulation,
+and `signoff run --early` on both levels. Each of our own checks also runs on
+a damaged input and must fail there. CI took 43 minutes on commit `ac5aa8e`
+from a fresh clone, before the coverage, loop, target and scan steps were
+added.
 
 | Target | What it builds |
 |---|---|
-| `make partition-place` | partition through detailed placement |
-| `make partition-abstract` | partition LEF and Liberty, one corner a session |
-| `make top-place` | top through detailed placement with the placed partitions |
-| `make check-floorplan` | floorplan and scan targets of the placed partition |
+| `make partition-place`, `partition-final` | partition through placement, or to GDS |
+| `make partition-abstract` | partition LEF and Liberty from the routed partition, one corner a session |
+| `make top-netlist` | the top's netlist, against a view of the partition's ports |
+| `make top-early` | top placement on the partition's post-tree views |
+| `make top-place`, `top-final` | top through placement, or to GDS, on the routed partition's views |
+| `make check-floorplan`, `check-targets` | floorplan, scan and specification targets of the placed or routed levels |
+| `make loop-latency`, `loop-slack` | estimator loop in cycles, and the placed slack of each loop stage |
+| `make scan-shift-partition`, `scan-shift-top` | scan shift simulation through every chain |
+| `make flat-timing` | flat timing of both levels in sta, at SS and FF in both modes |
+| `make clock-report` | clock insertion delay and skew of each level |
 | `make cases` | the bench vectors from the reference model |
 | `make ci` | the CI checks above |
 
