@@ -90,6 +90,73 @@ records below the table give cause and fix where a run changed the design.
      -
      -
      - mutants: top 28/30 (19/20), partition 30/30 (19/20)
+   * - S4
+     - both levels, ``e3892b8``
+     - sign-off ``coverage,mutants``
+     -
+     -
+     -
+     -
+     -
+     - mutants: top 28/30 (19/20), partition 30/30 (19/20)
+   * - S5
+     - top, ``20902a2`` (with ``config_midinterval``)
+     - sign-off ``bench,mutants``
+     -
+     -
+     -
+     -
+     -
+     - 11 of 11 runs; mutants 28/30 (20/20)
+   * - L1
+     - top, ``57cbe73``
+     - ``make loop-latency``
+     -
+     -
+     -
+     -
+     -
+     - loop 12 cycles in 215 of 215 intervals
+   * - P3
+     - partition, ``e3892b8``
+     - detailed routing, stopped
+     - -44.4 (global route), -34.4 (tree)
+     - -5,027
+     - +10.0 (flow, after repair)
+     - none
+     - 341 router violations
+     - 48,141 synthesized, 7,301 um2 (48%)
+   * - E1
+     - top on P3's post-tree views, ``e3892b8``
+     - clock tree, stopped in repair
+     - -905.9 (start of repair after the tree)
+     - -120,908
+     -
+     - not routed
+     - not run
+     -
+   * - F1
+     - top, ``4c210cc`` (band fence)
+     - detailed placement, stopped
+     -
+     -
+     -
+     - not routed
+     - not run
+     - 25,494 placement buffers
+   * - T3
+     - top on P3's post-tree views, ``2d784a7``
+     - clock tree
+     - -117.6 (placed, ideal clocks)
+     - -5,049
+     -
+     - not routed
+     - not run
+     - 55,451 synthesized, 71,246 um2 with partitions (83%)
 
 Records: ``sizing.rst`` (Y0 and the arithmetic that followed),
-``placement.rst`` (P0, P1, T1), ``function.rst`` (S2, S3).
+``placement.rst`` (P0, P1, T1), ``function.rst`` (S2 to S5),
+``partition_route.rst`` (P3), ``clock_tree.rst`` (E1, F1 and the tree
+trials), ``top_place.rst`` (T3). L1 is ``make loop-latency``, whose monitor
+follows each interval from its last beat at the pins to the load of its
+threshold in all four partitions.
