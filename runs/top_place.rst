@@ -62,3 +62,8 @@ tree and its repair:
 
 Edges 7 and 9 hold a multiply each, as the plan's loop table has them, and
 miss by 59 ps and 49 ps before repair.
+
+``top_placed.png`` is T3's placement: the band along the north edge holds the
+estimators, record broadcasts, demap unit and output bank, the west column
+the AXI4-Lite registers (pink), and the pilot unit spills into the south-west
+corner and the strip.
