@@ -157,6 +157,6 @@ records below the table give cause and fix where a run changed the design.
 Records: ``sizing.rst`` (Y0 and the arithmetic that followed),
 ``placement.rst`` (P0, P1, T1), ``function.rst`` (S2 to S5),
 ``partition_route.rst`` (P3), ``clock_tree.rst`` (E1, F1 and the tree
-trials), ``top_place.rst`` (T3). L1 is ``make loop-latency``, whose monitor
+trials), ``top_place.rst`` (T3), ``checks.rst`` (the own checks). L1 is ``make loop-latency``, whose monitor
 follows each interval from its last beat at the pins to the load of its
 threshold in all four partitions.

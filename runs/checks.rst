@@ -1,0 +1,67 @@
+Own checks
+==========
+
+These are the project's own checks, the ones that the sign-off command does
+not make. Each is run by make and fails once on a damaged input, which CI also
+runs. This pass ran them on the databases that exist: the partition after
+global routing (P3) and the top after placement (T3). The routed figures wait
+for routed levels.
+
+Targets
+-------
+
+``check_targets.tcl`` on P3's ``5_1_grt.odb`` and T3's ``3_place.odb``::
+
+    TARGET partition_utilization FAIL 48.4% 50.0-56.0% (7300.6 um2 over 15086.6 um2 of core;
+      outside the window; not routed, so not the routed figure)
+    TARGET channel_width PASS 4.00um <=12.0um (partitions 4, channels 3)
+    TARGET slvt_share_partition PASS 2.3% <=32.0% (1178 of 51617 cells)
+    TARGET slvt_share_top PASS 0.0% <=32.0% (6 of 61939 cells)
+    TARGET total_placed_cells FAIL 268407 <=123200 (4 x 51617 + 61939, 2.40 of 112000)
+    TARGET m7_corridors PASS 33.46% >=33.3% (33 corridors, 118.85 um of 355.21 um;
+      3912 M7 shapes, 0 in corridors)
+
+Utilization is judged on the routed partition; before routing the check
+fails on purpose. The corridors pass at this die width only: they are
+reserved in whole 10.8 um periods, and a die 120 um wide would get 33.0%. The
+corridor count of shapes covers the top's straps and pins; its routed signal
+wires wait for T3's routing. On a damaged copy (core halved, every other cell
+made SLVT, a partition moved 10 um, corridors removed and a wire put in one)
+every item judged fails.
+
+Estimator loop
+--------------
+
+L1 (``make loop-latency``, ``57cbe73``) counts, for every interval of the
+``workload`` and ``gaps`` runs, the edges from the one that takes its last beat
+at the pins to the one that loads its threshold in the last of the four
+partitions::
+
+    LOOP distribution cycles 12 intervals 215
+    LOOP max 12 limit 12
+    LOOP PASS
+
+With the limit at 11 the check fails (exit 1). A copy of the RTL with one
+more register before ``thr_valid`` measured 13 in every interval. The
+placed slack of each loop stage is in ``top_place.rst``.
+
+Scan shift
+----------
+
+``tests/scan_shift.py`` traces each chain from ``scan_in`` to ``scan_out``
+through SI and QN and shifts a random sequence through all of them in Icarus.
+On P3's database after the tree (53,686 cells) all four chains pass, with
+lengths 1,083, 1,082, 1,083 and 1,082 flops; the trace runs through the clock
+tree, port and hold buffers. On the CI placement it first found every
+``scan_out`` driven twice, by the stitched chain and by the port's old tie
+and buffer, which the stitch now removes. A copy with a disconnected QN, two
+swapped SI pins and one SE tied low fails all four chains. The top's chains
+(flat, with the partition's netlist) have not been run, and the routed
+netlists wait for routing.
+
+Not run
+-------
+
+Flat timing across both levels (``flow/scripts/flat_timing.tcl``) and the
+clock report (``flow/scripts/clock_report.tcl``) need the routed levels'
+netlists and parasitics, and have not been run, nor have their bad cases.
