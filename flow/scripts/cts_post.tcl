@@ -1,5 +1,8 @@
 # After the tree: SRAM clock pins, port budgets at the mean arrival, repair
 
+# The sign-off SDC helpers give the mean clock arrival before the SDC is read again
+source /opt/signoff/sdc.tcl
+
 set block [ord::get_db_block]
 
 # Nets of a clock tree below a root net that reach register clock pins, short of any clock gate
