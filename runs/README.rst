@@ -119,13 +119,22 @@ records below the table give cause and fix where a run changed the design.
      - loop 12 cycles in 215 of 215 intervals
    * - P3
      - partition, ``e3892b8``
-     - detailed routing, stopped
-     - -44.4 (global route), -34.4 (tree)
+     - GDS (router stopped after five passes)
+     - -44.4 (flow, global route)
      - -5,027
      - +10.0 (flow, after repair)
      - none
-     - 341 router violations
+     - 529 router violations
      - 48,141 synthesized, 7,301 um2 (48%)
+   * - S6
+     - partition, P3's GDS, ``9110b90``
+     - sign-off ``--only`` logic, timing, layout
+     - +1.6 (func, SS)
+     -
+     - -0.9 (func, FF)
+     -
+     - routing and DRC not ended
+     - fails: hold, clock slew, port buffers, unread inputs, rtl, one LVS item
    * - E1
      - top on P3's post-tree views, ``e3892b8``
      - clock tree, stopped in repair

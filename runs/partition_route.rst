@@ -65,3 +65,43 @@ fifth pass (``DETAILED_ROUTE_END_ITERATION = 5``) so that the pass reaches GDS
 and sign-off with the violations counted. Room at the pin edge (a wider
 keep-out in front of the pins, or the M5 straps kept off them) is the fix to
 try at the next placement.
+
+Routing in five passes and the first sign-off
+---------------------------------------------
+
+Routed again from the same global route with the router stopping after its
+fifth pass, P3 ended with 529 violations (574, 545 and 529 after the last
+three passes), filled, extracted and streamed to GDS. Its timing views, one
+corner a session, give an insertion delay of 261.9 ps at SS (288.4 ps in the
+post-tree view) and the same LEF as that view, byte for byte.
+
+S6 is ``signoff run signoff/sdm_partition.toml --only`` in three groups on
+this GDS (``9110b90``): logic, timing and layout. The timing group::
+
+    setup_slack_func_SS_ns 0.0016    hold_slack_func_FF_ns -0.0009
+    setup_slack_shift_SS_ns 4.2915   hold_slack_shift_FF_ns -0.0009
+    clock_latency_ns 0.266  clock_skew_ns 0.0574  port_skew_ns 0.0388
+    slack hold/func/FF: -0.00095 ns, rec_data[56] to
+      u_record_bank/g_ring[7].ring_value[27]$_DFF_P_/D; 4 of 8822 endpoints miss
+    clocks slew/func/TT: 69.638 ps (at most 60), u_interval_sum/stat_count[5]$_DFF_P_/CLK;
+      9 of 4330 pins over
+    electrical port_buffers: 4 ports meet logic with no buffer or pad between:
+      scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+
+Setup is met at every corner in both modes with sign-off's extraction; the
+flow's -44.4 ps was the test-enable path that sign-off does not time in
+functional mode. The logic group passed size, equivalence and crossings and
+failed two checks::
+
+    structure unread_input: 6 unread inputs not listed under [[allow]]:
+      rec_data[58], rec_data[59], rec_data[60], rec_data[61], rec_data[62] and 1 more
+    rtl registers: 312 of 4461 registers' next states differ from the RTL:
+      g_back[0].u_lane.g_dimension[0].u_metrics.clipped_5[0][6], ...
+      19 registers of the RTL have no partner, 17 of the final netlist have none
+
+The register matching fails in the level metrics' ``clipped_5`` registers,
+where synthesis merged and renamed bits; the netlist is proved equal to the
+synthesized one (equiv). The layout group passed placement, macros and grid,
+found no antenna rules in the kit, and failed one of seven LVS items; its
+routing, power, IR and DRC checks had not ended when this pass stopped, and
+neither had a whole run.

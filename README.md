@@ -19,11 +19,13 @@ banks (orange) beside the two delay-buffer SRAMs on the east edge.
 
 This is the first full pass (placement to routing, clock trees, GDS and whole
 sign-off runs at both levels), which is not finished. The RTL, the reference
-model and the bench pass together at full size. The partition has been taken
-through routing, the top through placement and its clock tree. RTL freeze has
+model and the bench pass together at full size. The partition has a GDS and
+sign-off runs of its logic, timing and layout groups (S6), but no whole run;
+the top has been placed, and its clock tree step was running when this pass
+stopped. RTL freeze has
 not been declared. Nothing is signed off. The figures below name their runs,
 which are recorded in `runs/`; the function figures come from commit
-`20902a2`.
+`20902a2` and the partition's sign-off figures from `9110b90`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,15 +35,18 @@ which are recorded in `runs/`; the function figures come from commit
 | Coverage, lines / branches | 90% / 90% | top 100% / 99.1%, partition 100% / 98.4% | S4 |
 | Estimator loop | at most 12 cycles | 12 cycles in all 215 intervals | L1 |
 | Partition loop stages, placed slack at SS | met | +12.6 ps or more (edge 3 the least) | P3 |
-| Partition setup at SS | within about 5% (-46 ps) after placement, met after routing | -59.4 ps placed, -34.4 ps after the tree, -44.4 ps after global route (flow view, `scan_en` at the port budget) | P3 |
+| Partition setup at SS, routed | met | +1.6 ps (func), +4,291.5 ps (shift) | S6 |
+| Partition hold at FF, routed | met | -0.9 ps, 4 endpoints from `rec_data` ports | S6 |
+| Partition clock | slew at most 60 ps at TT | 266 ps insertion at SS, 57 ps skew, slew 69.6 ps at 9 pins | S6 |
 | Partition cells | about 24,000 (ceiling 48,000) | 48,141 synthesized | P3 |
 | Top cells | about 16,000 (ceiling 32,000, 48,000 synthesized) | 55,649 synthesized | T2 |
 | Total placed cells | about 112,000 | 287,781 (4 x 55,418 + 66,109) | P1, T1 |
 | Partition utilization | 53% routed | 48% after global route | P3 |
-| Partition routing | no violation | 341 violations at one SRAM's pin edge when stopped | P3 |
+| Partition routing | no violation | 529 router violations at one SRAM's pin edge, router stopped after five passes | P3 |
 | Top clock tree | registers on port paths within 5% of the period (46 ps) of the mean | mean 475 ps, latest register 163 ps after it (tree trial) | `runs/clock_tree.rst` |
 | Die | near 1.5:1 | 355.2 um by 246.0 um, 1.44:1 | T2 |
-| DRC, LVS, IR drop, power, hold at FF | see the specification | not run | |
+| Top routing, DRC, LVS, IR drop, power | see the specification | not run | |
+| Partition DRC, IR drop, power | see the specification | not ended in this pass | S6 |
 | ECO revision at 888.9 ps | within 4% of cells | not started | |
 
 The measured cell counts are about 2.5 times the plan's. The level metrics of
