@@ -1,6 +1,6 @@
 # After the tree: SRAM clock pins, port budgets at the mean arrival, repair
 
-# The sign-off SDC helpers give the mean clock arrival before the SDC is read again
+# The sign-off SDC procedures give the mean clock arrival before the SDC is read again
 source /opt/signoff/sdc.tcl
 
 set block [ord::get_db_block]
