@@ -133,8 +133,8 @@ records below the table give cause and fix where a run changed the design.
      -
      - -0.9 (func, FF)
      -
-     - routing and DRC not ended
-     - fails: hold, clock slew, port buffers, unread inputs, rtl, one LVS item
+     - 528 router violations, 41 shorts, 30 DRC
+     - IR 1.01%; fails: routing, DRC, LVS, IR, hold, clock slew, port buffers, unread inputs, rtl
    * - E1
      - top on P3's post-tree views, ``e3892b8``
      - clock tree, stopped in repair

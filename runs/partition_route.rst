@@ -101,7 +101,19 @@ failed two checks::
 
 The register matching fails in the level metrics' ``clipped_5`` registers,
 where synthesis merged and renamed bits; the netlist is proved equal to the
-synthesized one (equiv). The layout group passed placement, macros and grid,
-found no antenna rules in the kit, and failed one of seven LVS items; its
-routing, power, IR and DRC checks had not ended when this pass stopped, and
-neither had a whole run.
+synthesized one (equiv). The layout group passed placement, macros, grid and
+power (35.7 mW over the workload, 17.9 mW of it the two SRAMs' allowance) and
+found no antenna rules in the kit. Every routing, DRC and LVS fault lies at
+the same SRAM pin edge, x = 72.3 um::
+
+    routing: router_violations 528; 41 shorts, e.g. u_delay_buffer/read_lower_data[59]
+      to u_delay_buffer/read_lower_data[60] on M4 at 72.281 70.188 um
+    drc: 30 violations (M5.S.2 24, M4.AUX.3 4, V4.S.1-2-3 2); stock blocks have none
+    lvs shorts: 33 shorts, e.g. u_delay_buffer/net5726 to u_delay_buffer/u_lower/net7046
+    ir drop/VDD: 1.011 % (at most 0.75), 7.08 mV at u_delay_buffer/u_upper/u_macro
+    ir drop/VSS: 0.963 % (at most 0.75), 6.74 mV at the same SRAM
+
+The drop peaks at the upper delay-buffer SRAM, whose 3.0 mW enters through
+the M5 straps over its M4 supply bars; more M5 straps over the SRAMs (or a
+wider strap there) is the fix to try with the pin-edge keep-out. No whole
+run was made in this pass.

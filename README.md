@@ -46,7 +46,9 @@ which are recorded in `runs/`; the function figures come from commit
 | Top clock tree | registers on port paths within 5% of the period (46 ps) of the mean | mean 475 ps, latest register 163 ps after it (tree trial) | `runs/clock_tree.rst` |
 | Die | near 1.5:1 | 355.2 um by 246.0 um, 1.44:1 | T2 |
 | Top routing, DRC, LVS, IR drop, power | see the specification | not run | |
-| Partition DRC, IR drop, power | see the specification | not ended in this pass | S6 |
+| Partition DRC and LVS | no violation | 30 DRC violations and 33 LVS shorts, all at the SRAM pin edge | S6 |
+| Partition IR drop | at most 0.75% | 1.01% (VDD), 0.96% (VSS), at the upper delay-buffer SRAM | S6 |
+| Partition power | reported | 35.7 mW over the workload, 17.9 mW of it the SRAMs' allowance | S6 |
 | ECO revision at 888.9 ps | within 4% of cells | not started | |
 
 The measured cell counts are about 2.5 times the plan's. The level metrics of
