@@ -287,8 +287,8 @@ FLAT = FLAT_TOP=$(SIGNOFF_TOP_OUT) FLAT_PARTITION=$(SIGNOFF_PARTITION_OUT) sta -
 .PHONY: flat-timing flat-timing-bad
 flat-timing:
 	@mkdir -p build/flat_timing; status=0; \
-	for mode in func shift; do for corner in slow fast; do \
-	  case $$corner in slow) libs="$(call corner_libs,SS)";; *) libs="$(call corner_libs,FF)";; esac; \
+	for mode in func shift; do for corner in SS FF; do \
+	  libs="$(call corner_libs,$$corner)"; \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner LIB_FILES="$$libs" $(FLAT) flow/scripts/flat_timing.tcl \
 	    > build/flat_timing/$${mode}_$${corner}.log 2>&1 || status=1; \
 	  grep -h '^FLAT' build/flat_timing/$${mode}_$${corner}.log || { echo "FLAT $$mode $$corner did not run"; status=1; }; \
@@ -296,7 +296,7 @@ flat-timing:
 
 flat-timing-bad:
 	@mkdir -p build/flat_timing; \
-	FLAT_BAD=1 FLAT_MODE=func FLAT_CORNER=slow LIB_FILES="$(call corner_libs,SS)" $(FLAT) \
+	FLAT_BAD=1 FLAT_MODE=func FLAT_CORNER=SS LIB_FILES="$(call corner_libs,SS)" $(FLAT) \
 	  flow/scripts/flat_timing.tcl > build/flat_timing/bad.log 2>&1; status=$$?; \
 	grep -h '^FLAT' build/flat_timing/bad.log; \
 	if [ $$status -ne 1 ]; then echo "flat-timing-bad: expected exit 1, got $$status"; exit 1; fi; \

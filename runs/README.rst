@@ -135,6 +135,15 @@ records below the table give cause and fix where a run changed the design.
      -
      - 528 router violations, 41 shorts, 30 DRC
      - IR 1.01%; fails: routing, DRC, LVS, IR, hold, clock slew, port buffers, unread inputs, rtl
+   * - S7
+     - partition, P3's GDS, ``4677c56``
+     - sign-off, whole run (``--record``)
+     - +1.6 (func, SS)
+     -
+     - -0.9 (func, FF)
+     -
+     - 528 router violations, 41 shorts, 30 DRC
+     - SIGNOFF OPEN: 18 passed; open: rtl, structure, routing, ir, drc, lvs, slack, clocks, electrical
    * - E1
      - top on P3's post-tree views, ``e3892b8``
      - clock tree, stopped in repair
@@ -144,6 +153,15 @@ records below the table give cause and fix where a run changed the design.
      - not routed
      - not run
      -
+   * - T4
+     - top on P3's routed views, ``4677c56``
+     - clock tree, read before repair
+     -
+     -
+     - -254.8 (FF, before repair)
+     - not routed
+     - not run
+     - gates of polarization 0 reached through the south strip, 490 to 522 ps against 292 to 329
    * - F1
      - top, ``4c210cc`` (band fence)
      - detailed placement, stopped
@@ -165,7 +183,7 @@ records below the table give cause and fix where a run changed the design.
 
 Records: ``sizing.rst`` (Y0 and the arithmetic that followed),
 ``placement.rst`` (P0, P1, T1), ``function.rst`` (S2 to S5),
-``partition_route.rst`` (P3), ``clock_tree.rst`` (E1, F1 and the tree
+``partition_route.rst`` (P3, S6, S7), ``clock_tree.rst`` (E1, F1, T4 and the tree
 trials), ``top_place.rst`` (T3), ``checks.rst`` (the own checks). L1 is ``make loop-latency``, whose monitor
 follows each interval from its last beat at the pins to the load of its
 threshold in all four partitions.

@@ -78,3 +78,66 @@ The register tree still spans the strip, the column and the band, and its
 latest register is 163 ps after the mean. A trunk along the band, with the
 strip's registers on a branch of their own, is the next step; it was not
 tried in this pass.
+
+T4: the tree on P3's routed views
+---------------------------------
+
+T4 builds the top's tree on T3's placement with the partition views from
+P3's routed database (``4677c56``), and writes the database after the tree
+and before repair (``4_0_tree.odb``). Read back in OpenROAD at SS and FF with
+the functional constraints, it showed why repair stalled in T3's tree step.
+Hold missed by 254.8 ps at FF on 2,207 endpoints, all of them short paths
+into scan inputs between registers whose clocks differ by some 245 ps::
+
+    startpoint u_output_bank/llr_data[126]   clock network delay 227.3 (FF)
+    endpoint   g_polarization[0].u_broadcast/fetched_framing[6]/SI
+                                             clock network delay 471.7 (FF)
+    slack -220.7 (VIOLATED)
+
+The tree builder had split ``core_clk``'s registers onto a net of their own
+and built the net that held them and the twelve clock gates across the whole
+die. The clock gates of polarization 0 stand in the west half of the band,
+but their branch ran through the south strip and the west column::
+
+    clkbuf_0_core_clk     (181.7, 205.7)  148.5 ps
+    clkbuf_1_0_0_core_clk (182.6,  11.6)  254.8 ps
+    wire14996             (130.8,  11.6)  286.9 ps
+    max_length14995       ( 12.0,  99.1)  384.6 ps
+    clkbuf_leaf_0_core_clk( 83.4, 219.2)  488.8 ps
+    g_polarization[0].u_broadcast/u_fetch_gate CLK       521.8 ps (SS)
+    g_polarization[1].u_broadcast/u_fetch_gate CLK       327.9 ps (SS)
+
+The tree step now gives each of the three regions of ``core_clk``'s sinks (the
+band, the south strip and the west column) a root buffer at the centre of its
+sinks before the tree builder runs, so that each region's tree stays in it and
+the builder balances the three. Built outside the flow on the same placement
+(the first attempt put the three roots at the pin, which left the tree
+builder a tree of zero size, and it disconnected two of them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, SS
+     - T4's tree
+     - Regional roots
+   * - Registers measured
+     - not counted
+     - 4,458
+   * - Register arrival, min to max
+     - 227 ps at FF for the earliest launch against 472 for a capture
+     - 638.4 to 719.8 ps (82 ps)
+   * - Mean register arrival
+     - 440.2 ps
+     - 689.8 ps
+   * - Clock gates' CLK
+     - 292 to 522 ps
+     - 315 to 615 ps
+   * - Delay buffers from the builder's balancing
+     - 8
+     - 53
+
+The spread falls to a third, at 250 ps more insertion delay: the builder
+matches every region to the deepest gated branch, the pilot unit's gate at
+315 ps with its 212 registers behind it. That gate's enable path, already
+T3's worst (-691.8 ps at the start of repair), has its clock still earlier
+than the registers that launch it.

@@ -115,5 +115,46 @@ the same SRAM pin edge, x = 72.3 um::
 
 The drop peaks at the upper delay-buffer SRAM, whose 3.0 mW enters through
 the M5 straps over its M4 supply bars; more M5 straps over the SRAMs (or a
-wider strap there) is the fix to try with the pin-edge keep-out. No whole
-run was made in this pass.
+wider strap there) is the fix to try with the pin-edge keep-out.
+
+S7: the whole sign-off run on P3
+--------------------------------
+
+S7 is ``signoff run signoff/sdm_partition.toml --record``, whole, on the same
+GDS (``4677c56``). Its last line::
+
+    SIGNOFF OPEN sdm_partition (not signed off): 18 passed; open: rtl, structure,
+      routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen,
+      antenna, rebuilt, levels, goals, faults, record
+
+Every open check fails with the same items and figures as in S6. The groups
+that S6 left out passed: bench (14 of 14), coverage, mutants, gate-level
+simulation (22 of 22 items), power and the lock. Its figures are the first
+rows of ``signoff.csv``.
+
+Causes read from P3's floorplan for the next partition run
+----------------------------------------------------------
+
+The power grid of P3 was read back from its floorplan database. The core
+grid's M5 straps were not cut over the SRAMs: a VDD and a VSS strap ran at
+x = 71.5 to 71.8 um, half a micron west of the SRAMs' pin edge at 72.316 um,
+along the whole pin column. The faults are between M5 stubs on neighbouring
+pins (end-of-line and spacing) and between pins and the SRAM's own M4 bars;
+none names a strap. The reading here, which P4 tests, is that the stubs had
+no room to step apart: the strap pair holds the M5 tracks just west of the
+pins, and rows began 2 um from the edge.
+Over each SRAM only one strap pair crossed its M4 supply bars, with 44 M4-to-M5
+and 6 M5-to-M6 vias a net on the lower SRAM: this is the drop of 1.01%.
+
+Four changes go into the next run (P4), each from these reports:
+
+- the SRAM grid draws its own M5 straps, 1.08 um apart, over each SRAM and joins
+  them to the M6 straps. The core grid's straps then stop 2 um short of the
+  SRAM, so none runs along the pin edge; the lower SRAM gets 294 M4-to-M5 and
+  42 M5-to-M6 vias on VDD (read back from a floorplan made with the new script);
+- rows stop 6 um (was 2) from the SRAMs' sides, which leaves the router room in
+  front of the 207 pins;
+- the hold margin of the flow goes from 10 to 20 ps (S6 missed by 0.95 ps);
+- each ``scan_out`` port gets a buffer beside its pin from the stitching script;
+- a clock gate gets a drive for its fan-out after the tree (ICGx2 from three
+  sinks, ICGx3 from six).

@@ -24,6 +24,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["rec_data[58]", "rec_data[59]", "rec_data[60]", "rec_data[61]", "rec_data[62]", "rec_data[63]"]
+reason = "a record word carries two 29-bit ring amplitude pairs in bits 0 to 57, and the control word bits 0 to 43; bits 58 to 63 are spare in every word and the top sends them as 0"
+
 # Port budgets
 # The partition's ports face the top's strip and band, so each budget is the top's
 # share of the core period outside the partition: its own port budget where a top

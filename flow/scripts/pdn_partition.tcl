@@ -18,7 +18,11 @@ add_pdn_connect -grid partition -layers {M2 M5}
 add_pdn_connect -grid partition -layers {M5 M6}
 
 # Delay-buffer SRAMs
-# Their supply bars are on M4, so the M5 straps that cross them take them down.
+# Their supply bars are on M4. The core grid's M5 straps, 5.4 um apart, cross an 8.36 um
+# wide SRAM only once or twice, and run S6 read 1.01% of drop at the upper one against
+# 0.75%. The SRAMs' own M5 straps, 1.08 um apart, take the bars up to the M6 straps.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.4
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

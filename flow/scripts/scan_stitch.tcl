@@ -175,7 +175,19 @@ dict for {clock indices} $::env(SCAN_CHAINS) {
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     set tied [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous
+    # The port gets a buffer of its own beside its pin, as every other output has, so
+    # that the last flop's QN carries neither the port's load nor the wire to it.
+    set port_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    set port_net [odb::dbNet_create $block "scan_out_buffered_$index"]
+    [$port_buffer findITerm A] connect $previous
+    [$port_buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+    set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$port_buffer getMaster] getWidth])}]
+    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$port_buffer getMaster] getHeight])}]
+    $port_buffer setLocation $x $y
+    $port_buffer setPlacementStatus PLACED
     while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
       set driver ""
       set loads 0

@@ -39,7 +39,10 @@ include flow/sdm_partition/outline.mk
 export FOOTPRINT_TCL = flow/scripts/pins_partition.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/scripts/macros_partition.tcl
-export MACRO_ROWS_HALO_X = 2
+# The SRAMs' 207 signal pins stand 0.144 um apart on their west edge. With rows 2 um
+# from that edge, run P3's router left 528 faults there (M5 end-of-line and V4 spacing,
+# runs/partition_route.rst): 6 um without rows lets it step the pins' vias apart.
+export MACRO_ROWS_HALO_X = 6
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = flow/scripts/pdn_partition.tcl
 export MIN_ROUTING_LAYER = M2
@@ -57,9 +60,12 @@ export POST_CTS_TCL = flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 40
-export HOLD_SLACK_MARGIN = 10
+# Run S6 missed hold at FF by 0.95 ps with a 10 ps margin, and hold inside a partition
+# reads a few ps worse in flat timing than alone.
+export HOLD_SLACK_MARGIN = 20
 
 # Routing
 # Run P3's router stalled near 340 violations at the delay-buffer SRAM's pin edge after
-# its fifth pass, and each later pass took up to 7 minutes, so the router stops there.
-export DETAILED_ROUTE_END_ITERATION = 5
+# its fifth pass, and each later pass took up to 7 minutes, so the router stops at its
+# tenth.
+export DETAILED_ROUTE_END_ITERATION = 10
