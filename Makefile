@@ -164,6 +164,12 @@ top-timing: top-place
 	  LIB_FILES="$(SLOW_LIBS) $(PARTITION_RESULTS)/sdm_partition_slow.lib" \
 	  $(OPENROAD) flow/scripts/report_timing.tcl | tee $(TOP_REPORTS)/placed_timing.txt
 
+# Sign-off's power sources at the top: the bump array's points on the M9 straps
+.PHONY: top-power-sources
+top-power-sources: top-floorplan
+	BUMP_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMP_TOML=signoff/kearney_sdm.sources.toml \
+	  $(OPENROAD) flow/scripts/bump_sources.tcl
+
 # Early top placement on the placed partition's views
 EARLY_RESULTS = build/kearney_sdm/results/asap7/kearney_sdm/early
 .PHONY: top-early

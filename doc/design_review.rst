@@ -10,9 +10,10 @@ Every bench run and model test named below passes on the present RTL (runs
 S4 and S5 in ``runs/function.rst``). For DR-10 the bench measures the loop at
 12 cycles for all 215 intervals of the ``workload`` and ``gaps`` runs (run L1),
 and the partition's loop stages have 12.6 ps or more of placed slack at SS (run
-P3, edge 3 the least); the top's stages are measured on the placed top, which
-this pass has not reached. DR-11 (routed utilization) and DR-12 (corridor check
-on the routed top) wait for the routed levels.
+P3, edge 3 the least). On the placed top (run T3, before the tree and its
+repair) edges 7 and 9, the two multiplies, miss by 59.2 ps and 48.8 ps and the
+others are met, so DR-10 is not closed yet. DR-11 (routed utilization) and
+DR-12 (corridor check on the routed top) wait for the routed levels.
 
 First review
 ------------

@@ -1,4 +1,4 @@
-include = "signoff/kearney_sdm.limits.toml"
+include = ["signoff/kearney_sdm.limits.toml", "signoff/kearney_sdm.sources.toml"]
 design = "designs/kearney_sdm.json"
 related_clocks = [["core_clk", "axi_clk"]]
 

@@ -21,6 +21,9 @@ SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/N
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PARTITION_VIEWS)/sdm_partition.lef
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PARTITION_VIEWS)/sdm_partition_slow.lib
 export GDS_ALLOW_EMPTY = fake.*
+# The routed partition's layout goes into the top's GDS
+PARTITION_GDS ?= build/sdm_partition/results/asap7/sdm_partition/base/6_final.gds
+export ADDITIONAL_GDS = $(PARTITION_GDS)
 
 # Corners: synthesis at the slow one, repair at both
 export CORNER = WC
@@ -67,3 +70,8 @@ export HOLD_SLACK_MARGIN = 10
 
 # Final report
 export PRE_FINAL_REPORT_TCL = flow/scripts/final_pre_top.tcl
+
+# Routing
+# The router stops after its tenth pass, as in the partition, so that a first pass
+# reaches GDS with whatever faults remain listed.
+export DETAILED_ROUTE_END_ITERATION = 10

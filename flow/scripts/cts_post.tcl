@@ -213,19 +213,34 @@ if {[llength [get_clocks -quiet axi_clk]]} {
   set micron [$block getDbUnitsPerMicron]
   set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $micron + 3}]
   set root_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $micron}]
+  # One buffer is measured, and the rest of the chain is sized from it: each
+  # measurement times the whole die at two corners.
   set step 0
-  while {$step < 40} {
-    set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}]
-    if {$gap < 20} {
-      break
+  proc delay_axi_root {count root_x root_y} {
+    upvar step step
+    for {set i 0} {$i < $count} {incr i} {
+      set port_net [[[ord::get_db_block] findBTerm axi_clk] getNet]
+      set name axi_clk_delay_$step
+      insert_buffer -net [$port_net getName] -buffer_cell BUFx2_ASAP7_75t_L \
+        -location [list $root_x $root_y] \
+        -buffer_name $name -net_name ${name}_out
+      incr step
     }
-    set name axi_clk_delay_$step
-    insert_buffer -net [$port_net getName] -buffer_cell BUFx2_ASAP7_75t_L \
-      -location [list $root_x $root_y] \
-      -buffer_name $name -net_name ${name}_out
-    set port_net [[$block findBTerm axi_clk] getNet]
     estimate_parasitics -placement
-    incr step
+  }
+  set core_mean [mean_clock_arrival core_clk slow]
+  set gap [expr {$core_mean - [mean_clock_arrival axi_clk slow]}]
+  if {$gap >= 20} {
+    delay_axi_root 1 $root_x $root_y
+    set next_gap [expr {$core_mean - [mean_clock_arrival axi_clk slow]}]
+    set per_buffer [expr {max(5.0, $gap - $next_gap)}]
+    set gap $next_gap
+    delay_axi_root [expr {min(63, int($gap / $per_buffer))}] $root_x $root_y
+    set gap [expr {$core_mean - [mean_clock_arrival axi_clk slow]}]
+    while {$gap >= 20 && $step < 80} {
+      delay_axi_root 1 $root_x $root_y
+      set gap [expr {$core_mean - [mean_clock_arrival axi_clk slow]}]
+    }
   }
   utl::info FLW 933 "axi_clk delayed by $step buffers, [format %.1f $gap] ps short of the core_clk mean"
 }
