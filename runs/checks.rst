@@ -55,9 +55,21 @@ lengths 1,083, 1,082, 1,083 and 1,082 flops; the trace runs through the clock
 tree, port and hold buffers. On the CI placement it first found every
 ``scan_out`` driven twice, by the stitched chain and by the port's old tie
 and buffer, which the stitch now removes. A copy with a disconnected QN, two
-swapped SI pins and one SE tied low fails all four chains. The top's chains
-(flat, with the partition's netlist) have not been run, and the routed
-netlists wait for routing.
+swapped SI pins and one SE tied low fails all four chains.
+
+``make scan-shift-top`` on T3's placed top and P3's routed partition (flat,
+549,759 cells with fill, ``ac272bd``) passed every chain: the 16 partition
+chains of 1,082 or 1,083 flops through their ports, the two top chains on
+``core_clk`` of 2,229 flops each, and the ``axi_clk`` chain of 201. It took 29
+minutes in Icarus::
+
+    CHAIN scan_in[15] length 1082 PASS
+    CHAIN scan_in[16] length 2229 PASS
+    CHAIN scan_in[17] length 2229 PASS
+    CHAIN scan_in[18] length 201 PASS
+    scan shift: 19 passed, 0 failed
+
+The top's chains after its tree and routing have not been run.
 
 Not run
 -------

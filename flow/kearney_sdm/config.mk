@@ -72,6 +72,7 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_FINAL_REPORT_TCL = flow/scripts/final_pre_top.tcl
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/global_route_pre_top.tcl
 # The router stops after its tenth pass, as in the partition, so that a first pass
 # reaches GDS with whatever faults remain listed.
 export DETAILED_ROUTE_END_ITERATION = 10

@@ -213,8 +213,10 @@ if {[llength [get_clocks -quiet axi_clk]]} {
   set micron [$block getDbUnitsPerMicron]
   set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $micron + 3}]
   set root_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $micron}]
-  # One buffer is measured, and the rest of the chain is sized from it: each
-  # measurement times the whole die at two corners.
+  # The chain grows in rounds of half the buffers that the delay measured so far calls
+  # for, because each measurement times the whole die at two corners, and one buffer's
+  # delay measured alone was a third short of the chain's average (T5: 46 buffers, 280
+  # ps past the mean).
   set step 0
   proc delay_axi_root {count root_x root_y} {
     upvar step step
@@ -229,18 +231,14 @@ if {[llength [get_clocks -quiet axi_clk]]} {
     estimate_parasitics -placement
   }
   set core_mean [mean_clock_arrival core_clk slow]
-  set gap [expr {$core_mean - [mean_clock_arrival axi_clk slow]}]
-  if {$gap >= 20} {
-    delay_axi_root 1 $root_x $root_y
-    set next_gap [expr {$core_mean - [mean_clock_arrival axi_clk slow]}]
-    set per_buffer [expr {max(5.0, $gap - $next_gap)}]
-    set gap $next_gap
-    delay_axi_root [expr {min(63, int($gap / $per_buffer))}] $root_x $root_y
+  set start_gap [expr {$core_mean - [mean_clock_arrival axi_clk slow]}]
+  set gap $start_gap
+  set count 1
+  while {$gap >= 20 && $step < 80} {
+    delay_axi_root $count $root_x $root_y
     set gap [expr {$core_mean - [mean_clock_arrival axi_clk slow]}]
-    while {$gap >= 20 && $step < 80} {
-      delay_axi_root 1 $root_x $root_y
-      set gap [expr {$core_mean - [mean_clock_arrival axi_clk slow]}]
-    }
+    set per_buffer [expr {max(5.0, ($start_gap - $gap) / $step)}]
+    set count [expr {max(1, int($gap / $per_buffer / 2))}]
   }
   utl::info FLW 933 "axi_clk delayed by $step buffers, [format %.1f $gap] ps short of the core_clk mean"
 }

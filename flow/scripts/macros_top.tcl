@@ -39,6 +39,9 @@ foreach inst $partitions {
   set x [expr {$x + $partition_width + $channel}]
 }
 
+source flow/scripts/partition_tracks.tcl
+align_partitions_to_tracks
+
 # Record SRAMs: each in the band over the channel between its polarization's two
 # partitions, pin edge (west in R0) toward its estimator
 set srams [instances_of fakeregfile_64x64]

@@ -1,0 +1,3 @@
+# Before global routing: partition pins on the top's M5 tracks
+source flow/scripts/partition_tracks.tcl
+align_partitions_to_tracks

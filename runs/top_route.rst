@@ -1,0 +1,58 @@
+T5: the top through its tree and routing
+========================================
+
+T5 takes T3's placement of the top (``2d784a7``) through the tree step with
+the three regional roots and on to routing, on the views of P3's routed
+partition (``4677c56`` and later flow commits, ``e140523`` for the tree).
+Times are ps at SS from the flow's own reports unless marked.
+
+Clock tree
+----------
+
+Read back from the database after the tree step, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T5
+   * - ``core_clk`` registers
+     - 4,458, mean arrival 720.6 ps, 4,091 of them between 700 and 750 ps
+   * - Earliest registers
+     - 33 between 550 and 575 ps
+   * - Partition clock pins
+     - 499.6 to 536.4 ps, with 261.9 ps inside the partition 761 to 798 ps
+   * - ``axi_clk`` registers
+     - 201, mean 754.3 ps (29 delay buffers at the root)
+   * - Clock gates' CLK
+     - 360.5 ps (pilot unit) to 648.5 ps
+
+The partitions' feeds were chosen 0.6 to 2.8 ps from their target by
+estimate; measured after the repair and legalisation their flops sit 40 to
+78 ps after the top's mean. The first attempt at the ``axi_clk`` chain sized
+it from one buffer and overshot the mean by 280 ps, because that buffer also
+unloaded the port's driver; the chain now grows in halving rounds.
+
+Repair after the tree fixed hold with 4,190 buffers (at a 10 ps margin) and
+left setup at -100.9 ps, TNS -556 ps, on 80 endpoints::
+
+    final | 0 | 3305 | 452 | 17 | 330 | +0.1% | -96.205 | -6734.8 | -525.3 | 80 | u_pilot_unit/u_unit_gate/u_cell/ENA
+
+The worst is the pilot unit's clock gate, whose clock comes 360 ps after the
+root against the registers' 720, so its enable loses that difference. In T3's
+tree step repair began at -691.8 ps and stalled at -124 ps with 1,165
+endpoints.
+
+Global routing
+--------------
+
+Pin access stopped global routing at first::
+
+    [ERROR DRT-0073] No access point for u_partition_0/cfg_grid[0] (sdm_partition).
+
+with 373 pins of ``u_partition_2`` reported off the routing grid. The
+partition's pins stand on its own M5 tracks, and the four origins fell
+between the top's tracks by 4 to 16 nm. The macro script now puts each
+partition's origin on the top's M5 grid, and the same step runs before
+global routing, so T5 went on from its tree with the partitions moved by
+-0.008, +0.012, -0.016 and +0.004 um.
