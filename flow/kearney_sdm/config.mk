@@ -73,6 +73,10 @@ export PRE_FINAL_REPORT_TCL = flow/scripts/final_pre_top.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/global_route_pre_top.tcl
+# In T5 global routing left 30 to 50 overflowing edges after its tenth pass and no fewer
+# after thirty, at the mouth of the channel under a record SRAM. It stops at ten and
+# leaves those to the detailed router, whose faults sign-off lists.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 # The router stops after its tenth pass, as in the partition, so that a first pass
 # reaches GDS with whatever faults remain listed.
 export DETAILED_ROUTE_END_ITERATION = 10

@@ -31,3 +31,7 @@ foreach inst $srams {
   utl::info FLW 922 "[$inst getName] at ([expr {$x / double($micron)}], [expr {$y / double($micron)}]) R0"
   set y [expr {$y + [$master getHeight] + $gap}]
 }
+
+# Pins on the M4 tracks
+source flow/scripts/macro_tracks.tcl
+align_to_tracks fakeregfile_128x64 M4

@@ -39,8 +39,8 @@ foreach inst $partitions {
   set x [expr {$x + $partition_width + $channel}]
 }
 
-source flow/scripts/partition_tracks.tcl
-align_partitions_to_tracks
+source flow/scripts/macro_tracks.tcl
+align_to_tracks sdm_partition M5
 
 # Record SRAMs: each in the band over the channel between its polarization's two
 # partitions, pin edge (west in R0) toward its estimator
@@ -55,3 +55,4 @@ foreach inst $srams pair {0 2} {
   $inst setPlacementStatus FIRM
   utl::info FLW 953 "[$inst getName] at ([expr {$sram_x / double($micron)}], [expr {$band / double($micron)}])"
 }
+align_to_tracks fakeregfile_64x64 M4
