@@ -144,6 +144,15 @@ records below the table give cause and fix where a run changed the design.
      -
      - 528 router violations, 41 shorts, 30 DRC
      - SIGNOFF OPEN: 18 passed; open: rtl, structure, routing, ir, drc, lvs, slack, clocks, electrical
+   * - P4
+     - partition, ``e3892b8`` RTL, flow ``e140523``
+     - GDS (router stopped after ten passes)
+     - -22.2 (flow, global route)
+     - -869
+     - +20.0 (flow, after repair)
+     - none
+     - 485 router violations, all at the lower SRAM's pins
+     - 7,474 um2 (50%), 4,206 hold buffers
    * - E1
      - top on P3's post-tree views, ``e3892b8``
      - clock tree, stopped in repair
@@ -183,7 +192,7 @@ records below the table give cause and fix where a run changed the design.
 
 Records: ``sizing.rst`` (Y0 and the arithmetic that followed),
 ``placement.rst`` (P0, P1, T1), ``function.rst`` (S2 to S5),
-``partition_route.rst`` (P3, S6, S7), ``clock_tree.rst`` (E1, F1, T4 and the tree
+``partition_route.rst`` (P3, S6, S7, P4), ``clock_tree.rst`` (E1, F1, T4 and the tree
 trials), ``top_place.rst`` (T3), ``checks.rst`` (the own checks). L1 is ``make loop-latency``, whose monitor
 follows each interval from its last beat at the pins to the load of its
 threshold in all four partitions.

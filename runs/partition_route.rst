@@ -146,7 +146,7 @@ pins, and rows began 2 um from the edge.
 Over each SRAM only one strap pair crossed its M4 supply bars, with 44 M4-to-M5
 and 6 M5-to-M6 vias a net on the lower SRAM: this is the drop of 1.01%.
 
-Four changes go into the next run (P4), each from these reports:
+Four changes went into the next run (P4), each from these reports:
 
 - the SRAM grid draws its own M5 straps, 1.08 um apart, over each SRAM and joins
   them to the M6 straps. The core grid's straps then stop 2 um short of the
@@ -155,6 +155,54 @@ Four changes go into the next run (P4), each from these reports:
 - rows stop 6 um (was 2) from the SRAMs' sides, which leaves the router room in
   front of the 207 pins;
 - the hold margin of the flow goes from 10 to 20 ps (S6 missed by 0.95 ps);
-- each ``scan_out`` port gets a buffer beside its pin from the stitching script;
-- a clock gate gets a drive for its fan-out after the tree (ICGx2 from three
-  sinks, ICGx3 from six).
+- each ``scan_out`` port gets a buffer beside its pin from the stitching script.
+
+A fifth, sizing each clock gate by its fan-out after the tree, was tried in
+P4 and taken out: every clock gate there drives one BUFx12, the root of the
+tree that the tree builder makes behind it, so the rule never applied.
+
+P4: the partition with the SRAM straps and the wider gap
+--------------------------------------------------------
+
+P4 runs the same netlist as P3 from the floorplan on with the four changes
+(flow at ``e140523``). The router went down much as P3's did and stopped at
+its tenth pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P3
+     - P4
+   * - Hold buffers after the tree
+     - 1,641 (10 ps margin)
+     - 4,206 (20 ps margin)
+   * - Setup after global-route repair
+     - -44.4 ps
+     - -22.2 ps, 118 endpoints (``g_back_config`` prior registers)
+   * - Global-route overflow
+     - none
+     - none (17.4% of the tracks used)
+   * - Router violations after each pass
+     - 11,904, 1,812, 1,274, 574, 545, 529 (stopped)
+     - 12,426, 1,900, 1,328, 628, 589, 569, 528, 506, 490, 490, 485
+   * - Detailed routing time
+     - 51 min (five passes)
+     - 72 min (ten passes, 14 min of it pin access)
+   * - Area after routing
+     - 7,301 um2, 48%
+     - 7,474 um2, 50%
+   * - Insertion delay at SS (view)
+     - 261.9 ps
+     - 271.0 ps
+
+Every one of the 485 faults still lies at x = 70 to 75 um, y = 60 to 95 um: the
+lower SRAM's pin edge, and none at the upper SRAM's. Read back from the
+floorplan, the lower SRAM stood 24 nm off the partition's M4 track grid, half
+a track, and the upper one on it. The stacking gap of four rows (1.08 um) puts
+the second SRAM 34.68 um above the first, which is 722.5 M4 tracks. The
+upper SRAM's pins were therefore reached on their tracks and the lower's
+only by jogs, whose M5 stubs and M4 ends broke the spacing rules against each
+other and against the SRAM's own M4 supply bars. P4 kept the wider gap and
+the SRAM straps, and the macro script now moves each SRAM onto its pins'
+tracks (P5).

@@ -243,26 +243,6 @@ if {[llength [get_clocks -quiet axi_clk]]} {
   utl::info FLW 933 "axi_clk delayed by $step buffers, [format %.1f $gap] ps short of the core_clk mean"
 }
 
-# Clock gates take a drive for their fan-out. The wrapper names the smallest gate, and
-# the tree builder adds no buffer behind a gate with few sinks: in run S6 an ICGx1 with
-# 9 flops gave 69.6 ps of clock slew against 60.
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![regexp {^ICGx1_ASAP7_75t_(.+)$} [$master getName] -> flavor]} {
-    continue
-  }
-  set loads [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
-  if {$loads >= 6} {
-    set size 3
-  } elseif {$loads >= 3} {
-    set size 2
-  } else {
-    continue
-  }
-  $inst swapMaster [[ord::get_db] findMaster ICGx${size}_ASAP7_75t_$flavor]
-  utl::info FLW 936 "[$inst getName] to ICGx$size for $loads sinks"
-}
-
 # The tree before repair, kept for reading its arrivals and skew
 write_db $::env(RESULTS_DIR)/4_0_tree.odb
 
