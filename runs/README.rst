@@ -153,6 +153,15 @@ records below the table give cause and fix where a run changed the design.
      - none
      - 485 router violations, all at the lower SRAM's pins
      - 7,474 um2 (50%), 4,206 hold buffers
+   * - S8
+     - partition, P4's GDS, ``8337bc4``
+     - sign-off, whole run (``--record``)
+     - -5.7 (func, SS)
+     -
+     - +10.1 (func, FF)
+     -
+     - 484 router violations, 39 shorts, 27 DRC
+     - SIGNOFF OPEN: 20 passed; open: rtl, routing, ir, drc, lvs, slack, clocks
    * - E1
      - top on P3's post-tree views, ``e3892b8``
      - clock tree, stopped in repair
@@ -192,7 +201,7 @@ records below the table give cause and fix where a run changed the design.
 
 Records: ``sizing.rst`` (Y0 and the arithmetic that followed),
 ``placement.rst`` (P0, P1, T1), ``function.rst`` (S2 to S5),
-``partition_route.rst`` (P3, S6, S7, P4), ``clock_tree.rst`` (E1, F1, T4 and the tree
+``partition_route.rst`` (P3, S6, S7, P4, S8), ``clock_tree.rst`` (E1, F1, T4 and the tree
 trials), ``top_place.rst`` (T3), ``checks.rst`` (the own checks). L1 is ``make loop-latency``, whose monitor
 follows each interval from its last beat at the pins to the load of its
 threshold in all four partitions.

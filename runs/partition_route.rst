@@ -206,3 +206,51 @@ only by jogs, whose M5 stubs and M4 ends broke the spacing rules against each
 other and against the SRAM's own M4 supply bars. P4 kept the wider gap and
 the SRAM straps, and the macro script now moves each SRAM onto its pins'
 tracks (P5).
+
+S8: the whole sign-off run on P4
+--------------------------------
+
+S8 is ``signoff run signoff/sdm_partition.toml --record``, whole, on P4's GDS
+(``8337bc4``)::
+
+    SIGNOFF OPEN sdm_partition (not signed off): 20 passed; open: rtl, routing, ir,
+      drc, lvs, slack, clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - S7 (P3)
+     - S8 (P4)
+   * - Setup, func SS
+     - +1.6 ps
+     - -5.7 ps, 14 endpoints from ``sym_valid`` into ``g_back_config`` prior registers
+   * - Hold, FF
+     - -0.95 ps, 4 endpoints
+     - +10.1 ps
+   * - Clock insertion, skew, port skew
+     - 266, 57.4, 38.8 ps
+     - 270, 60.6, 45.4 ps
+   * - Clock slew, TT
+     - 69.6 ps, 9 pins
+     - 103.6 ps, 8 pins (``g_back[3].u_lane/area_2``)
+   * - Port buffers, unread inputs
+     - fail
+     - pass
+   * - Static drop
+     - 1.011% (VDD), 0.963% (VSS), at the upper SRAM
+     - 1.065% (VDD) at a clock buffer beside the upper SRAM, VSS passes
+   * - Router faults, shorts, DRC, LVS shorts
+     - 528, 41, 30, 33
+     - 484, 39, 27, 30
+   * - Utilization
+     - 47.9%
+     - 49.5%
+   * - Power over the workload
+     - 35.7 mW
+     - 35.9 mW
+
+The SRAMs' own straps moved the drop's peak from the SRAM to the logic beside
+it without lowering it, so the core grid itself is too sparse for 0.75%; its
+M5 straps stand 5.4 um apart. The clock slew misses are at leaves of the
+lane back ends and have not been traced further.
