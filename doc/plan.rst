@@ -727,17 +727,23 @@ ends and the ``stat_``, ``thr_``, ``rec_`` and ``llr_`` pins are on the north
 edge.
 
 We size from routed area, since cell area grows 8 to 24% from the scan
-netlist to routing on this kit (design review, DR-11). With 0.13 um² a
-synthesized cell (to be confirmed at the first synthesis), 16% growth, taps
-of 55 um² and two SRAMs of 280.9 um², a partition at the 53% utilization
-target needs
+netlist to routing on this kit (design review, DR-11). The first routed
+partition (run P4, sign-off run S8) holds 6,844 um² of standard cells,
+taps, clock tree and 4,206 hold buffers included, beside the two SRAMs'
+561.8 um², which is 49.5% of its core of 79.60 um by 189.54 um. At the 53%
+utilization target the partition needs
 
-   (24,000 × 0.13 × 1.16 + 55 + 2 × 280.9) / 0.53 ≈ 8,000 um²,
+   (6,844 + 561.8) / 0.53 ≈ 13,970 um²
 
-for example 58 um by 138 um. The top needs about 5,500 um² in its band,
-column and strip. With 4 um channels between partitions the die comes near
-252 um by 172 um, 1.47 to 1. The outline is recomputed from the first
-measured cell area and again from the first routed run.
+of core. Keeping the upright 2.38 to 1 shape that holds the lanes in columns
+from the symbol pins to the LLR pins, that is 1,419 sites by 676 rows, a core
+of 76.63 um by 182.52 um and a die of 78.79 um by 184.68 um with the 1.08 um
+margin. The top then comes to 343.3 um by 239.0 um (1.44 to 1): the 14 um west
+column, four partitions with 4 um channels, the 12 um south strip and the
+40 um band. This outline follows from the routed partition and is the one
+that the limits take at RTL freeze. The present build still uses the outline
+sized before routing (81.76 um by 191.7 um for the partition, 355.2 um by
+246.0 um for the die) until the floorplan is redone at the new size.
 
 The chip reserves a third of the M7 tracks for subcarrier buses that cross
 the block north to south. We reserve them as contiguous corridors, 3.6 um of

@@ -1,10 +1,13 @@
 include = "signoff/sdm_partition.limits.toml"
 design = "designs/sdm_partition.json"
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/sdm_partition/results/asap7/sdm_partition/base/1_2_yosys.v"
-odb = "build/sdm_partition/results/asap7/sdm_partition/base/6_final.odb"
-gds = "build/sdm_partition/results/asap7/sdm_partition/base/6_final.gds"
+synth = "build/sdm_partition/results/asap7/sdm_partition/$variant/1_2_yosys.v"
+odb = "build/sdm_partition/results/asap7/sdm_partition/$variant/6_final.odb"
+gds = "build/sdm_partition/results/asap7/sdm_partition/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -17,38 +17,45 @@ banks (orange) beside the two delay-buffer SRAMs on the east edge.
 
 ## Status
 
-This is the first full pass (placement to routing, clock trees, GDS and whole
-sign-off runs at both levels), which is not finished. The RTL, the reference
-model and the bench pass together at full size. The partition has a GDS and
-sign-off runs of its logic, timing and layout groups (S6), but no whole run;
-the top has been placed, and its clock tree step was running when this pass
-stopped. RTL freeze has
-not been declared. Nothing is signed off. The figures below name their runs,
-which are recorded in `runs/`; the function figures come from commit
-`20902a2` and the partition's sign-off figures from `9110b90`.
+This is the first full pass (clock trees, routing, GDS and whole sign-off runs
+at both levels), which is not finished. The RTL, the reference model and the
+bench pass together at full size. The partition has been routed to GDS twice
+and has whole sign-off runs on both (S7 on P3, S8 on P4). The top has its
+clock tree and is being routed (T5); it has no GDS or whole sign-off run yet.
+Nothing is signed off. The figures below name their runs, which are recorded
+in `runs/`; the function figures come from commit `20902a2`, the partition's
+sign-off figures from `8337bc4` (S8) and the top's tree from `e140523` (T5).
+
+RTL freeze is declared at commit `2d784a7`: the RTL and bench sources in
+`rtl/`, `tb/` and `tests/` as of that commit. Any later RTL change needs a
+reason from a report, a review or a failing test. The outline recomputed from
+the routed partition at 53% utilization is in `doc/plan.rst` (floorplan);
+the build still uses the larger outline sized before routing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 16 symbols a cycle | 16.000 | bench `workload`, S5 |
-| Bench against the reference model | every run passes | 11 of 11 runs pass | S5 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | top 28 / 20 (S5), partition 30 / 19 (S4) | S4, S5 |
-| Coverage, lines / branches | 90% / 90% | top 100% / 99.1%, partition 100% / 98.4% | S4 |
+| Throughput | 16 symbols a cycle | 16.000 | bench `workload`, S5, S8 |
+| Bench against the reference model | every run passes | 11 of 11 runs pass; 22 of 22 gate-level items | S5, S8 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | top 28 / 20 (S5), partition 100% / 95% | S5, S8 |
+| Coverage, lines / branches | 90% / 90% | top 100% / 99.1%, partition 100% / 98.4% | S4, S8 |
 | Estimator loop | at most 12 cycles | 12 cycles in all 215 intervals | L1 |
 | Partition loop stages, placed slack at SS | met | +12.6 ps or more (edge 3 the least) | P3 |
-| Partition setup at SS, routed | met | +1.6 ps (func), +4,291.5 ps (shift) | S6 |
-| Partition hold at FF, routed | met | -0.9 ps, 4 endpoints from `rec_data` ports | S6 |
-| Partition clock | slew at most 60 ps at TT | 266 ps insertion at SS, 57 ps skew, slew 69.6 ps at 9 pins | S6 |
-| Partition cells | about 24,000 (ceiling 48,000) | 48,141 synthesized | P3 |
-| Top cells | about 16,000 (ceiling 32,000, 48,000 synthesized) | 55,649 synthesized | T2 |
+| Top loop stages, placed slack at SS | met | edges 7 and 9 miss by 59.2 and 48.8 ps before repair | T3 |
+| Partition setup at SS, routed | met | -5.7 ps (func, 14 endpoints from `sym_valid`), +4,160 ps (shift) | S8 |
+| Partition hold at FF, routed | met | +10.1 ps | S8 |
+| Partition clock | slew at most 60 ps at TT | 270 ps insertion at SS, 60.6 ps skew, slew 103.6 ps at 8 pins | S8 |
+| Partition cells | about 24,000 (ceiling 48,000) | 48,139 synthesized, 54,167 placed | S8 |
+| Top cells | about 16,000 (ceiling 32,000, 48,000 synthesized) | 55,451 synthesized | T3 |
 | Total placed cells | about 112,000 | 287,781 (4 x 55,418 + 66,109) | P1, T1 |
-| Partition utilization | 53% routed | 48% after global route | P3 |
-| Partition routing | no violation | 529 router violations at one SRAM's pin edge, router stopped after five passes | P3 |
-| Top clock tree | registers on port paths within 5% of the period (46 ps) of the mean | mean 475 ps, latest register 163 ps after it (tree trial) | `runs/clock_tree.rst` |
-| Die | near 1.5:1 | 355.2 um by 246.0 um, 1.44:1 | T2 |
+| Partition utilization | 53% routed | 49.5% | S8 |
+| Partition routing | no violation | 484 router violations at one SRAM's pins, router stopped after ten passes | S8 |
+| Top setup after the tree, flow | met | -100.9 ps on 80 endpoints | T5 |
+| Top clock tree | registers on port paths within 5% of the period (46 ps) of the mean | mean 720.6 ps, 4,091 of 4,458 registers within 700 to 750 ps, 33 at 550 to 575 ps | T5 |
+| Die | near 1.5:1 | 355.2 um by 246.0 um, 1.44:1 (343.3 um by 239.0 um recomputed) | T2, S8 |
 | Top routing, DRC, LVS, IR drop, power | see the specification | not run | |
-| Partition DRC and LVS | no violation | 30 DRC violations and 33 LVS shorts, all at the SRAM pin edge | S6 |
-| Partition IR drop | at most 0.75% | 1.01% (VDD), 0.96% (VSS), at the upper delay-buffer SRAM | S6 |
-| Partition power | reported | 35.7 mW over the workload, 17.9 mW of it the SRAMs' allowance | S6 |
+| Partition DRC and LVS | no violation | 27 DRC violations and 30 LVS shorts, all at the lower SRAM's pins | S8 |
+| Partition IR drop | at most 0.75% | 1.065% (VDD), VSS passes | S8 |
+| Partition power | reported | 35.9 mW over the workload, 17.9 mW of it the SRAMs' allowance | S8 |
 | ECO revision at 888.9 ps | within 4% of cells | not started | |
 
 The measured cell counts are about 2.5 times the plan's. The level metrics of
