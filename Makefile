@@ -170,6 +170,18 @@ top-power-sources: top-floorplan
 	BUMP_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMP_TOML=signoff/kearney_sdm.sources.toml \
 	  $(OPENROAD) flow/scripts/bump_sources.tcl
 
+# Layout pictures of the routed levels, before fill, for runs/ and the README
+.PHONY: pictures
+pictures:
+	@mkdir -p build/pictures
+	for level in partition top; do \
+	  case $$level in partition) odb=$(PARTITION_RESULTS)/5_2_route.odb;; *) odb=$(TOP_RESULTS)/5_2_route.odb;; esac; \
+	  CHECK_ODB=$$odb PICTURE_BOXES=build/pictures/$$level.txt $(OPENROAD) flow/scripts/layout_picture.tcl \
+	    > build/pictures/$$level.log || exit 1; \
+	  klayout -zz -r flow/scripts/layout_picture.py -rd boxes=build/pictures/$$level.txt \
+	    -rd png=runs/$${level}_routed.png || exit 1; \
+	done
+
 # Early top placement on the placed partition's views
 EARLY_RESULTS = build/kearney_sdm/results/asap7/kearney_sdm/early
 .PHONY: top-early

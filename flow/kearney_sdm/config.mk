@@ -77,6 +77,9 @@ export PRE_GLOBAL_ROUTE_TCL = flow/scripts/global_route_pre_top.tcl
 # after thirty, at the mouth of the channel under a record SRAM. It stops at ten and
 # leaves those to the detailed router, whose faults sign-off lists.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Each pass of the global router took 18 minutes in T5, and the repairs after it run
+# it twice more, so this pass repairs timing after the tree only.
+export SKIP_INCREMENTAL_REPAIR = 1
 # The router stops after its tenth pass, as in the partition, so that a first pass
 # reaches GDS with whatever faults remain listed.
 export DETAILED_ROUTE_END_ITERATION = 10

@@ -9,11 +9,12 @@ in ASAP7 as two levels: `sdm_partition`, hardened once and placed four times,
 and the top `kearney_sdm`. The specification is `doc/plan.rst`, the port and
 register view `doc/interface.rst`.
 
-<img src="runs/partition_placed.png" alt="Placed sdm_partition" height="320">
+<img src="runs/partition_routed.png" alt="Routed sdm_partition" height="320">
 
-The picture is the placed partition of run P1: lane front ends (green) along the
-south edge under the symbol pins, lane back ends (blue) above them, the record
-banks (orange) beside the two delay-buffer SRAMs on the east edge.
+The picture is the routed partition of run P4, its cells before fill: lane
+front ends (green) along the south edge under the symbol pins, lane back ends
+(blue) above them, the record bank (orange) beside the two delay-buffer SRAMs
+on the east edge, and clock, hold and repair buffers in red.
 
 ## Status
 
