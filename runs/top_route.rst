@@ -56,3 +56,13 @@ between the top's tracks by 4 to 16 nm. The macro script now puts each
 partition's origin on the top's M5 grid, and the same step runs before
 global routing, so T5 went on from its tree with the partitions moved by
 -0.008, +0.012, -0.016 and +0.004 um.
+
+Two more global routes stopped. With ten congestion passes and
+``-allow_congestion``, the first left 52 and the second 106 overflowing edges
+(M2, M4 and M6 at x = 95 to 103 um, the mouth of the channel under the record
+SRAM of polarization 0, and at the same place under the other), and the
+flow's later incremental pass, which does not take that option, stopped on
+them (GRT-0116). Each pass of the global router took 13 to 18 minutes. The
+step before global routing now lowers the routing reserve from the
+platform's 0.25 to 0.10 of every layer, which the 17.9% of tracks in use
+leaves room for, and the repairs at global routing are skipped in this pass.
