@@ -66,3 +66,7 @@ them (GRT-0116). Each pass of the global router took 13 to 18 minutes. The
 step before global routing now lowers the routing reserve from the
 platform's 0.25 to 0.10 of every layer, which the 17.9% of tracks in use
 leaves room for, and the repairs at global routing are skipped in this pass.
+
+With the reserve at 0.10 the global route had no overflow after 123 s, with
+14.95% of the tracks in use (M2 23.3%, M3 20.1%, M4 13.2%, M5 8.5%, M6 12.2%,
+M7 0.9%).
