@@ -70,3 +70,22 @@ leaves room for, and the repairs at global routing are skipped in this pass.
 With the reserve at 0.10 the global route had no overflow after 123 s, with
 14.95% of the tracks in use (M2 23.3%, M3 20.1%, M4 13.2%, M5 8.5%, M6 12.2%,
 M7 0.9%).
+
+Detailed routing
+----------------
+
+The first detailed route, with the flow's ten passes, took 26 minutes for its
+first pass (16,279 violations) and was on course for over 30 minutes a pass
+after that, which this stop had no room for. It was stopped and run again
+from the same global route for two passes only (``DETAILED_ROUTE_END_ITERATION=1``
+on the command line, 11 threads), 52 minutes in all::
+
+    [INFO DRT-0199]   Number of violations = 16279.
+    [INFO DRT-0199]   Number of violations = 2091.
+
+The 2,091 faults are end-of-line keep-out (962), metal spacing (365),
+recheck (339), end-of-line spacing (218), shorts (158) and cut spacing (49).
+They lie in the band and the upper west column (y above 150 um), the densest
+part of the top, and none at the partitions' pins. This database, filled and
+streamed to GDS, is the top of the first full pass; a route with the full
+ten passes is the next step.
