@@ -180,6 +180,15 @@ records below the table give cause and fix where a run changed the design.
      - not routed
      - not run
      - gates of polarization 0 reached through the south strip, 490 to 522 ps against 292 to 329
+   * - T5
+     - top on P3's routed views, flow ``e140523`` to ``3de556f``
+     - GDS (router stopped after two passes)
+     - -100.9 (flow, after the tree's repair)
+     - -556
+     - +10.0 (flow, after repair)
+     - none (reserve 0.10)
+     - 2,091 router violations, in the band and west column
+     - 67,491 placed cells; 4,190 hold buffers
    * - F1
      - top, ``4c210cc`` (band fence)
      - detailed placement, stopped
@@ -202,6 +211,6 @@ records below the table give cause and fix where a run changed the design.
 Records: ``sizing.rst`` (Y0 and the arithmetic that followed),
 ``placement.rst`` (P0, P1, T1), ``function.rst`` (S2 to S5),
 ``partition_route.rst`` (P3, S6, S7, P4, S8), ``clock_tree.rst`` (E1, F1, T4 and the tree
-trials), ``top_place.rst`` (T3), ``checks.rst`` (the own checks). L1 is ``make loop-latency``, whose monitor
+trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9), ``checks.rst`` (the own checks). L1 is ``make loop-latency``, whose monitor
 follows each interval from its last beat at the pins to the load of its
 threshold in all four partitions.

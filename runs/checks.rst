@@ -77,3 +77,20 @@ Not run
 Flat timing across both levels (``flow/scripts/flat_timing.tcl``) and the
 clock report (``flow/scripts/clock_report.tcl``) need the routed levels'
 netlists and parasitics, and have not been run, nor have their bad cases.
+
+Targets on the routed levels
+----------------------------
+
+``make check-targets`` on P4's and T5's final databases (``50f40c9``)::
+
+    TARGET partition_utilization FAIL 49.5% 50.0-56.0% (7474.1 um2 over 15086.6 um2 of core; outside the window)
+    TARGET channel_width PASS 4.02um <=12.0um (partitions 4, channels 3)
+    TARGET slvt_share_partition PASS 2.5% <=32.0% (1358 of 54167 cells)
+    TARGET slvt_share_top PASS 4.1% <=32.0% (2793 of 67491 cells)
+    TARGET total_placed_cells FAIL 284159 <=123200 (4 x 54167 + 67491, 2.54 of 112000)
+    TARGET m7_corridors PASS 33.46% >=33.3% (33 corridors, 118.85 um of 355.21 um; 4178 M7 shapes, 0 in corridors)
+
+The routed top keeps every M7 wire and strap out of the reserved corridors
+(DR-12). The partition stands below its utilization window, which the
+outline recomputed in the plan corrects, and the total cell count is 2.5
+times the plan's.

@@ -41,6 +41,16 @@ from = ["core_rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "while shifting, the synchronizer flops take SI and the reset inputs are not sampled"
 
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI4-Lite access is answered OKAY (0); the interface specification states it"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the registers are 32-bit words at byte addresses, so address bits 1:0 are ignored, as the interface specification states"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
