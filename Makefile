@@ -306,7 +306,7 @@ FLAT = FLAT_TOP=$(SIGNOFF_TOP_OUT) FLAT_PARTITION=$(SIGNOFF_PARTITION_OUT) sta -
 flat-timing:
 	@mkdir -p build/flat_timing; status=0; \
 	for mode in func shift; do for corner in SS FF; do \
-	  libs="$(call corner_libs,$$corner)"; \
+	  case $$corner in SS) libs="$(call corner_libs,SS)";; *) libs="$(call corner_libs,FF)";; esac; \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner LIB_FILES="$$libs" $(FLAT) flow/scripts/flat_timing.tcl \
 	    > build/flat_timing/$${mode}_$${corner}.log 2>&1 || status=1; \
 	  grep -h '^FLAT' build/flat_timing/$${mode}_$${corner}.log || { echo "FLAT $$mode $$corner did not run"; status=1; }; \

@@ -89,3 +89,51 @@ They lie in the band and the upper west column (y above 150 um), the densest
 part of the top, and none at the partitions' pins. This database, filled and
 streamed to GDS, is the top of the first full pass; a route with the full
 ten passes is the next step.
+
+S9: the whole sign-off run on T5
+--------------------------------
+
+S9 is ``signoff run signoff/kearney_sdm.toml --record`` on T5's GDS, with
+P4's partition views and GDS (``3de556f`` for the flow, ``50f40c9`` for the
+configuration). The checks that had finished when this stop was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, placement, grid, design, bench (15 of 15), macros, coverage,
+       equiv, parasitics, crossings, corners, gate-level simulation (22 of 22)
+     - pass
+   * - size
+     - 52,099 cells against 48,000, buffers and ties aside (open)
+   * - structure
+     - fail: ``s_axi_bresp``, ``s_axi_rresp`` constant and ``s_axi_awaddr``,
+       ``s_axi_araddr`` bits 1:0 unread, as the interface specification
+       defines them; now listed with that reason, not run again
+   * - electrical
+     - fail: clock slew up to 761 ps at SS at ``wire14956/A`` and
+       ``wire14954/A``, 145 pins over 320 ps
+   * - slack
+     - fail: setup -199.5 ps at SS (``u_partition_1/stat_energy[11]`` into
+       the estimator's ``window_energy``, 218 endpoints); hold -118.9 ps at FF
+       (``sym_data[79]`` into ``u_partition_1``, 274 endpoints); output setup
+       -131.0 ps (``u_partition_1/scan_out[3]``)
+
+The worst paths all start or end at ``u_partition_1``. ``make clock-report``
+on the two final databases reads its clock pin at 611.8 ps, against 449.2 to
+487.9 ps for the other three, and the top's registers between 473.8 and
+747.7 ps (mean 699.6 ps, 273.8 ps apart)::
+
+    CLOCK core_clk registers 4458 insertion min 473.8 mean 699.6 max 747.7 skew 273.8 ps
+    CLOCK axi_clk registers 201 insertion min 724.5 mean 730.4 max 734.8 skew 10.3 ps
+    BLOCK u_partition_0 core_clk pin arrival 487.9 ps
+    BLOCK u_partition_1 core_clk pin arrival 611.8 ps
+    BLOCK u_partition_2 core_clk pin arrival 471.0 ps
+    BLOCK u_partition_3 core_clk pin arrival 449.2 ps
+
+The same report on the partition reads 4,330 registers between 255.2 and
+315.7 ps (mean 270.4, skew 60.6 ps, as sign-off's). The partition feeds were
+chosen by estimate after the tree (0.6 to 2.8 ps from their target); routed,
+``u_partition_1``'s comes 124 to 163 ps later than the others, and the two
+clock wires with 0.76 ns of slew are the next thing to trace.
