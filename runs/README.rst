@@ -153,6 +153,15 @@ records below the table give cause and fix where a run changed the design.
      - none
      - 485 router violations, all at the lower SRAM's pins
      - 7,474 um2 (50%), 4,206 hold buffers
+   * - P5
+     - partition, as P4 with the SRAMs on their M4 tracks, flow ``b1fb0c0``
+     - detailed routing (variant ``tracks``)
+     - -5.9 (flow, global route)
+     - -135
+     - +20.0 (flow, after repair)
+     - none
+     - 1 router violation after five passes, none at the SRAMs
+     - 4,273 hold buffers
    * - S8
      - partition, P4's GDS, ``8337bc4``
      - sign-off, whole run (``--record``)
@@ -210,7 +219,7 @@ records below the table give cause and fix where a run changed the design.
 
 Records: ``sizing.rst`` (Y0 and the arithmetic that followed),
 ``placement.rst`` (P0, P1, T1), ``function.rst`` (S2 to S5),
-``partition_route.rst`` (P3, S6, S7, P4, S8), ``clock_tree.rst`` (E1, F1, T4 and the tree
+``partition_route.rst`` (P3, S6, S7, P4, S8, P5), ``clock_tree.rst`` (E1, F1, T4 and the tree
 trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9), ``checks.rst`` (the own checks). L1 is ``make loop-latency``, whose monitor
 follows each interval from its last beat at the pins to the load of its
 threshold in all four partitions.

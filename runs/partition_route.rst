@@ -254,3 +254,20 @@ The SRAMs' own straps moved the drop's peak from the SRAM to the logic beside
 it without lowering it, so the core grid itself is too sparse for 0.75%; its
 M5 straps stand 5.4 um apart. The clock slew misses are at leaves of the
 lane back ends and have not been traced further.
+
+P5: the SRAMs on their tracks
+-----------------------------
+
+P5 is P4 with the lower SRAM moved 24 nm down onto the M4 tracks by the macro
+script (``b1fb0c0``), run in a variant of its own (``FLOW_VARIANT=tracks``,
+four threads) from the floorplan, so that P4's database stayed under S8. Its
+router::
+
+    P4: 12426  1900  1328  628  589  569 (after the fifth pass)
+    P5: 10837  1147   682   14    1    1 (after the fifth pass)
+
+The one fault left after the fifth pass is an M3 spacing between a signal and
+VSS at (60.83, 111.78) um, away from both SRAMs; none lies at their pins. The
+hold repair after the tree took 4,273 buffers, as in P4. P5 was still in its
+router's later passes when this stop was written, and has no GDS or sign-off
+run yet; the base flow now places the SRAMs this way.
