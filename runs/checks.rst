@@ -71,12 +71,30 @@ minutes in Icarus::
 
 The top's chains after its tree and routing have not been run.
 
-Not run
--------
+Flat timing
+-----------
 
-Flat timing across both levels (``flow/scripts/flat_timing.tcl``) and the
-clock report (``flow/scripts/clock_report.tcl``) need the routed levels'
-netlists and parasitics, and have not been run, nor have their bad cases.
+``flow/scripts/flat_timing.tcl`` links the top's final netlist with the
+partition's, reads each level's extracted SPEF from its sign-off run (T5 from
+S9, P4 from S8, one SPEF for each partition copy) and times the whole in sta.
+It was run with the settings of ``make flat-timing``, the corners side by
+side, on ``8bd8e2c``::
+
+    FLAT func SS setup -214.5 hold -68.8 FAIL
+    FLAT func FF setup -0.1 hold -94.7 FAIL
+
+The worst setup path at SS starts at ``scan_in[12]`` and ends in
+``u_partition_3``; the next ones run from ``u_partition_1`` into the
+estimator, as sign-off found on the top alone. The shift-mode runs were
+stopped for memory while S9 and P5 ran, and have not been made. The bad case
+(2 ns of setup uncertainty) fails as it must::
+
+    FLAT func SS setup -2186.6 hold -68.8 FAIL
+
+The first attempt read no standard-cell Liberty at all: the make recipe
+expanded the corner's library list before the shell loop set the corner, and
+every cell became a black box. The check reported it as not run, and the
+recipe is fixed.
 
 Targets on the routed levels
 ----------------------------
