@@ -21,11 +21,14 @@ on the east edge, and clock, hold and repair buffers in red.
 This is the first full pass (clock trees, routing, GDS and whole sign-off runs
 at both levels), which is not finished. The RTL, the reference model and the
 bench pass together at full size. The partition has been routed to GDS twice
-and has whole sign-off runs on both (S7 on P3, S8 on P4). The top has its
-clock tree and is being routed (T5); it has no GDS or whole sign-off run yet.
-Nothing is signed off. The figures below name their runs, which are recorded
-in `runs/`; the function figures come from commit `20902a2`, the partition's
-sign-off figures from `8337bc4` (S8) and the top's tree from `e140523` (T5).
+and has whole sign-off runs on both (S7 on P3, S8 on P4); a third run (P5) puts
+its SRAMs on their routing tracks and is down to one router fault. The top has
+a GDS from a two-pass detailed route (T5) and its first whole sign-off run
+(S9), begun on that GDS, had not finished at the time of writing; flat timing
+across both levels has run. Nothing is signed off. The figures below name
+their runs, which are recorded in `runs/`; the function figures come from
+commit `20902a2`, the partition's sign-off figures from `8337bc4` (S8) and the
+top's from `50f40c9` (T5, S9).
 
 RTL freeze is declared at commit `2d784a7`: the RTL and bench sources in
 `rtl/`, `tb/` and `tests/` as of that commit. Any later RTL change needs a
@@ -46,14 +49,17 @@ the build still uses the larger outline sized before routing.
 | Partition hold at FF, routed | met | +10.1 ps | S8 |
 | Partition clock | slew at most 60 ps at TT | 270 ps insertion at SS, 60.6 ps skew, slew 103.6 ps at 8 pins | S8 |
 | Partition cells | about 24,000 (ceiling 48,000) | 48,139 synthesized, 54,167 placed | S8 |
-| Top cells | about 16,000 (ceiling 32,000, 48,000 synthesized) | 55,451 synthesized | T3 |
-| Total placed cells | about 112,000 | 287,781 (4 x 55,418 + 66,109) | P1, T1 |
+| Top cells | about 16,000 (ceiling 32,000, 48,000 synthesized) | 52,099 synthesized, buffers and ties aside (55,451 in all) | S9, T3 |
+| Total placed cells | about 112,000 | 284,159 (4 x 54,167 + 67,491) | P4, T5 |
 | Partition utilization | 53% routed | 49.5% | S8 |
-| Partition routing | no violation | 484 router violations at one SRAM's pins, router stopped after ten passes | S8 |
-| Top setup after the tree, flow | met | -100.9 ps on 80 endpoints | T5 |
-| Top clock tree | registers on port paths within 5% of the period (46 ps) of the mean | mean 720.6 ps, 4,091 of 4,458 registers within 700 to 750 ps, 33 at 550 to 575 ps | T5 |
+| Partition routing | no violation | 484 router violations at one SRAM's pins (S8); 1 after five passes with the SRAMs on their tracks (P5) | S8, P5 |
+| Top setup at SS, routed | met | -199.5 ps on 218 endpoints (`u_partition_1` into the estimator); -100.9 ps in the flow after the tree | S9, T5 |
+| Top hold at FF, routed | met | -118.9 ps on 274 endpoints (`sym_data` into `u_partition_1`) | S9 |
+| Flat timing, both levels | met | func SS setup -214.5 ps, hold -68.8 ps; func FF hold -94.7 ps; shift not run | `runs/checks.rst` |
+| Top clock tree | registers on port paths within 5% of the period (46 ps) of the mean | routed: mean 699.6 ps, 473.8 to 747.7 ps; port skew 46.39 ps at one register; `u_partition_1`'s pin 124 to 163 ps after the others | S9, `make clock-report` |
 | Die | near 1.5:1 | 355.2 um by 246.0 um, 1.44:1 (343.3 um by 239.0 um recomputed) | T2, S8 |
-| Top routing, DRC, LVS, IR drop, power | see the specification | not run | |
+| Top routing | no violation | 2,091 router violations after two passes, in the band and west column | T5 |
+| Top M7 corridors | a third reserved, no top shape inside | 33.46%, 0 of 4,178 M7 shapes inside | `make check-targets` |
 | Partition DRC and LVS | no violation | 27 DRC violations and 30 LVS shorts, all at the lower SRAM's pins | S8 |
 | Partition IR drop | at most 0.75% | 1.065% (VDD), VSS passes | S8 |
 | Partition power | reported | 35.9 mW over the workload, 17.9 mW of it the SRAMs' allowance | S8 |
