@@ -12,8 +12,10 @@ S4 and S5 in ``runs/function.rst``). For DR-10 the bench measures the loop at
 and the partition's loop stages have 12.6 ps or more of placed slack at SS (run
 P3, edge 3 the least). On the placed top (run T3, before the tree and its
 repair) edges 7 and 9, the two multiplies, miss by 59.2 ps and 48.8 ps and the
-others are met, so DR-10 is not closed yet. DR-11 (routed utilization) and
-DR-12 (corridor check on the routed top) wait for the routed levels.
+others are met, so DR-10 is not closed yet. For DR-11 the routed partition
+(run P4) stands at 49.5%, and the plan's outline is recomputed from it at
+53%. For DR-12 ``make check-targets`` on the routed top (run T5) finds the
+reserved M7 share at 33.46% and none of its 4,178 M7 shapes in a corridor.
 
 First review
 ------------
