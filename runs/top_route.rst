@@ -120,6 +120,24 @@ configuration). The checks that had finished when this stop was written:
        (``sym_data[79]`` into ``u_partition_1``, 274 endpoints); output setup
        -131.0 ps (``u_partition_1/scan_out[3]``)
 
+Later in the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - exceptions, constrained, sdc, power (4 of 4), mutants, rtl (7 of 7)
+     - pass
+   * - clocks
+     - fail: clock slew 139.4 ps at TT on 38 pins (``closed_metrics_x``);
+       port skew 46.39 ps against 46.38 at ``u_core_sync/first_stage``
+   * - ir
+     - fail: 4.06% on VDD at the record SRAM of polarization 1 and 9.95% on
+       VSS at (105.6, 205.7) um, from the 270 bump points of each rail
+   * - routing
+     - fail: 30 of 33 items, the router's 2,091 faults by rule and layer
+
 The worst paths all start or end at ``u_partition_1``. ``make clock-report``
 on the two final databases reads its clock pin at 611.8 ps, against 449.2 to
 487.9 ps for the other three, and the top's registers between 473.8 and
