@@ -160,7 +160,7 @@ records below the table give cause and fix where a run changed the design.
      - -135
      - +20.0 (flow, after repair)
      - none
-     - 1 router violation after five passes, none at the SRAMs
+     - 1 router violation after five passes, none after six
      - 4,273 hold buffers
    * - S8
      - partition, P4's GDS, ``8337bc4``

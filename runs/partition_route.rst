@@ -268,6 +268,9 @@ router::
 
 The one fault left after the fifth pass is an M3 spacing between a signal and
 VSS at (60.83, 111.78) um, away from both SRAMs; none lies at their pins. The
-hold repair after the tree took 4,273 buffers, as in P4. P5 was still in its
-router's later passes when this stop was written, and has no GDS or sign-off
-run yet; the base flow now places the SRAMs this way.
+sixth pass ended with none::
+
+    [INFO DRT-0199]   Number of violations = 0. The
+hold repair after the tree took 4,273 buffers, as in P4. P5 was being streamed to GDS
+when this stop was written, and has no sign-off run yet; the base flow now
+places the SRAMs this way.

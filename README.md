@@ -22,7 +22,7 @@ This is the first full pass (clock trees, routing, GDS and whole sign-off runs
 at both levels), which is not finished. The RTL, the reference model and the
 bench pass together at full size. The partition has been routed to GDS twice
 and has whole sign-off runs on both (S7 on P3, S8 on P4); a third run (P5) puts
-its SRAMs on their routing tracks and is down to one router fault. The top has
+its SRAMs on their routing tracks and routes with no router fault. The top has
 a GDS from a two-pass detailed route (T5) and its first whole sign-off run
 (S9), begun on that GDS, had not finished at the time of writing; flat timing
 across both levels has run. Nothing is signed off. The figures below name
@@ -52,7 +52,7 @@ the build still uses the larger outline sized before routing.
 | Top cells | about 16,000 (ceiling 32,000, 48,000 synthesized) | 52,099 synthesized, buffers and ties aside (55,451 in all) | S9, T3 |
 | Total placed cells | about 112,000 | 284,159 (4 x 54,167 + 67,491) | P4, T5 |
 | Partition utilization | 53% routed | 49.5% | S8 |
-| Partition routing | no violation | 484 router violations at one SRAM's pins (S8); 1 after five passes with the SRAMs on their tracks (P5) | S8, P5 |
+| Partition routing | no violation | 484 router violations at one SRAM's pins (S8); none after six passes with the SRAMs on their tracks (P5) | S8, P5 |
 | Top setup at SS, routed | met | -199.5 ps on 218 endpoints (`u_partition_1` into the estimator); -100.9 ps in the flow after the tree | S9, T5 |
 | Top hold at FF, routed | met | -118.9 ps on 274 endpoints (`sym_data` into `u_partition_1`) | S9 |
 | Flat timing, both levels | met | func SS setup -214.5 ps, hold -68.8 ps; func FF hold -94.7 ps; shift not run | `runs/checks.rst` |
