@@ -271,6 +271,8 @@ VSS at (60.83, 111.78) um, away from both SRAMs; none lies at their pins. The
 sixth pass ended with none::
 
     [INFO DRT-0199]   Number of violations = 0. The
-hold repair after the tree took 4,273 buffers, as in P4. P5 was being streamed to GDS
-when this stop was written, and has no sign-off run yet; the base flow now
-places the SRAMs this way.
+hold repair after the tree took 4,273 buffers, as in P4. Sign-off's LVS on P5's GDS
+(``signoff run signoff/sdm_partition.toml -D variant=tracks --only lvs,drc``)
+found no short; its only failing item was the pending row for P4's shorts,
+which does not apply to P5. Its DRC had not finished when this pass
+stopped. The base flow now places the SRAMs this way.

@@ -137,6 +137,10 @@ Later in the run:
        VSS at (105.6, 205.7) um, from the 270 bump points of each rail
    * - routing
      - fail: 30 of 33 items, the router's 2,091 faults by rule and layer
+   * - lvs
+     - fail: 89 shorts, from those faults
+   * - drc
+     - still running when this pass stopped; not judged
 
 The worst paths all start or end at ``u_partition_1``. ``make clock-report``
 on the two final databases reads its clock pin at 611.8 ps, against 449.2 to
