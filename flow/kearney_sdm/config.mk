@@ -65,6 +65,11 @@ export CTS_REGION_ROOTS = core_clk
 export POST_CTS_TCL = flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Leaf clusters of at most 12 registers within 25 um (the tree builder's own limits are
+# 20 and 50 um). In T5 the typical-corner clock slew reached 139 ps against 60 on 38 pins, at leaves of
+# up to 17 registers.
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 25
 export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 10
 

@@ -100,6 +100,213 @@ if {[llength $partition_pins]} {
   set_propagated_clock [all_clocks]
 }
 set micron [$block getDbUnitsPerMicron]
+
+# Regions of the top's tree: each region root (see the script before the tree) gets a
+# delay chain ahead of it until its registers' mean arrival at the slow corner is within
+# 15 ps of the mean of all registers. The tree builder balances the three roots as
+# sinks, not their trees: in T5 the west column's registers came at 550 to 575 ps
+# against a mean of 720, and the pilot unit's clock gate there at 285 ps, which cost its
+# enable, launched in the band, 133 ps of setup.
+if {[info exists ::env(CTS_REGION_ROOTS)]} {
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  set low ""
+  set high ""
+  set west ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sdm_partition"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set low [expr {$low eq "" ? [$box yMin] : min($low, [$box yMin])}]
+    set high [expr {$high eq "" ? [$box yMax] : max($high, [$box yMax])}]
+    set west [expr {$west eq "" ? [$box xMin] : min($west, [$box xMin])}]
+  }
+  proc region_of {x y low high west} {
+    if {$y >= $high} {
+      return band
+    } elseif {$y <= $low} {
+      return strip
+    } elseif {$x < $west} {
+      return column
+    }
+    return [expr {$y - $low > $high - $y ? "band" : "strip"}]
+  }
+  # Mean slow arrival of the root clock's registers in each region, and over all
+  proc region_means {clock low high west} {
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    set sums {}
+    set counts {}
+    set total 0.0
+    set count 0
+    dict for {pin corners} [dict get $latencies $clock] {
+      if {![dict exists $corners slow]} {
+        continue
+      }
+      set time [sta::time_sta_ui [dict get $corners slow]]
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      set region [region_of [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] $low $high $west]
+      dict incr counts $region
+      dict set sums $region [expr {([dict exists $sums $region] ? [dict get $sums $region] : 0.0) + $time}]
+      set total [expr {$total + $time}]
+      incr count
+    }
+    set means [dict create all [expr {$total / $count}]]
+    dict for {region sum} $sums {
+      dict set means $region [expr {$sum / [dict get $counts $region]}]
+    }
+    return $means
+  }
+  set clock $::env(CTS_REGION_ROOTS)
+  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set means [region_means $clock $low $high $west]
+  foreach region {column strip band} {
+    set root [$block findInst ${region}_clock_root]
+    if {$root eq "NULL" || ![dict exists $means $region]} {
+      continue
+    }
+    set start_gap [expr {[dict get $means all] - [dict get $means $region]}]
+    set gap $start_gap
+    set added 0
+    set count [expr {max(1, int($gap / 40.0))}]
+    lassign [$root getLocation] root_x root_y
+    while {$gap >= 15 && $added < 40} {
+      for {set i 0} {$i < $count} {incr i} {
+        set buffer [odb::dbInst_create $block $delay_master ${region}_clock_delay_$added]
+        set net [odb::dbNet_create $block ${region}_clock_delay_${added}_out]
+        $net setSigType CLOCK
+        set input [$root findITerm A]
+        set feed [$input getNet]
+        $input disconnect
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $input connect $net
+        $buffer setLocation $root_x $root_y
+        $buffer setPlacementStatus PLACED
+        incr added
+      }
+      estimate_parasitics -placement
+      set means [region_means $clock $low $high $west]
+      set gap [expr {[dict get $means all] - [dict get $means $region]}]
+      set per_buffer [expr {max(5.0, ($start_gap - $gap) / $added)}]
+      set count [expr {max(1, int($gap / $per_buffer / 2))}]
+    }
+    utl::info FLW 939 "Clock region $region: $added delay buffers, [format %.1f $gap] ps short of the mean ([format %.1f [dict get $means all]] ps)"
+  }
+}
+
+# Clock gates: each gets a delay chain ahead of its clock pin until its registers' mean
+# arrival at the slow corner is within 15 ps of their clock's mean. The tree builder
+# takes a gate's clock pin as a sink and builds the gated tree below it, so a gate whose
+# registers are spread wide stands early: in T5 the pilot unit's gate, in the west
+# column with 212 registers over the column and the strip, was clocked at 285 ps and its
+# registers came at 594 to 713 ps (mean 673 against 730), which cost the gate's enable
+# that difference in setup.
+proc gated_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } else {
+        lappend sinks [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $sinks
+}
+proc register_times {} {
+  set times {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      if {[dict exists $corners slow]} {
+        dict set times [get_full_name $pin] [list $clock [sta::time_sta_ui [dict get $corners slow]]]
+      }
+    }
+  }
+  return $times
+}
+proc gate_gap {gate} {
+  set times [register_times]
+  set sums {}
+  set counts {}
+  dict for {pin entry} $times {
+    lassign $entry clock time
+    dict incr counts $clock
+    dict set sums $clock [expr {([dict exists $sums $clock] ? [dict get $sums $clock] : 0.0) + $time}]
+  }
+  set total 0.0
+  set count 0
+  set clock ""
+  foreach sink [gated_sinks [[$gate findITerm GCLK] getNet]] {
+    if {[dict exists $times $sink]} {
+      lassign [dict get $times $sink] clock time
+      set total [expr {$total + $time}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return 0.0
+  }
+  return [expr {[dict get $sums $clock] / [dict get $counts $clock] - $total / $count}]
+}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+    lappend gates $inst
+  }
+}
+if {[llength $gates]} {
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  foreach gate $gates {
+    set start_gap [gate_gap $gate]
+    set gap $start_gap
+    set added 0
+    set count [expr {max(1, int($gap / 40.0))}]
+    lassign [$gate getLocation] gate_x gate_y
+    set name [string map {/ _ \\ {} [ _ ] _} [$gate getName]]_clock_delay
+    while {$gap >= 15 && $added < 30} {
+      for {set i 0} {$i < $count} {incr i} {
+        set buffer [odb::dbInst_create $block $delay_master ${name}_$added]
+        set net [odb::dbNet_create $block ${name}_${added}_out]
+        $net setSigType CLOCK
+        set input [$gate findITerm CLK]
+        set feed [$input getNet]
+        $input disconnect
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $input connect $net
+        $buffer setLocation $gate_x $gate_y
+        $buffer setPlacementStatus PLACED
+        incr added
+      }
+      estimate_parasitics -placement
+      set gap [gate_gap $gate]
+      set per_buffer [expr {max(5.0, ($start_gap - $gap) / $added)}]
+      set count [expr {max(1, int($gap / $per_buffer / 2))}]
+    }
+    if {$added} {
+      utl::info FLW 941 "[$gate getName]: $added delay buffers ahead of the clock pin,\
+        registers [format %.1f $gap] ps before their clock's mean (were [format %.1f $start_gap])"
+    }
+  }
+}
+
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach entry $partition_pins {
   lassign $entry iterm root_name
@@ -125,6 +332,12 @@ foreach entry $partition_pins {
       set corner [expr {[dict exists $corners slow] ? "slow" : [lindex [dict keys $corners] 0]}]
       set time [sta::time_sta_ui [dict get $corners $corner]]
       lassign [$driver getAvgXY] found x y
+      # Only tree nets on the pin's side of the partitions' row: a feed from the south
+      # strip ran round or over the partition, and in T5 u_partition_1's came 124 to 163
+      # ps later than estimated, with 543 ps of slew on its last wire.
+      if {$y < $pin_y} {
+        continue
+      }
       set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($micron)}]
       set cost [expr {abs($time + [wire_delay $distance] - $target)}]
       if {$best eq "" || $cost < $best_cost} {
@@ -172,9 +385,17 @@ foreach entry $partition_pins {
     [format %.1f $best_cost] ps from a target arrival of [format %.1f $target] ps"
 }
 
-# Each SRAM clock pin joins the nearest leaf net of its own tree
+# Each SRAM's clock pins get a buffer of their own, beside the pins, fed from the input
+# of the nearest leaf buffer of their tree, so that they come with that leaf's registers.
+# Hung on the leaf net itself, the upper delay-buffer SRAM's pins in P5 had 94.7 ps of
+# slew at the typical corner against 60.
+set sram_groups {}
 foreach entry $sram_pins {
   lassign $entry iterm root_name
+  dict lappend sram_groups [[$iterm getInst] getName] $entry
+}
+dict for {sram_name entries} $sram_groups {
+  lassign [lindex $entries 0] iterm root_name
   set root [$block findNet $root_name]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
@@ -188,15 +409,31 @@ foreach entry $sram_pins {
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$best eq "" || $distance < $best_distance} {
         set best $net
+        set best_driver $driver
         set best_distance $distance
       }
     }
   }
   if {$best eq ""} {
-    set best $root
+    foreach entry $entries {
+      [lindex $entry 0] connect $root
+    }
+    utl::warn FLW 940 "$sram_name: no leaf net found, clock pins on [$root getName]"
+    continue
   }
-  $iterm connect $best
-  utl::info FLW 932 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+  set feed [[[$best_driver getInst] findITerm A] getNet]
+  set name [string map {/ _} $sram_name]_clock_buffer
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  foreach entry $entries {
+    [lindex $entry 0] connect $net
+  }
+  utl::info FLW 932 "$sram_name: [llength $entries] clock pins on $name, beside [[$best_driver getInst] getName]"
 }
 
 # Port budgets count from the mean arrival once the tree exists

@@ -38,11 +38,19 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions: their M6 supply pins meet the top's M7 straps
+# The halo is half the rows' (1.08 um): with equal halos, run S9 found the first row
+# above the partitions' row with no via on its VSS rail, whose M5 straps stopped just
+# short of it, and that rail fed from the west column alone dropped 9.95%.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells sdm_partition \
-  -halo {1.0 1.0 1.0 1.0}
+  -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 # Record SRAMs: supply bars on M4 under the M5 straps
+# The top grid's M5 straps, 5.4 um apart, crossed each SRAM's bars a few times only, and
+# run S9 read 4.06% of drop on VDD at the record SRAM of polarization 1. Their own M5
+# straps, 1.08 um apart as in the partition, take the bars up to the M6 straps.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.4
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

@@ -65,6 +65,51 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Position of a flop along the chains' path, in database units: {along across}.
+# In a level without partitions that is its x and y, so that the chains run in strips
+# from west to east. At the top the registers stand in the band above the partitions'
+# row, the west column beside it and the south strip below it. There the path runs
+# along the band from east to west, down the column and along the strip from west to
+# east, so that no hop between neighbours in a chain crosses a partition. In T5 the
+# strips ran north to south across the partitions, and hops of 195 um from the strip to
+# the band had a slew of up to 761 ps at SS.
+# The flow sources this script inside a procedure, so the shared values are global.
+set ::partition_box ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sdm_partition"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {$::partition_box eq ""} {
+    set ::partition_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    lassign $::partition_box x0 y0 x1 y1
+    set ::partition_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+}
+set ::core_box [$block getCoreArea]
+proc path_position {x y} {
+  if {$::partition_box eq ""} {
+    return [list $x $y]
+  }
+  lassign $::partition_box west low east high
+  set core_west [$::core_box xMin]
+  set core_east [$::core_box xMax]
+  set band_length [expr {$core_east - $core_west}]
+  set column_length [expr {$high - $low}]
+  if {$y < $high && $y > $low && $x >= $west} {
+    # Between partitions: the nearer of band and strip
+    set y [expr {$high - $y < $y - $low ? $high : $low}]
+  }
+  if {$y >= $high} {
+    return [list [expr {$core_east - $x}] $y]
+  } elseif {$y > $low} {
+    return [list [expr {$band_length + $high - $y}] $x]
+  }
+  return [list [expr {$band_length + $column_length + $x - $core_west}] $y]
+}
+
 # Manhattan distance between two instances
 proc hop_um {from to} {
   lassign [$from getLocation] x0 y0
@@ -102,10 +147,10 @@ dict for {clock indices} $::env(SCAN_CHAINS) {
       lappend members [dict get $followers $inst]
     }
     lassign [$inst getLocation] x y
-    lappend units [list $x $y $members]
+    lappend units [list {*}[path_position $x $y] $members]
   }
 
-  # Strips of equal flop count from west to east, one chain each
+  # Strips of equal flop count along the path (west to east in a partition), one chain each
   set units [lsort -integer -index 0 $units]
   set chain_count [llength $indices]
   set total [llength [dict get $flops_by_clock $clock]]

@@ -59,6 +59,11 @@ export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Leaf clusters of at most 12 registers within 25 um (the tree builder's own limits are
+# 20 and 50 um). In P5 the typical-corner clock slew passed 60 ps at 10 pins, the worst behind the
+# interval-sum clock gate (73 ps) and at a leaf of lane 3 (71 ps).
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 25
 export SETUP_SLACK_MARGIN = 40
 # Run S6 missed hold at FF by 0.95 ps with a 10 ps margin, and hold inside a partition
 # reads a few ps worse in flat timing than alone.
