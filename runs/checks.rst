@@ -86,8 +86,15 @@ side, on ``8bd8e2c``::
 The worst setup path at SS starts at ``scan_in[12]`` and ends in
 ``u_partition_3``; the next ones run from ``u_partition_1`` into the
 estimator, as sign-off found on the top alone. The shift-mode runs were
-stopped for memory while S9 and P5 ran, and have not been made. The bad case
-(2 ns of setup uncertainty) fails as it must::
+stopped for memory while S9 and P5 ran, and were made afterwards on the same
+inputs (``6e5c213``, the same script)::
+
+    FLAT shift SS setup 351.4 hold -68.8 FAIL
+    FLAT shift FF setup 374.3 hold -94.7 FAIL
+
+Shift setup has over 350 ps to spare at 10 ns; the hold misses are the same
+paths as in the functional mode, since both modes clock the same tree. The bad
+case (2 ns of setup uncertainty) fails as it must::
 
     FLAT func SS setup -2186.6 hold -68.8 FAIL
 
