@@ -764,7 +764,17 @@ insertion delay, so that partition and top flops see the same arrival.
 ``axi_clk`` drives only the west column. Its tree is delayed to meet the mean
 ``core_clk`` arrival there, because the domains exchange data on every other
 core edge without synchronizers. The SRAM clock pins join the register tree
-after CTS.
+after CTS, each SRAM through a buffer of its own beside its pins, fed from the
+input of the nearest leaf buffer.
+
+At the top the band, the west column and the south strip each get a root
+buffer of their own, so that each region's tree stays in its region, and a
+region whose registers come early gets a delay chain ahead of its root. A
+clock gate whose gated registers come early against their clock's mean gets
+a delay chain ahead of its clock pin. A partition's clock pin is fed from the
+tree net above the partitions' row whose arrival, with the repeated wire to
+the pin and the partition's own insertion delay, comes nearest the mean
+register arrival.
 
 Register banks that load rarely (records, thresholds, configuration,
 accumulators) and lane pipelines on idle beats are gated by
@@ -783,8 +793,9 @@ valid bit is not.
 Power
 -----
 
-Partitions carry M1 and M2 rails and M5 and M6 straps, with their supply
-pins on M6. The top adds M7 straps over the partitions and an M8 and M9
+Partitions carry M1 and M2 rails, M5 straps every 2.7 um and M6 straps
+every 5.4 um, with their supply pins on M6; each SRAM gets M5 straps every
+1.08 um from its M4 supply bars to the M6 straps, at both levels. The top adds M7 straps over the partitions and an M8 and M9
 mesh. The chip feeds the block from a bump array of 40 um pitch per rail,
 each bump a 16 um pad over the M9 straps, and these are the sources for the
 IR analysis.
@@ -833,7 +844,10 @@ Scan
 
 Flops are replaced by ``SDFH`` cells and stitched by location, four chains
 per partition on ``core_clk``, and at the top two chains on ``core_clk`` and
-one on ``axi_clk``. Chains never mix clocks. ``SDFH`` has only QN, so the
+one on ``axi_clk``. Chains never mix clocks. In a partition the chains take
+strips from west to east; at the top they follow the band from east to west,
+the west column and the strip from west to east, so that no hop crosses a
+partition. ``SDFH`` has only QN, so the
 chains invert, and the shift simulation allows for it.
 
 Verification
