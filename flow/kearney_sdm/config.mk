@@ -85,6 +85,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # Each pass of the global router took 18 minutes in T5, and the repairs after it run
 # it twice more, so this pass repairs timing after the tree only.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The kit has no antenna rules (sign-off reports antenna as not applicable). With the
+# overflow that the global route is allowed to leave, the flow's antenna repair after
+# it left no routes to extract (EST-0005 in T6), so it is skipped.
+export SKIP_ANTENNA_REPAIR = 1
 # The router stops after its tenth pass, as in the partition, so that a first pass
 # reaches GDS with whatever faults remain listed.
 export DETAILED_ROUTE_END_ITERATION = 10
