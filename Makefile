@@ -85,7 +85,9 @@ partition-final: partition-synth
 
 # Partition views for the top, from the routed partition, one corner a session
 # (with several corners loaded, the fast view would get the slow clock-to-output)
-corner_libs = $(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)) \
+# The platform ships the FF corner's SIMPLE RVT cells twice (211120 and 250407, the same
+# content); the flow's own list takes 211120, and so do these lists.
+corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
   $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
 
 .PHONY: partition-abstract partition-early-views

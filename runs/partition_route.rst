@@ -270,9 +270,19 @@ The one fault left after the fifth pass is an M3 spacing between a signal and
 VSS at (60.83, 111.78) um, away from both SRAMs; none lies at their pins. The
 sixth pass ended with none::
 
-    [INFO DRT-0199]   Number of violations = 0. The
-hold repair after the tree took 4,273 buffers, as in P4. Sign-off's LVS on P5's GDS
+    [INFO DRT-0199]   Number of violations = 0.
+
+The hold repair after the tree took 4,273 buffers, as in P4. Sign-off's LVS on P5's GDS
 (``signoff run signoff/sdm_partition.toml -D variant=tracks --only lvs,drc``)
 found no short; its only failing item was the pending row for P4's shorts,
 which does not apply to P5. Its DRC had not finished when this pass
 stopped. The base flow now places the SRAMs this way.
+
+``signoff run signoff/sdm_partition.toml -D variant=tracks --only ir,timing``
+on P5 afterwards (``6e5c213``): setup +7.0 ps (SS), hold +10.3 ps (FF), static
+drop within 0.75% on both rails, electrical, corners, exceptions and SDC
+pass; clock slew at TT 73.5 ps on 9 pins (``u_interval_sum/stat_count``,
+behind the interval-sum clock gate) against 60. The failing items of
+``slack`` and ``ir`` were only the pending rows written for P4. A trace of
+P5's tree at TT found the upper SRAM's clock pins, hung on a leaf net, at
+94.7 ps.
