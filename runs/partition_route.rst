@@ -286,3 +286,39 @@ behind the interval-sum clock gate) against 60. The failing items of
 ``slack`` and ``ir`` were only the pending rows written for P4. A trace of
 P5's tree at TT found the upper SRAM's clock pins, hung on a leaf net, at
 94.7 ps.
+
+P6: the base flow with the SRAMs on their tracks, denser straps and own SRAM clock buffers
+------------------------------------------------------------------------------------------
+
+P6 is ``make partition-abstract`` from synthesis (flow ``6e5c213``, seven
+threads), the base variant: P5's SRAM alignment, M5 straps every 2.7 um in
+place of 5.4 um, leaf clusters of at most 12 registers within 25 um, each
+SRAM's clock pins on a buffer of their own, and a delay chain ahead of any
+clock gate whose registers come early (one buffer, ahead of the input gate,
+17.9 ps early before). After the tree and its repair the flow read -17.8 ps
+of setup on 96 endpoints and +20.0 ps of hold with 4,277 hold buffers; at
+global routing -21.6 ps, with no overflow (17.4% of the tracks). The router::
+
+    11787  1492  997  25  12  8  7  7  0
+
+ended with no fault after its ninth pass (1 h 28 min). Final: 56,340 cells,
+7,458 um2, 49.4% of the core; the flow's final setup +5.2 ps. The views'
+insertion delay at SS is 255.6 ps (P5: 273.6 ps).
+
+S10 is ``signoff run signoff/sdm_partition.toml --record``, whole, on P6
+(``1453376``)::
+
+    SIGNOFF FAIL sdm_partition (not signed off): 20 passed; failed: routing, ir,
+      drc, lvs, slack; open: rtl, clocks
+
+Every failed item was a pending row written for P4 with nothing left to fail
+under it: setup +2.2 ps (SS), hold +12.6 ps (FF), no router fault, no LVS
+short, no DRC marker outside the classes that stock blocks break (the deck ran
+on 36 of the die's 180 windows), static drop within 0.75%. Those rows were
+removed. Open: the clock slew at TT, 83.8 ps on 7 pins of one leaf behind the
+interval-sum clock gate, whose 11 sinks span 110 um from (43.8, 80.2) to
+(49.5, 189.8) um, against 60; and the RTL register match, where synthesis
+merged the level metrics' 312 equal ``clipped_5`` registers (the final
+netlist is proved equal to the synthesized one). Power over the workload
+35.7 mW.
+
