@@ -11,7 +11,7 @@ register view `doc/interface.rst`.
 
 <img src="runs/partition_routed.png" alt="Routed sdm_partition" height="320">
 
-The picture is the routed partition of run P4, its cells before fill: lane
+The picture is the routed partition of run P6, its cells before fill: lane
 front ends (green) along the south edge under the symbol pins, lane back ends
 (blue) above them, the record bank (orange) beside the two delay-buffer SRAMs
 on the east edge, and clock, hold and repair buffers in red.
@@ -20,15 +20,15 @@ on the east edge, and clock, hold and repair buffers in red.
 
 This is the first full pass (clock trees, routing, GDS and whole sign-off runs
 at both levels), which is not finished. The RTL, the reference model and the
-bench pass together at full size. The partition has been routed to GDS twice
-and has whole sign-off runs on both (S7 on P3, S8 on P4); a third run (P5) puts
-its SRAMs on their routing tracks and routes with no router fault. The top has
-a GDS from a two-pass detailed route (T5) and its first whole sign-off run
-(S9), begun on that GDS, had not finished at the time of writing; flat timing
-across both levels has run. Nothing is signed off. The figures below name
-their runs, which are recorded in `runs/`; the function figures come from
-commit `20902a2`, the partition's sign-off figures from `8337bc4` (S8) and the
-top's from `50f40c9` (T5, S9).
+bench pass together at full size. The partition's third routed run (P6) routes
+with no router fault, and its whole sign-off run (S10) passes every check but
+two: clock slew at one leaf and the RTL register match (`signoff/pending`).
+The top's sixth run (T6) carries the clock, scan and grid fixes that S9 called
+for and was in detailed routing at the time of writing; the top's figures
+below are still T5's and S9's, and S9 was cut short at its DRC. Nothing is
+signed off. The figures name their runs, which are recorded in `runs/`; the
+function figures come from commit `20902a2`, the partition's sign-off figures
+from `1453376` (S10 on P6) and the top's from `50f40c9` (T5, S9).
 
 RTL freeze is declared at commit `2d784a7`: the RTL and bench sources in
 `rtl/`, `tb/` and `tests/` as of that commit. Any later RTL change needs a
@@ -43,26 +43,26 @@ the build still uses the larger outline sized before routing.
 | Mutants, all / control | 26 of 30 / 14 of 20 | top 28 / 20 (S5), partition 100% / 95% | S5, S8 |
 | Coverage, lines / branches | 90% / 90% | top 100% / 99.1%, partition 100% / 98.4% | S4, S8 |
 | Estimator loop | at most 12 cycles | 12 cycles in all 215 intervals | L1 |
-| Partition loop stages, placed slack at SS | met | +12.6 ps or more (edge 3 the least) | P3 |
-| Top loop stages, placed slack at SS | met | edges 7 and 9 miss by 59.2 and 48.8 ps before repair | T3 |
-| Partition setup at SS, routed | met | -5.7 ps (func, 14 endpoints from `sym_valid`), +4,160 ps (shift) | S8 |
-| Partition hold at FF, routed | met | +10.1 ps | S8 |
-| Partition clock | slew at most 60 ps at TT | 270 ps insertion at SS, 60.6 ps skew, slew 103.6 ps at 8 pins | S8 |
-| Partition cells | about 24,000 (ceiling 48,000) | 48,139 synthesized, 54,167 placed | S8 |
+| Partition loop stages, placed slack at SS | met | +10.2 ps or more (edge 4 the least) | P6 |
+| Top loop stages, placed slack at SS | met | edges 7 and 9 miss by 69.0 and 71.6 ps before repair, the others are met | T6 |
+| Partition setup at SS, routed | met | +2.2 ps (func) | S10 |
+| Partition hold at FF, routed | met | +12.6 ps | S10 |
+| Partition clock | slew at most 60 ps at TT | 255.6 ps insertion at SS (view); slew 83.8 ps at 7 pins of one leaf behind the interval-sum gate | P6, S10 |
+| Partition cells | about 24,000 (ceiling 48,000) | 48,139 synthesized, 56,340 placed | S10, P6 |
 | Top cells | about 16,000 (ceiling 32,000, 48,000 synthesized) | 52,099 synthesized, buffers and ties aside (55,451 in all) | S9, T3 |
 | Total placed cells | about 112,000 | 284,159 (4 x 54,167 + 67,491) | P4, T5 |
-| Partition utilization | 53% routed | 49.5% | S8 |
-| Partition routing | no violation | 484 router violations at one SRAM's pins (S8); none after six passes with the SRAMs on their tracks (P5) | S8, P5 |
+| Partition utilization | 53% routed | 49.4% | S10 |
+| Partition routing | no violation | none after nine passes | P6, S10 |
 | Top setup at SS, routed | met | -199.5 ps on 218 endpoints (`u_partition_1` into the estimator); -100.9 ps in the flow after the tree | S9, T5 |
 | Top hold at FF, routed | met | -118.9 ps on 274 endpoints (`sym_data` into `u_partition_1`) | S9 |
-| Flat timing, both levels | met | func SS setup -214.5 ps, hold -68.8 ps; func FF hold -94.7 ps; shift not run | `runs/checks.rst` |
+| Flat timing, both levels | met | on P4 and T5: func SS setup -214.5 ps, hold -68.8 ps; func FF hold -94.7 ps; shift SS setup +351.4 ps, FF +374.3 ps, hold as in func | `runs/checks.rst` |
 | Top clock tree | registers on port paths within 5% of the period (46 ps) of the mean | routed: mean 699.6 ps, 473.8 to 747.7 ps; port skew 46.39 ps at one register; `u_partition_1`'s pin 124 to 163 ps after the others | S9, `make clock-report` |
 | Die | near 1.5:1 | 355.2 um by 246.0 um, 1.44:1 (343.3 um by 239.0 um recomputed) | T2, S8 |
 | Top routing | no violation | 2,091 router violations after two passes, in the band and west column | T5 |
 | Top M7 corridors | a third reserved, no top shape inside | 33.46%, 0 of 4,178 M7 shapes inside | `make check-targets` |
-| Partition DRC and LVS | no violation | 27 DRC violations and 30 LVS shorts, all at the lower SRAM's pins | S8 |
-| Partition IR drop | at most 0.75% | 1.065% (VDD), VSS passes | S8 |
-| Partition power | reported | 35.9 mW over the workload, 17.9 mW of it the SRAMs' allowance | S8 |
+| Partition DRC and LVS | no violation | none (DRC on 36 of the die's 180 windows, as sign-off draws them) | S10 |
+| Partition IR drop | at most 0.75% | passes on both rails | S10 |
+| Partition power | reported | 35.7 mW over the workload, 17.9 mW of it the SRAMs' allowance | S10 |
 | ECO revision at 888.9 ps | within 4% of cells | not started | |
 
 The measured cell counts are about 2.5 times the plan's. The level metrics of
