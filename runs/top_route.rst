@@ -159,3 +159,66 @@ The same report on the partition reads 4,330 registers between 255.2 and
 chosen by estimate after the tree (0.6 to 2.8 ps from their target); routed,
 ``u_partition_1``'s comes 124 to 163 ps later than the others, and the two
 clock wires with 0.76 ns of slew are the next thing to trace.
+
+The trace on T5's final database (sta at SS with its SPEF) found three causes:
+
+* ``u_partition_1``'s feed was taken from a delay chain in the south strip
+  (``delaybuf_35``, y = 11 um), and its last repeater stood at the
+  partitions' north edge 195 um away, so the last wire ran round the
+  partition with 543 ps of slew and 163 ps of delay. The other three feeds
+  also started in the strip, with 190 to 213 ps of slew on their last wire.
+* ``wire14956`` and ``wire14954`` are not clock buffers: they drive scan hops
+  from the strip to the band (``band_lane_y[1]/SI``,
+  ``u_output_bank/llr_data[207]/SI``). The stitcher cut the top's chains
+  into strips from west to east, each running north to south across the
+  partitions' row.
+* The pilot unit's clock gate stood in the west column at 285 ps, with its
+  212 registers spread over the column and the strip (594 to 713 ps, mean
+  673 ps against 730 ps), so its enable, launched in the band, lost about
+  360 ps.
+
+T6: the top with the fixes
+--------------------------
+
+T6 is the top from its floorplan on P5's views (``FLOW_VARIANT`` base,
+``PARTITION_VIEWS`` of P5, flow ``6e5c213`` to ``1453376``, eight threads),
+with:
+
+* partition feeds only from tree nets above the partitions' row;
+* a delay chain ahead of any clock gate whose registers come 15 ps or more
+  before their clock's mean, and ahead of any region root whose registers do;
+* each SRAM's clock pins on a buffer of their own;
+* scan chains along the band, the west column and the strip;
+* the record SRAMs' own M5 straps, and a partition halo of 0.5 um in the grid;
+* leaf clusters of 12 registers within 25 um.
+
+On T5's placement the new order's longest SI net is 72 um (210 hops over 10
+um buffered in T6). After the tree the regions stood within 15 ps of the mean
+(column 34.0 ps and strip 13.5 ps after it, band 2.9 ps before it), so no
+region chain was added; one gate chain was (polarization 0's fetch gate, 20.5
+to -0.6 ps). The four partition feeds come from ``band_clock`` 2.8 to 42.3 ps
+from their target by estimate (``u_partition_0`` 31.1, ``u_partition_3``
+42.3). ``axi_clk`` took 29 delay buffers. Repair after the tree fixed hold
+with 3,499 buffers (T5: 4,190) and left setup at -115.5 ps on 358 endpoints::
+
+    final | 0 | 2567 | 184 | 6 | 144 | +0.0% | -115.524 | -8075.7 | -2567.5 | 358 | scan_out[15]
+
+The worst classes, read on ``4_cts.odb`` with estimated parasitics:
+``u_partition_3``'s scan chains to and from the west edge (-115.9 ps out,
+-84.9 ps in, 340 um of wire each way, against the 40% port budget), the
+estimators' ``gate_product`` multiply from ``closed_gate`` (-66.1 ps), the
+pilot unit's gate enable (-65.9 ps; the gate is at 376 ps, still early for
+the same reason, since its registers' mean is within 15 ps of the clock's),
+and ``cfg_min_count`` into ``force_open`` (-61.2 ps). The placed loop stages
+(ideal clocks) miss at edges 7 and 9 by 69.0 and 71.6 ps (T3: 59.2 and 48.8).
+
+The flow's global route left 3 overflowing edges at the partitions' north
+edge (y 204.06 to 204.63 um; 14.64% of the tracks used) and its worst setup
+read -152.6 ps. The flow's later incremental pass, and then its antenna
+repair, stopped on that overflow or left no routes to extract; the top now
+leaves out that no-op pass and the antenna repair (the kit has no antenna
+rules). The first detailed route, with the flow's ten passes, read 15,487
+faults after its first pass (T5: 16,279) and took 40 minutes for it, and
+twice that for the second, with the partition's sign-off and ECO running
+beside it. It was stopped 85 minutes in, since ten passes could not end in
+this session, and T6's route was run again with two passes, as T5's.
