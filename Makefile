@@ -95,6 +95,22 @@ partition-abstract: partition-final
 	$(MAKE) --no-print-directory partition-views VIEW_ODB=$(PARTITION_RESULTS)/6_final.odb \
 	  VIEW_SPEF=$(PARTITION_RESULTS)/6_final.spef VIEW_DIR=$(PARTITION_RESULTS)
 
+# ECO on the routed partition: clock leaves longer than 60 um are split
+# (flow/scripts/eco_clock_leaves.tcl), then the flow's final report, GDS and views
+PARTITION_ECO = build/sdm_partition/results/asap7/sdm_partition/eco
+.PHONY: partition-eco
+partition-eco: partition-final
+	mkdir -p $(PARTITION_ECO) build/sdm_partition/logs/asap7/sdm_partition/eco
+	ECO_IN=$(PARTITION_RESULTS)/6_1_fill.odb ECO_SDC=$(PARTITION_RESULTS)/6_1_fill.sdc \
+	  ECO_OUT=$(PARTITION_ECO)/6_1_fill.odb ECO_SPAN_UM=60 LIB_FILES="$(call corner_libs,SS)" \
+	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/scripts/eco_clock_leaves.tcl \
+	  > build/sdm_partition/logs/asap7/sdm_partition/eco/eco.log
+	cp $(PARTITION_RESULTS)/6_1_fill.sdc $(PARTITION_ECO)/6_1_fill.sdc
+	cp $(PARTITION_RESULTS)/1_2_yosys.v $(PARTITION_ECO)/1_2_yosys.v
+	$(PARTITION_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	$(MAKE) --no-print-directory partition-views VIEW_ODB=$(PARTITION_ECO)/6_final.odb \
+	  VIEW_SPEF=$(PARTITION_ECO)/6_final.spef VIEW_DIR=$(PARTITION_ECO)
+
 # Early views from the partition after its clock tree, which let the top start before the
 # partition is routed. Their LEF lacks the routed layers' obstructions, so the top is routed only on
 # the routed partition's views.
