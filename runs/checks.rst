@@ -69,7 +69,24 @@ minutes in Icarus::
     CHAIN scan_in[18] length 201 PASS
     scan shift: 19 passed, 0 failed
 
-The top's chains after its tree and routing have not been run.
+``make scan-shift-top`` on T6 after its tree and repair (``4_cts.odb``, the
+chains' final order) with P6's routed partition (flat, 560,446 cells,
+``1453376``) passed 18 of 19 chains and failed one::
+
+    TRACE scan_in[17]: stops after 2143 flops at u_pilot_unit/square_y_in_phase[9]$_DFF_P_/QN
+    CHAIN scan_in[16] length 2229 PASS
+    CHAIN scan_in[17] length 2143 FAIL
+    CHAIN scan_in[18] length 201 PASS
+    scan shift: 18 passed, 1 failed
+
+The trace follows a chain through at most 16 buffers and inverters between
+two flops. Read from the netlist, ``square_y_in_phase[9]``'s QN reaches the
+next flop's SI (``square_y_in_phase[11]``) through 41 BUFx2 cells in series,
+``rebuffer15117`` to ``rebuffer15157``, which the setup repair after the tree
+strung on that side branch of a critical net (184 rebuffer cells in all, and
+this the only run of ten or more). The chain is connected, but such a run is
+a repair fault of its own, and the check stays as it is: this is a listed
+miss until the repair leaves no such run.
 
 Flat timing
 -----------
