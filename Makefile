@@ -96,7 +96,8 @@ partition-abstract: partition-final
 	  VIEW_SPEF=$(PARTITION_RESULTS)/6_final.spef VIEW_DIR=$(PARTITION_RESULTS)
 
 # ECO on the routed partition: clock leaves longer than 60 um are split
-# (flow/scripts/eco_clock_leaves.tcl), then the flow's final report, GDS and views
+# (flow/scripts/eco_clock_leaves.tcl), then the flow's final report, GDS and views.
+# Not yet in use: its detailed route re-routes every net (runs/partition_route.rst).
 PARTITION_ECO = build/sdm_partition/results/asap7/sdm_partition/eco
 .PHONY: partition-eco
 partition-eco: partition-final

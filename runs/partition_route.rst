@@ -322,3 +322,33 @@ merged the level metrics' 312 equal ``clipped_5`` registers (the final
 netlist is proved equal to the synthesized one). Power over the workload
 35.7 mW.
 
+With those rows removed, the same run without ``--record`` (S10b,
+``57acd04``) ended::
+
+    SIGNOFF OPEN sdm_partition (not signed off): 26 passed; open: rtl, clocks
+
+Its static drop is 0.650% on VDD (at the upper SRAM's new clock buffer,
+72.7, 131.0 um) and 0.706% on VSS, against 0.75%. ``make clock-report`` on P6
+reads 4,330 registers between 260.3 and 288.1 ps at SS (mean 270.5 ps, skew
+27.8 ps; P4: 60.6 ps).
+
+E1 of the partition: splitting the long clock leaf
+--------------------------------------------------
+
+``make partition-eco`` (``flow/scripts/eco_clock_leaves.tcl``) reads P6's
+routed database before its final report, finds clock leaves whose registers
+span more than 60 um, and moves the group beyond the widest gap to a new
+BUFx12 at its centroid, fed from the input of the leaf's own driver. On P6 it
+found the one leaf and moved 8 of its 9 registers (the tree builder's dummy
+load stays)::
+
+    ECO clknet_2_3_0_u_interval_sum\/sum_clk: 8 of 9 registers to eco_clock_leaf_0, fed from clknet_0_u_interval_sum\/sum_clk
+
+The new buffer was placed with every other cell locked (0.2 um of
+displacement), but the detailed route that followed routed every net again:
+the incremental global route had given each net a guide. After its first
+pass it had 124 faults, and each pass took 15 to 20 minutes on four threads,
+so it was stopped; the partition stays P6 as signed off in S10. The next
+attempt keeps the untouched nets' wires, as the ECO notes for this kit
+describe (destroy only the touched nets' wires and route those).
+
