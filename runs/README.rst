@@ -216,10 +216,64 @@ records below the table give cause and fix where a run changed the design.
      - not routed
      - not run
      - 55,451 synthesized, 71,246 um2 with partitions (83%)
+   * - S9
+     - top, T5's GDS with P4's views, ``50f40c9``
+     - sign-off, whole run (``--record``), cut short in its DRC
+     - -199.5 (func, SS)
+     -
+     - -118.9 (func, FF)
+     -
+     - 2,091 router violations, 89 LVS shorts; DRC not judged
+     - fails: size, structure, electrical, slack, clocks, IR, routing, LVS
+   * - P6
+     - partition, flow ``6e5c213`` (SRAMs on their tracks, 2.7 um M5 straps, own SRAM clock buffers, gate delay chains)
+     - GDS and views
+     - -21.6 (flow, global route)
+     - -624
+     - +20.0 (flow, after repair)
+     - none
+     - none after nine passes
+     - 56,340 cells, 7,458 um2 (49.4%), 4,277 hold buffers
+   * - S10
+     - partition, P6's GDS, ``1453376``
+     - sign-off, whole run (``--record``)
+     - +2.2 (func, SS)
+     -
+     - +12.6 (func, FF)
+     -
+     - none (DRC, LVS, routing)
+     - SIGNOFF FAIL: 20 passed; failed only on five pending rows written for P4; open: rtl, clocks
+   * - S10b
+     - partition, P6's GDS, ``57acd04`` (those rows removed)
+     - sign-off, whole run
+     - +2.2 (func, SS)
+     -
+     - +12.6 (func, FF)
+     -
+     - none
+     - SIGNOFF OPEN: 26 passed; open: rtl, clocks; IR 0.650% / 0.706%
+   * - T6
+     - top on P5's views, flow ``6e5c213`` to ``1453376``
+     - global route (detailed route stopped)
+     - -152.6 (flow, global route); -115.5 after the tree's repair
+     - -2,708 (after the tree)
+     - +10.0 (flow, after repair)
+     - 3 edges at the partitions' north edge
+     - 15,487 router violations after the first pass of a stopped route
+     - 3,499 hold buffers; core_clk 565.8 to 747.1 ps (estimate)
+   * - X1
+     - partition ECO on P6, ``57acd04``
+     - detailed route, stopped after one pass
+     -
+     -
+     -
+     -
+     - 124 (every net re-routed)
+     - one clock leaf split (8 of 9 registers)
 
 Records: ``sizing.rst`` (Y0 and the arithmetic that followed),
 ``placement.rst`` (P0, P1, T1), ``function.rst`` (S2 to S5),
-``partition_route.rst`` (P3, S6, S7, P4, S8, P5), ``clock_tree.rst`` (E1, F1, T4 and the tree
-trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9), ``checks.rst`` (the own checks). L1 is ``make loop-latency``, whose monitor
+``partition_route.rst`` (P3, S6, S7, P4, S8, P5, P6, S10, S10b, X1), ``clock_tree.rst`` (E1, F1, T4 and the tree
+trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6), ``checks.rst`` (the own checks). L1 is ``make loop-latency``, whose monitor
 follows each interval from its last beat at the pins to the load of its
 threshold in all four partitions.

@@ -332,8 +332,8 @@ Its static drop is 0.650% on VDD (at the upper SRAM's new clock buffer,
 reads 4,330 registers between 260.3 and 288.1 ps at SS (mean 270.5 ps, skew
 27.8 ps; P4: 60.6 ps).
 
-E1 of the partition: splitting the long clock leaf
---------------------------------------------------
+X1: an ECO to split the long clock leaf
+------------------------------------------
 
 ``make partition-eco`` (``flow/scripts/eco_clock_leaves.tcl``) reads P6's
 routed database before its final report, finds clock leaves whose registers

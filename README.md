@@ -21,8 +21,9 @@ on the east edge, and clock, hold and repair buffers in red.
 This is the first full pass (clock trees, routing, GDS and whole sign-off runs
 at both levels), which is not finished. The RTL, the reference model and the
 bench pass together at full size. The partition's third routed run (P6) routes
-with no router fault, and its whole sign-off run (S10) passes every check but
-two: clock slew at one leaf and the RTL register match (`signoff/pending`).
+with no router fault, and its whole sign-off run passes every check but two,
+clock slew at one leaf and the RTL register match (S10b: SIGNOFF OPEN, 26
+passed; `signoff/pending`).
 The top's sixth run (T6) carries the clock, scan and grid fixes that S9 called
 for and has reached global routing; its detailed route did not fit in this
 pass, so the top's routed figures below are still T5's and S9's, and S9 was
@@ -48,7 +49,7 @@ the build still uses the larger outline sized before routing.
 | Top loop stages, placed slack at SS | met | edges 7 and 9 miss by 69.0 and 71.6 ps before repair, the others are met | T6 |
 | Partition setup at SS, routed | met | +2.2 ps (func) | S10 |
 | Partition hold at FF, routed | met | +12.6 ps | S10 |
-| Partition clock | slew at most 60 ps at TT | 255.6 ps insertion at SS (view); slew 83.8 ps at 7 pins of one leaf behind the interval-sum gate | P6, S10 |
+| Partition clock | slew at most 60 ps at TT | 260.3 to 288.1 ps at SS, skew 27.8 ps (`make clock-report`); slew 83.8 ps at 7 pins of one leaf behind the interval-sum gate | P6, S10 |
 | Partition cells | about 24,000 (ceiling 48,000) | 48,139 synthesized, 56,340 placed | S10, P6 |
 | Top cells | about 16,000 (ceiling 32,000, 48,000 synthesized) | 52,099 synthesized, buffers and ties aside (55,451 in all) | S9, T3 |
 | Total placed cells | about 112,000 | 284,159 (4 x 54,167 + 67,491) | P4, T5 |
@@ -62,7 +63,7 @@ the build still uses the larger outline sized before routing.
 | Top routing | no violation | 2,091 router violations after two passes, in the band and west column | T5 |
 | Top M7 corridors | a third reserved, no top shape inside | 33.46%, 0 of 4,178 M7 shapes inside | `make check-targets` |
 | Partition DRC and LVS | no violation | none (DRC on 36 of the die's 180 windows, as sign-off draws them) | S10 |
-| Partition IR drop | at most 0.75% | passes on both rails | S10 |
+| Partition IR drop | at most 0.75% | 0.650% (VDD), 0.706% (VSS) | S10b |
 | Partition power | reported | 35.7 mW over the workload, 17.9 mW of it the SRAMs' allowance | S10 |
 | ECO revision at 888.9 ps | within 4% of cells | not started | |
 
