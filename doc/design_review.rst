@@ -9,13 +9,14 @@ the test or run that covers it.
 Every bench run and model test named below passes on the present RTL (runs
 S4 and S5 in ``runs/function.rst``). For DR-10 the bench measures the loop at
 12 cycles for all 215 intervals of the ``workload`` and ``gaps`` runs (run L1),
-and the partition's loop stages have 12.6 ps or more of placed slack at SS (run
-P3, edge 3 the least). On the placed top (run T3, before the tree and its
-repair) edges 7 and 9, the two multiplies, miss by 59.2 ps and 48.8 ps and the
-others are met, so DR-10 is not closed yet. For DR-11 the routed partition
-(run P4) stands at 49.5%, and the plan's outline is recomputed from it at
-53%. For DR-12 ``make check-targets`` on the routed top (run T5) finds the
-reserved M7 share at 33.46% and none of its 4,178 M7 shapes in a corridor.
+and the partition's loop stages have 10.2 ps or more of placed slack at SS (run
+P6, edge 4 the least). On the placed top (run T6, before the tree and its
+repair) edges 7 and 9, the two multiplies, miss by 69.0 ps and 71.6 ps (T3:
+59.2 and 48.8 ps) and the others are met, so DR-10 is not closed yet. For
+DR-11 the routed partition stands at 49.4% (run P6), and the plan's outline
+is recomputed from run P4's routed area at 53%. For DR-12 ``make
+check-targets`` on the routed top (run T5) finds the reserved M7 share at
+33.46% and none of its 4,178 M7 shapes in a corridor.
 
 First review
 ------------
