@@ -136,3 +136,14 @@ The routed top keeps every M7 wire and strap out of the reserved corridors
 (DR-12). The partition stands below its utilization window, which the
 outline recomputed in the plan corrects, and the total cell count is 2.5
 times the plan's.
+
+The same check on P6's final database and T6's global-route database
+(``57acd04``; T6 is not detail-routed, so its M7 shapes are the straps and
+the global router's guides are not counted)::
+
+    TARGET partition_utilization FAIL 49.4% 50.0-56.0% (7457.6 um2 over 15086.6 um2 of core; outside the window)
+    TARGET channel_width PASS 4.02um <=12.0um (partitions 4, channels 3)
+    TARGET slvt_share_partition PASS 2.3% <=32.0% (1222 of 54005 cells)
+    TARGET slvt_share_top PASS 3.6% <=32.0% (2409 of 66358 cells)
+    TARGET total_placed_cells FAIL 282378 <=123200 (4 x 54005 + 66358, 2.52 of 112000)
+    TARGET m7_corridors PASS 33.46% >=33.3% (33 corridors, 118.85 um of 355.21 um; 4039 M7 shapes, 0 in corridors)

@@ -52,7 +52,7 @@ the build still uses the larger outline sized before routing.
 | Partition clock | slew at most 60 ps at TT | 260.3 to 288.1 ps at SS, skew 27.8 ps (`make clock-report`); slew 83.8 ps at 7 pins of one leaf behind the interval-sum gate | P6, S10 |
 | Partition cells | about 24,000 (ceiling 48,000) | 48,139 synthesized, 56,340 placed | S10, P6 |
 | Top cells | about 16,000 (ceiling 32,000, 48,000 synthesized) | 52,099 synthesized, buffers and ties aside (55,451 in all) | S9, T3 |
-| Total placed cells | about 112,000 | 284,159 (4 x 54,167 + 67,491) | P4, T5 |
+| Total placed cells | about 112,000 | 282,378 (4 x 54,005 + 66,358) | P6, T6 |
 | Partition utilization | 53% routed | 49.4% | S10 |
 | Partition routing | no violation | none after nine passes | P6, S10 |
 | Top setup at SS, routed | met | -199.5 ps on 218 endpoints (`u_partition_1` into the estimator) (S9); T6 in the flow: -115.5 ps on 358 endpoints after the tree, -152.6 ps at global route | S9, T6 |
