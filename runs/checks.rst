@@ -88,6 +88,13 @@ this the only run of ten or more). The chain is connected, but such a run is
 a repair fault of its own, and the check stays as it is: this is a listed
 miss until the repair leaves no such run.
 
+The top's hook after the tree now removes any run of eight or more rebuffer
+cells (``flow/scripts/cts_post_top.tcl``). Run on T6's ``4_cts.odb`` alone it
+removed this run and no other; the path's setup slack went from 39.2 to
+773.7 ps and its hold slack from 665.4 to 46.0 ps, with the worst setup slack
+unchanged (-115.9 ps). It has not yet run inside the flow, and the scan shift
+has not been run again.
+
 Flat timing
 -----------
 

@@ -62,7 +62,7 @@ export POST_DETAIL_PLACE_TCL = flow/scripts/detail_place_post.tcl
 export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
 # core_clk gets a root buffer for each region of its sinks: band, strip and column
 export CTS_REGION_ROOTS = core_clk
-export POST_CTS_TCL = flow/scripts/cts_post.tcl
+export POST_CTS_TCL = flow/scripts/cts_post_top.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # Leaf clusters of at most 12 registers within 25 um (the tree builder's own limits are
