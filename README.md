@@ -61,7 +61,7 @@ the build still uses the larger outline sized before routing.
 | Top clock tree | registers on port paths within 5% of the period (46 ps) of the mean | T5 routed: 473.8 to 747.7 ps, mean 699.6 ps, port skew 46.39 ps at one register, `u_partition_1`'s pin 124 to 163 ps after the others (S9); T6 at global route, placement estimate: 565.8 to 747.1 ps, mean 703.7 ps, partition pins 439.0 to 504.5 ps | S9, T6 |
 | Die | near 1.5:1 | 355.2 um by 246.0 um, 1.44:1 (343.3 um by 239.0 um recomputed) | T2, S8 |
 | Top routing | no violation | 2,091 router violations after two passes, in the band and west column | T5 |
-| Top M7 corridors | a third reserved, no top shape inside | 33.46%, 0 of 4,178 M7 shapes inside | `make check-targets` |
+| Top M7 corridors | a third reserved, no top shape inside | 33.46%; 0 of 4,178 M7 shapes inside (T5 routed), 0 of 4,039 (T6 at global route) | `make check-targets` |
 | Partition DRC and LVS | no violation | none (DRC on 36 of the die's 180 windows, as sign-off draws them) | S10 |
 | Partition IR drop | at most 0.75% | 0.650% (VDD), 0.706% (VSS) | S10b |
 | Partition power | reported | 35.7 mW over the workload, 17.9 mW of it the SRAMs' allowance | S10 |
@@ -90,9 +90,8 @@ at both levels, the four-state reset check, the estimator loop latency, the
 partition through global placement with its constraint, macro, supply,
 floorplan and target checks, the loop-stage slack, the scan shift simulation,
 and `signoff run --early` on both levels. Each of our own checks also runs on
-a damaged input and must fail there. CI took 43 minutes on commit `ac5aa8e`
-from a fresh clone, before the coverage, loop, target and scan steps were
-added.
+a damaged input and must fail there. CI took 54 minutes on commit `586bb1e`
+from a fresh clone.
 
 | Target | What it builds |
 |---|---|
