@@ -222,3 +222,14 @@ faults after its first pass (T5: 16,279) and took 40 minutes for it, and
 twice that for the second, with the partition's sign-off and ECO running
 beside it. It was stopped 85 minutes in, since ten passes could not end in
 this session, and T6's route was run again with two passes, as T5's.
+
+T7: T6's placement, the tree again on P6's views
+------------------------------------------------
+
+T7 reruns the top's tree and global route from T6's placement, on P6's
+views (insertion 255.6 ps against P5's 273.6 ps) and with the top's new hook
+that removes runs of eight or more rebuffer cells after the repair (14
+threads, ``c95164f``). The partition feeds came 1.2 to 23.9 ps from their
+targets by estimate (T6: 2.8 to 42.3 ps), ``u_partition_1`` and
+``u_partition_2`` now from nets below ``band_clock``. The gate and region
+chains were as in T6.
