@@ -233,3 +233,10 @@ threads, ``c95164f``). The partition feeds came 1.2 to 23.9 ps from their
 targets by estimate (T6: 2.8 to 42.3 ps), ``u_partition_1`` and
 ``u_partition_2`` now from nets below ``band_clock``. The gate and region
 chains were as in T6.
+
+Repair after the tree left setup at -97.4 ps on 71 endpoints (T6: -115.5 ps
+on 358) and fixed hold with 3,498 buffers; the new hook then removed one run
+of nine rebuffer cells::
+
+    final | 0 | 4164 | 547 | 20 | 467 | +0.1% | -97.411 | -6741.0 | -646.5 | 71 | scan_out[15]
+    [INFO FLW-0942] Run of 9 rebuffer cells from rebuffer15489 removed
