@@ -270,10 +270,19 @@ records below the table give cause and fix where a run changed the design.
      -
      - 124 (every net re-routed)
      - one clock leaf split (8 of 9 registers)
+   * - T7
+     - top, T6's placement on P6's views, ``c95164f``
+     - clock tree (global route running at the stop)
+     - -97.4 (flow, after the tree's repair)
+     - -6,741
+     - +10.0 (flow, after repair)
+     -
+     -
+     - 3,498 hold buffers; one run of nine rebuffer cells removed
 
 Records: ``sizing.rst`` (Y0 and the arithmetic that followed),
 ``placement.rst`` (P0, P1, T1), ``function.rst`` (S2 to S5),
 ``partition_route.rst`` (P3, S6, S7, P4, S8, P5, P6, S10, S10b, X1), ``clock_tree.rst`` (E1, F1, T4 and the tree
-trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6), ``checks.rst`` (the own checks). L1 is ``make loop-latency``, whose monitor
+trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7), ``checks.rst`` (the own checks). L1 is ``make loop-latency``, whose monitor
 follows each interval from its last beat at the pins to the load of its
 threshold in all four partitions.
