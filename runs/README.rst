@@ -272,12 +272,12 @@ records below the table give cause and fix where a run changed the design.
      - one clock leaf split (8 of 9 registers)
    * - T7
      - top, T6's placement on P6's views, ``c95164f``
-     - clock tree (global route running at the stop)
-     - -97.4 (flow, after the tree's repair)
+     - global route
+     - -97.4 (flow, after the tree's repair); -168.0 at global route
      - -6,741
      - +10.0 (flow, after repair)
-     -
-     -
+     - 2 edges
+     - not routed
      - 3,498 hold buffers; one run of nine rebuffer cells removed
 
 Records: ``sizing.rst`` (Y0 and the arithmetic that followed),

@@ -240,3 +240,8 @@ of nine rebuffer cells::
 
     final | 0 | 4164 | 547 | 20 | 467 | +0.1% | -97.411 | -6741.0 | -646.5 | 71 | scan_out[15]
     [INFO FLW-0942] Run of 9 rebuffer cells from rebuffer15489 removed
+
+Its global route ended with 2 overflowing edges (14.56% of the tracks used)
+and a worst setup of -168.0 ps (TNS -7,581 ps) in the flow's report, against
+T6's -152.6 ps; the detailed route is the next step, from T7's
+``5_1_grt.odb``.

@@ -26,8 +26,8 @@ clock slew at one leaf and the RTL register match (S10b: SIGNOFF OPEN, 26
 passed; `signoff/pending`).
 The top's sixth run (T6) carries the clock, scan and grid fixes that S9 called
 for and reached global routing; its detailed route did not fit in this pass.
-T7 rebuilt T6's tree on the routed partition's views with a fix for runs of
-rebuffer cells. The top's routed figures below are therefore still T5's and
+T7 rebuilt T6's tree and global route on the routed partition's views with a
+fix for runs of rebuffer cells. The top's routed figures below are therefore still T5's and
 S9's, and S9 was cut short at its DRC. Nothing is signed off. The figures name their runs,
 which are recorded in `runs/`; the function figures come from commit
 `20902a2`, the partition's sign-off figures from `1453376` (S10 on P6), the
@@ -57,7 +57,7 @@ the build still uses the larger outline sized before routing.
 | Total placed cells | about 112,000 | 282,378 (4 x 54,005 + 66,358) | P6, T6 |
 | Partition utilization | 53% routed | 49.4% | S10 |
 | Partition routing | no violation | none after nine passes | P6, S10 |
-| Top setup at SS, routed | met | -199.5 ps on 218 endpoints (`u_partition_1` into the estimator) (S9); in the flow after the tree: T6 -115.5 ps on 358 endpoints, T7 -97.4 ps on 71; T6 at global route -152.6 ps | S9, T6, T7 |
+| Top setup at SS, routed | met | -199.5 ps on 218 endpoints (`u_partition_1` into the estimator) (S9); in the flow after the tree: T6 -115.5 ps on 358 endpoints, T7 -97.4 ps on 71; at global route T6 -152.6 ps, T7 -168.0 ps | S9, T6, T7 |
 | Top hold at FF, routed | met | -118.9 ps on 274 endpoints (`sym_data` into `u_partition_1`) | S9 |
 | Flat timing, both levels | met | on P4 and T5: func SS setup -214.5 ps, hold -68.8 ps; func FF hold -94.7 ps; shift SS setup +351.4 ps, FF +374.3 ps, hold as in func | `runs/checks.rst` |
 | Top clock tree | registers on port paths within 5% of the period (46 ps) of the mean | T5 routed: 473.8 to 747.7 ps, mean 699.6 ps, port skew 46.39 ps at one register, `u_partition_1`'s pin 124 to 163 ps after the others (S9); T6 at global route, placement estimate: 565.8 to 747.1 ps, mean 703.7 ps, partition pins 439.0 to 504.5 ps | S9, T6 |
