@@ -92,8 +92,18 @@ The top's hook after the tree now removes any run of eight or more rebuffer
 cells (``flow/scripts/cts_post_top.tcl``). Run on T6's ``4_cts.odb`` alone it
 removed this run and no other; the path's setup slack went from 39.2 to
 773.7 ps and its hold slack from 665.4 to 46.0 ps, with the worst setup slack
-unchanged (-115.9 ps). It has not yet run inside the flow, and the scan shift
-has not been run again.
+unchanged (-115.9 ps).
+
+``make scan-shift-top`` on T7 after its tree and repair (``4_cts.odb``, with
+that hook run inside the flow; ``c95164f``) with P6's routed partition passed
+every chain; chain 17 now traces through all its flops with no run over the
+limit::
+
+    TRACE scan_in[17] -> scan_out[17]: 2229 flops, 2229 inversions (0 inverters), 1171 buffers, clock core_clk
+    CHAIN scan_in[16] length 2229 PASS
+    CHAIN scan_in[17] length 2229 PASS
+    CHAIN scan_in[18] length 201 PASS
+    scan shift: 19 passed, 0 failed
 
 Flat timing
 -----------
