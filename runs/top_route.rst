@@ -245,3 +245,17 @@ Its global route ended with 2 overflowing edges (14.56% of the tracks used)
 and a worst setup of -168.0 ps (TNS -7,581 ps) in the flow's report, against
 T6's -152.6 ps; the detailed route is the next step, from T7's
 ``5_1_grt.odb``.
+
+The two overflowing edges are single gcells of no capacity at the
+partitions' north edge (y = 204.06 um), on ``net9`` and ``net2301``
+(``congestion.rpt``). The router faults of T5 lay in the same places: of
+its 2,091, most are between y = 180 and 240 um, in the band over the
+partitions' 307 north-edge pins each, and in the west column (x < 20 um).
+
+T7's route, first try: the flow's ten passes at 14 threads from T7's
+``5_1_grt.odb``. The first pass stood at 30% of its work after 6 minutes
+(3,432 faults) and had not reached 40% after 50 minutes, at 20.8 GB; with
+ten such passes the route could not end in this session, and it was
+stopped. It was started again with two passes (``DETAILED_ROUTE_END_ITERATION=1``
+on the command line, as T5), to give the top's whole sign-off run a
+finished layout, however dirty.
