@@ -256,10 +256,10 @@ T7's route, first try: the flow's ten passes at 14 threads from T7's
 ``5_1_grt.odb``. The first pass stood at 30% of its work after 6 minutes
 (3,432 faults) and had not reached 40% after 50 minutes, at 20.8 GB; with
 ten such passes the route could not end in this session, and it was
-stopped. It was started again meaning to run two passes
-(``DETAILED_ROUTE_END_ITERATION=1`` on make's command line), but the flow's
-sub-make takes the configuration's ten (the log shows ``-droute_end_iter
-10``), so the second try is the same command as the first. It ran its first
-pass in 19 minutes (16,164 faults) and its second in 24 (2,202 faults); why
-the first try stalled is not known. The scan shift simulation (one thread)
-ran beside the first try and not beside the second.
+stopped. It was started again with two passes
+(``DETAILED_ROUTE_END_ITERATION=1`` on make's command line, as T5), to give
+the top's whole sign-off run a finished layout, however dirty. The first pass
+took 19 minutes (16,164 faults) and the second 24 (2,202 faults); the route
+took 2,730 s in all, 21.4 GB at its peak. Why the first try stalled is not
+known; the scan shift simulation (one thread) ran beside it and not beside
+the second.

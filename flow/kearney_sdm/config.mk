@@ -89,6 +89,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # overflow that the global route is allowed to leave, the flow's antenna repair after
 # it left no routes to extract (EST-0005 in T6), so it is skipped.
 export SKIP_ANTENNA_REPAIR = 1
-# The router stops after its tenth pass, as in the partition, so that a first pass
-# reaches GDS with whatever faults remain listed.
-export DETAILED_ROUTE_END_ITERATION = 10
+# The router stops after its second pass, so that the first full pass reaches GDS with
+# whatever faults remain listed: on T7's global route the first two passes took 43
+# minutes at 14 threads, and a try with ten passes stalled in its first. Ten passes,
+# as in the partition, wait for a placement that leaves the band fewer faults.
+export DETAILED_ROUTE_END_ITERATION = 1
