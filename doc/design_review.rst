@@ -12,11 +12,13 @@ S4 and S5 in ``runs/function.rst``). For DR-10 the bench measures the loop at
 and the partition's loop stages have 10.2 ps or more of placed slack at SS (run
 P6, edge 4 the least). On the placed top (run T6, before the tree and its
 repair) edges 7 and 9, the two multiplies, miss by 69.0 ps and 71.6 ps (T3:
-59.2 and 48.8 ps) and the others are met, so DR-10 is not closed yet. For
+59.2 and 48.8 ps) and the others are met, so DR-10 is not closed yet; on
+the routed top (run S11) the path from ``closed_gate`` into the estimator's
+``gate_product`` misses by 118.0 ps at SS. For
 DR-11 the routed partition stands at 49.4% (run P6), and the plan's outline
 is recomputed from run P4's routed area at 53%. For DR-12 ``make
-check-targets`` on the routed top (run T5) finds the reserved M7 share at
-33.46% and none of its 4,178 M7 shapes in a corridor.
+check-targets`` on the routed top (run T7) finds the reserved M7 share at
+33.46% and none of its 4,399 M7 shapes in a corridor.
 
 First review
 ------------

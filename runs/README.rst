@@ -272,17 +272,26 @@ records below the table give cause and fix where a run changed the design.
      - one clock leaf split (8 of 9 registers)
    * - T7
      - top, T6's placement on P6's views, ``c95164f``
-     - global route
-     - -97.4 (flow, after the tree's repair); -168.0 at global route
-     - -6,741
+     - GDS (router stopped after two passes)
+     - -97.4 (flow, after the tree's repair); -168.0 at global route; -150.4 final
+     - -6,687 (final)
      - +10.0 (flow, after repair)
      - 2 edges
-     - not routed
-     - 3,498 hold buffers; one run of nine rebuffer cells removed
+     - 2,202 router violations, 1,985 of them in the band
+     - 3,498 hold buffers; 66,725 placed cells; core_clk 502.9 to 788.8 ps routed
+   * - S11
+     - top, T7's GDS with P6's views, ``219c3a3``
+     - sign-off, whole run (``--record``)
+     - -150.4 (func, SS)
+     -
+     - -61.3 (func, SS); -29.0 (func, FF)
+     -
+     - 1,852 routing faults, 108 LVS shorts; DRC_ROW
+     - SIGNOFF_VERDICT
 
 Records: ``sizing.rst`` (Y0 and the arithmetic that followed),
 ``placement.rst`` (P0, P1, T1), ``function.rst`` (S2 to S5),
 ``partition_route.rst`` (P3, S6, S7, P4, S8, P5, P6, S10, S10b, X1), ``clock_tree.rst`` (E1, F1, T4 and the tree
-trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7), ``checks.rst`` (the own checks). L1 is ``make loop-latency``, whose monitor
+trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11), ``checks.rst`` (the own checks). L1 is ``make loop-latency``, whose monitor
 follows each interval from its last beat at the pins to the load of its
 threshold in all four partitions.

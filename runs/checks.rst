@@ -132,6 +132,24 @@ case (2 ns of setup uncertainty) fails as it must::
 
     FLAT func SS setup -2186.6 hold -68.8 FAIL
 
+On the routed levels of this pass, P6 (SPEF from S10b) and T7 (SPEF from
+S11), ``make flat-timing`` at ``219c3a3``::
+
+    FLAT func SS setup -150.4 hold -61.3 FAIL
+    FLAT func FF setup 49.8 hold -39.4 FAIL
+    FLAT shift SS setup 344.0 hold -61.3 FAIL
+    FLAT shift FF setup 370.4 hold -39.4 FAIL
+
+At SS the worst paths are the top's own, with the figures of S11 (setup
+-150.4 ps in the broadcast unit, hold -61.3 ps on a scan-in path of the pilot
+unit). At FF the worst hold path crosses the partition's edge, which the
+top's sign-off, reading the partition's Liberty view, does not show: from
+``u_axi_regs/prior_1[1]`` (``axi_clk``, clock at 380.1 ps) to
+``u_partition_0/g_back_config[0].prior_setting[1]`` (``core_clk``, clock at
+549.4 ps), -39.4 ps against S11's -29.0 ps at FF. The configuration registers
+that ``axi_clk`` clocks are balanced to the top's mean, and the partitions'
+flops come 170 ps later at FF.
+
 The first attempt read no standard-cell Liberty at all: the make recipe
 expanded the corner's library list before the shell loop set the corner, and
 every cell became a black box. The check reported it as not run, and the
@@ -164,3 +182,14 @@ the global router's guides are not counted)::
     TARGET slvt_share_top PASS 3.6% <=32.0% (2409 of 66358 cells)
     TARGET total_placed_cells FAIL 282378 <=123200 (4 x 54005 + 66358, 2.52 of 112000)
     TARGET m7_corridors PASS 33.46% >=33.3% (33 corridors, 118.85 um of 355.21 um; 4039 M7 shapes, 0 in corridors)
+
+``make check-targets`` on P6's and T7's final databases (``219c3a3``)::
+
+    TARGET partition_utilization FAIL 49.4% 50.0-56.0% (7457.6 um2 over 15086.6 um2 of core; outside the window)
+    TARGET channel_width PASS 4.02um <=12.0um (partitions 4, channels 3)
+    TARGET slvt_share_partition PASS 2.3% <=32.0% (1222 of 54005 cells)
+    TARGET slvt_share_top PASS 5.2% <=32.0% (3471 of 66725 cells)
+    TARGET total_placed_cells FAIL 282745 <=123200 (4 x 54005 + 66725, 2.52 of 112000)
+    TARGET m7_corridors PASS 33.46% >=33.3% (33 corridors, 118.85 um of 355.21 um; 4399 M7 shapes, 0 in corridors)
+
+T7's routed M7 wires and straps stay out of the corridors (DR-12).

@@ -263,3 +263,95 @@ took 19 minutes (16,164 faults) and the second 24 (2,202 faults); the route
 took 2,730 s in all, 21.4 GB at its peak. Why the first try stalled is not
 known; the scan shift simulation (one thread) ran beside it and not beside
 the second.
+
+T7 routed
+---------
+
+The two-pass route ended with 2,202 faults (the router's count), in the same
+places as T5's: 1,985 at y >= 180 um, in the band over the partitions'
+north-edge pins, 174 in the west column (x < 20 um) and 43 elsewhere
+(``5_route_drc.rpt``)::
+
+    1021 Lef58EolKeepOut    361 Metal Spacing    337 Recheck    231 Lef58SpacingEndOfLine
+     191 Short               58 Lef58CutSpacingTable              3 Cut Short
+
+Fill, the final report and the GDS then took 10 minutes. The flow's final
+report reads setup at -150.4 ps (TNS -6,687 ps) at SS. ``make clock-report``
+on the final databases, at SS::
+
+    CLOCK core_clk registers 4458 insertion min 502.9 mean 700.2 max 788.8 skew 286.0 ps
+    CLOCK axi_clk registers 201 insertion min 725.3 mean 729.3 max 734.4 skew 9.2 ps
+    BLOCK u_partition_0 core_clk pin arrival 519.1 ps
+    BLOCK u_partition_1 core_clk pin arrival 464.4 ps
+    BLOCK u_partition_2 core_clk pin arrival 470.7 ps
+    BLOCK u_partition_3 core_clk pin arrival 506.9 ps
+
+The partitions' pins now lie within 54.7 ps of each other (T5: 611.8 ps for
+``u_partition_1`` against 449.2 to 487.9 ps), and the feed of
+``u_partition_1`` no longer runs from the south strip. With the partition's
+own insertion of 260.3 to 288.1 ps (P6), its flops arrive about 725 to
+807 ps, later than the top's mean of 700.2 ps: the feeds were balanced to the
+views' insertion of 255.6 ps against a top mean that the routed tree set
+later than its estimate.
+
+The picture (``top_routed.png``) is ``make pictures`` on T7's routed
+database, its cells before fill, drawn as the partition's.
+
+S11: the whole sign-off run on T7
+---------------------------------
+
+S11 is ``signoff run signoff/kearney_sdm.toml --record`` on T7's GDS with
+P6's partition views and GDS (flow as in T7, configuration at ``219c3a3``
+and the pending rows as they stood). Its lines, as the tool printed them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, placement, design (14), grid, bench (15 of 15), macros,
+       structure, coverage, equiv, parasitics, corners, crossings,
+       gate-level simulation (22 of 22), power, exceptions, constrained,
+       sdc, mutants, rtl (7 of 7)
+     - pass
+   * - size
+     - 52,099 cells against 48,000, buffers and ties aside (open)
+   * - electrical
+     - slew at SS: 184 pins over 320 ps, the worst
+       ``g_polarization[0].u_broadcast/_2055_/Y`` at 563 ps; 45 pins at TT
+       and 39 at FF (data nets of the broadcast and estimator units)
+   * - slack
+     - setup/func/SS: -150.4 ps,
+       ``g_polarization[0].u_broadcast/fetch_index[1]`` to ``issue_step[1]``;
+       186 of 10,281 endpoints. output_setup/func/SS: -76.8 ps,
+       ``u_partition_2/scan_out[2]`` to ``scan_out[10]``, 3 endpoints.
+       hold/func/SS: -61.3 ps, ``u_pilot_unit/metrics_y[2]`` to
+       ``closed_metrics_y[4]/SI``, 142 endpoints; TT -34.3 ps; FF -29.0 ps,
+       ``u_broadcast/form_framing[1]`` to ``fetched_framing[6]/SI``, 151
+       endpoints. Shift mode: the same hold figures, setup met
+   * - clocks
+     - port skew at SS 87.9 ps against 46.4 (``input_lane_y[0]`` at
+       612.2 ps, mean 700.2 ps), 18 of 520 port registers; 76.8 ps at TT,
+       69.5 at FF. Clock slew at TT 132.2 ps against 60 on 21 pins
+       (``u_broadcast/fetched_framing[0]/CLK``)
+   * - ir
+     - 2.28% on VDD at the record SRAM of polarization 1 and 1.88% on VSS
+       at that of polarization 0, against 1.75% (S9: 4.06% and 9.95%)
+   * - routing
+     - 1,852 faults in 26 rule and layer classes: end-of-line keep-out on
+       M2 792, metal spacing 349, end-of-line spacing on M2 171, shorts on
+       M2 100, M3 63, M4 28
+   * - lvs
+     - 108 shorts, from those faults
+   * - drc
+     - DRC_RESULT
+
+The worst setup path spends 1.02 ns in 16 cells from the broadcast unit
+through the estimator and back, one ``NAND2x1`` driving 21.1 fF at 342 ps of
+slew; the slew misses are weak drivers of the broadcast and estimator units
+on long routed nets. Both follow from the top's repairs at global route being
+left out (the flow's incremental pass stopped on the allowed overflow, T6).
+The hold misses are on scan-in paths between registers of the broadcast and
+pilot units whose leaves the routed tree set apart; the port skew is the
+input registers of the symbol ports, whose leaf arrives 88 ps before the
+mean.

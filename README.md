@@ -16,23 +16,31 @@ front ends (green) along the south edge under the symbol pins, lane back ends
 (blue) above them, the record bank (orange) beside the two delay-buffer SRAMs
 on the east edge, and clock, hold and repair buffers in red.
 
+<img src="runs/top_routed.png" alt="Routed kearney_sdm" height="320">
+
+The second picture is the routed top of run T7, its cells before fill: the
+four partitions in a row, and above them the band with the broadcast units
+(blue), estimators (green), demap unit (teal) and the record SRAMs (dark
+grey); the pilot unit (pink) and AXI registers (orange) in the west column,
+clock, hold and repair buffers in red.
+
 ## Status
 
 This is the first full pass (clock trees, routing, GDS and whole sign-off runs
-at both levels), which is not finished. The RTL, the reference model and the
-bench pass together at full size. The partition's third routed run (P6) routes
-with no router fault, and its whole sign-off run passes every check but two,
-clock slew at one leaf and the RTL register match (S10b: SIGNOFF OPEN, 26
-passed; `signoff/pending`).
-The top's sixth run (T6) carries the clock, scan and grid fixes that S9 called
-for and reached global routing; its detailed route did not fit in this pass.
-T7 rebuilt T6's tree and global route on the routed partition's views with a
-fix for runs of rebuffer cells. The top's routed figures below are therefore still T5's and
-S9's, and S9 was cut short at its DRC. Nothing is signed off. The figures name their runs,
-which are recorded in `runs/`; the function figures come from commit
-`20902a2`, the partition's sign-off figures from `1453376` (S10 on P6), the
-top's routed figures from `50f40c9` (T5, S9), T6's from `1453376` and T7's
-from `c95164f`.
+at both levels in both modes). Both levels now reach GDS and have a whole
+sign-off run, however dirty, so that every class of violation is known and
+listed in `signoff/pending`. Nothing is signed off. The RTL, the reference
+model and the bench pass together at full size. The partition's third routed
+run (P6) routes with no router fault, and its whole sign-off run passes every
+check but two, clock slew at one leaf and the RTL register match, which is a
+naming fault of synthesis (S10b: SIGNOFF OPEN, 26 passed). The top's seventh
+run (T7) reaches GDS with its router stopped after two passes; its whole
+sign-off run S11 ends TOP_VERDICT, with size, electrical, slack, clocks, IR,
+routing, LVS and DRC open. The figures name their runs, which are recorded in
+`runs/`; the function figures come from commit `20902a2`, the partition's
+sign-off figures from `1453376` (S10 on P6), the top's routed figures from
+`219c3a3` (T7 routed, S11), T6's from `1453376` and T7's flow figures from
+`c95164f`.
 
 RTL freeze is declared at commit `2d784a7`: the RTL and bench sources in
 `rtl/`, `tb/` and `tests/` as of that commit. Any later RTL change needs a
@@ -48,24 +56,27 @@ the build still uses the larger outline sized before routing.
 | Coverage, lines / branches | 90% / 90% | top 100% / 99.1%, partition 100% / 98.4% | S4, S8 |
 | Estimator loop | at most 12 cycles | 12 cycles in all 215 intervals | L1 |
 | Partition loop stages, placed slack at SS | met | +10.2 ps or more (edge 4 the least) | P6 |
-| Top loop stages, placed slack at SS | met | edges 7 and 9 miss by 69.0 and 71.6 ps before repair, the others are met | T6 |
+| Top loop stages, placed slack at SS | met | edges 7 and 9 miss by 69.0 and 71.6 ps before repair, the others are met (T7 keeps T6's placement) | T6 |
 | Partition setup at SS, routed | met | +2.2 ps (func) | S10 |
 | Partition hold at FF, routed | met | +12.6 ps | S10 |
 | Partition clock | slew at most 60 ps at TT | 260.3 to 288.1 ps at SS, skew 27.8 ps (`make clock-report`); slew 83.8 ps at 7 pins of one leaf behind the interval-sum gate | P6, S10 |
 | Partition cells | about 24,000 (ceiling 48,000) | 48,139 synthesized, 56,340 placed | S10, P6 |
-| Top cells | about 16,000 (ceiling 32,000, 48,000 synthesized) | 52,099 synthesized, buffers and ties aside (55,451 in all) | S9, T3 |
-| Total placed cells | about 112,000 | 282,378 (4 x 54,005 + 66,358) | P6, T6 |
+| Top cells | about 16,000 (ceiling 32,000, 48,000 synthesized) | 52,099 synthesized, buffers and ties aside (55,451 in all) | S11, T3 |
+| Total placed cells | about 112,000 | 282,745 (4 x 54,005 + 66,725) | P6, T7 |
 | Partition utilization | 53% routed | 49.4% | S10 |
 | Partition routing | no violation | none after nine passes | P6, S10 |
-| Top setup at SS, routed | met | -199.5 ps on 218 endpoints (`u_partition_1` into the estimator) (S9); in the flow after the tree: T6 -115.5 ps on 358 endpoints, T7 -97.4 ps on 71; at global route T6 -152.6 ps, T7 -168.0 ps | S9, T6, T7 |
-| Top hold at FF, routed | met | -118.9 ps on 274 endpoints (`sym_data` into `u_partition_1`) | S9 |
-| Flat timing, both levels | met | on P4 and T5: func SS setup -214.5 ps, hold -68.8 ps; func FF hold -94.7 ps; shift SS setup +351.4 ps, FF +374.3 ps, hold as in func | `runs/checks.rst` |
-| Top clock tree | registers on port paths within 5% of the period (46 ps) of the mean | T5 routed: 473.8 to 747.7 ps, mean 699.6 ps, port skew 46.39 ps at one register, `u_partition_1`'s pin 124 to 163 ps after the others (S9); T6 at global route, placement estimate: 565.8 to 747.1 ps, mean 703.7 ps, partition pins 439.0 to 504.5 ps | S9, T6 |
+| Top setup at SS, routed | met | -150.4 ps on 186 endpoints (broadcast unit through the estimator), output setup -76.8 ps (`u_partition_2/scan_out[2]`); in the flow after the tree -97.4 ps on 71 (T7) | S11, T7 |
+| Top hold at FF, routed | met | -29.0 ps on 151 endpoints (scan-in paths of the broadcast unit); -61.3 ps at SS | S11 |
+| Flat timing, both levels | met | on P6 and T7: func SS setup -150.4 ps, hold -61.3 ps; func FF setup +49.8 ps, hold -39.4 ps (`axi_clk` registers into `u_partition_0`); shift SS setup +344.0 ps, FF +370.4 ps, hold as in func | `runs/checks.rst` |
+| Top clock tree | registers on port paths within 5% of the period (46 ps) of the mean | T7 routed: 502.9 to 788.8 ps, mean 700.2 ps; partition pins 464.4 to 519.1 ps (`make clock-report`); port skew 87.9 ps on 18 of 520 port registers (S11) | T7, S11 |
 | Die | near 1.5:1 | 355.2 um by 246.0 um, 1.44:1 (343.3 um by 239.0 um recomputed) | T2, S8 |
-| Top routing | no violation | 2,091 router violations after two passes, in the band and west column | T5 |
-| Top M7 corridors | a third reserved, no top shape inside | 33.46%; 0 of 4,178 M7 shapes inside (T5 routed), 0 of 4,039 (T6 at global route) | `make check-targets` |
+| Top routing | no violation | 1,852 faults after two router passes (2,202 by the router's count, 1,985 of them in the band) | S11, T7 |
+| Top M7 corridors | a third reserved, no top shape inside | 33.46%; 0 of 4,399 M7 shapes inside (T7 routed) | `make check-targets` |
 | Partition DRC and LVS | no violation | none (DRC on 36 of the die's 180 windows, as sign-off draws them) | S10 |
 | Partition IR drop | at most 0.75% | 0.650% (VDD), 0.706% (VSS) | S10b |
+| Top IR drop | at most 1.75% | 2.28% (VDD), 1.88% (VSS), at the record SRAMs | S11 |
+| Top DRC and LVS | no violation | 108 LVS shorts from the router's faults; DRC TOP_DRC | S11 |
+| Scan shift, every chain | flushed | 19 of 19 chains on T7 after its tree with P6 | `runs/checks.rst` |
 | Partition power | reported | 35.7 mW over the workload, 17.9 mW of it the SRAMs' allowance | S10 |
 | ECO revision at 888.9 ps | within 4% of cells | not started | |
 
