@@ -60,9 +60,10 @@ endef
 
 .PHONY: partition-stale
 partition-stale:
+	$(call stale,$(PARTITION_RESULTS)/1_1_yosys_canonicalize.rtlil,flow/sdm_partition/synth.mk)
 	$(call stale,$(PARTITION_RESULTS)/2_1_floorplan.odb,flow/sdm_partition/outline.mk flow/sdm_partition/func.sdc flow/scripts/pins_partition.tcl flow/scripts/scan_swap.tcl flow/scripts/macros_partition.tcl flow/scripts/macro_tracks.tcl flow/scripts/pdn_partition.tcl)
 	$(call stale,$(PARTITION_RESULTS)/3_3_place_gp.odb,flow/scripts/scan_stitch.tcl flow/scripts/global_place_post.tcl)
-	$(call stale,$(PARTITION_RESULTS)/4_1_cts.odb,flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/wire_rc.tcl)
+	$(call stale,$(PARTITION_RESULTS)/4_1_cts.odb,flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/clock_leaf_split.tcl flow/scripts/wire_rc.tcl)
 
 # Partition stages
 .PHONY: partition-synth partition-floorplan partition-global-place partition-place partition-cts partition-route partition-final
@@ -144,7 +145,7 @@ partition-timing: partition-place
 top-stale:
 	$(call stale,$(TOP_RESULTS)/2_1_floorplan.odb,flow/kearney_sdm/outline.mk flow/kearney_sdm/func.sdc flow/scripts/pins_top.tcl flow/scripts/scan_swap.tcl flow/scripts/corridors_top.tcl flow/scripts/floorplan_post_top.tcl flow/scripts/macros_top.tcl flow/scripts/macro_tracks.tcl flow/scripts/pdn_top.tcl)
 	$(call stale,$(TOP_RESULTS)/3_3_place_gp.odb,flow/scripts/scan_stitch.tcl flow/scripts/global_place_post.tcl)
-	$(call stale,$(TOP_RESULTS)/4_1_cts.odb,flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/cts_post_top.tcl flow/scripts/wire_rc.tcl)
+	$(call stale,$(TOP_RESULTS)/4_1_cts.odb,flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/cts_post_top.tcl flow/scripts/clock_leaf_split.tcl flow/scripts/wire_rc.tcl)
 
 # Top stages
 # The top's netlist takes the partition as a black box from a view of its ports, written

@@ -436,6 +436,12 @@ dict for {sram_name entries} $sram_groups {
   utl::info FLW 932 "$sram_name: [llength $entries] clock pins on $name, beside [[$best_driver getInst] getName]"
 }
 
+# Leaves whose registers span more than 60 um (half-perimeter) are split (see
+# clock_leaf_split.tcl); the new buffers are legalized with the repair's cells below.
+source flow/scripts/clock_leaf_split.tcl
+lassign [split_long_leaves $block 60 $buffer_master clock_leaf_split] split_cells split_nets
+utl::info FLW 944 "Long clock leaves: [llength $split_cells] buffers added"
+
 # Port budgets count from the mean arrival once the tree exists
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)

@@ -24,15 +24,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = flow/scripts/wire_rc.tcl
 
-# Synthesis
-# LVT comes first, so flops and clock buffers are LVT. Synthesis bars SLVT (see the
-# Makefile) and repair swaps only critical cells to it, to stay well under a quarter.
-export ASAP7_USE_VT = LVT RVT SLVT
-export SYNTH_HDL_FRONTEND = slang
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
-export SYNTH_ARGS = -noabc
-export ADDER_MAP_FILE =
+# Synthesis settings, in a file of their own so that make redoes synthesis when they change
+include flow/sdm_partition/synth.mk
 
 # Floorplan
 include flow/sdm_partition/outline.mk
