@@ -286,8 +286,8 @@ records below the table give cause and fix where a run changed the design.
      -
      - -61.3 (func, SS); -29.0 (func, FF)
      -
-     - 1,852 routing faults, 108 LVS shorts; DRC_ROW
-     - SIGNOFF_VERDICT
+     - 1,852 routing faults, 108 LVS shorts; 112 DRC markers on 180 of 900 windows
+     - SIGNOFF FAIL: 20 passed; failed: levels (the partition's GDS rewritten after S10b); open: size, electrical, slack, clocks, IR, routing, LVS, DRC
 
 Records: ``sizing.rst`` (Y0 and the arithmetic that followed),
 ``placement.rst`` (P0, P1, T1), ``function.rst`` (S2 to S5),

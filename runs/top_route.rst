@@ -344,7 +344,15 @@ and the pending rows as they stood). Its lines, as the tool printed them:
    * - lvs
      - 108 shorts, from those faults
    * - drc
-     - DRC_RESULT
+     - on 180 of the die's 900 windows, 57 minutes: M4.S.2 48, M4.AUX.3
+       ('M4 may not bend') 24, M4.S.1 22, V4.S.1-2-3 12, M5.S.2, M6.S.1 and
+       V5.S.1-2-3 2 each, all in the band; 120,179 markers in 18 rules that
+       stock blocks break too are not judged
+   * - levels
+     - fail: ``sdm_partition: no run of its own has judged this GDS``. The
+       partition's GDS was written again at 00:19, after S10b had read it,
+       by the flow's finish target that ``make partition-eco`` (X1) runs
+       first; its hash no longer matches S10b's
 
 The worst setup path spends 1.02 ns in 16 cells from the broadcast unit
 through the estimator and back, one ``NAND2x1`` driving 21.1 fF at 342 ps of
@@ -355,3 +363,11 @@ The hold misses are on scan-in paths between registers of the broadcast and
 pilot units whose leaves the routed tree set apart; the port skew is the
 input registers of the symbol ports, whose leaf arrives 88 ps before the
 mean.
+
+S11's verdict line::
+
+    SIGNOFF FAIL kearney_sdm (not signed off): 20 passed; failed: levels; open: size, routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run took 62 minutes, 57 of them in the DRC of 180 windows. ``levels`` is
+listed in ``signoff/pending`` with its cause; it clears once the partition's
+own whole run judges the GDS that the top reads.

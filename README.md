@@ -35,8 +35,9 @@ run (P6) routes with no router fault, and its whole sign-off run passes every
 check but two, clock slew at one leaf and the RTL register match, which is a
 naming fault of synthesis (S10b: SIGNOFF OPEN, 26 passed). The top's seventh
 run (T7) reaches GDS with its router stopped after two passes; its whole
-sign-off run S11 ends TOP_VERDICT, with size, electrical, slack, clocks, IR,
-routing, LVS and DRC open. The figures name their runs, which are recorded in
+sign-off run S11 ends SIGNOFF FAIL, on the hardened-block check alone (the
+partition's GDS had been written again after its own run read it), with
+size, electrical, slack, clocks, IR, routing, LVS and DRC open. The figures name their runs, which are recorded in
 `runs/`; the function figures come from commit `20902a2`, the partition's
 sign-off figures from `1453376` (S10 on P6), the top's routed figures from
 `219c3a3` (T7 routed, S11), T6's from `1453376` and T7's flow figures from
@@ -75,7 +76,7 @@ the build still uses the larger outline sized before routing.
 | Partition DRC and LVS | no violation | none (DRC on 36 of the die's 180 windows, as sign-off draws them) | S10 |
 | Partition IR drop | at most 0.75% | 0.650% (VDD), 0.706% (VSS) | S10b |
 | Top IR drop | at most 1.75% | 2.28% (VDD), 1.88% (VSS), at the record SRAMs | S11 |
-| Top DRC and LVS | no violation | 108 LVS shorts from the router's faults; DRC TOP_DRC | S11 |
+| Top DRC and LVS | no violation | 108 LVS shorts from the router's faults; 112 DRC markers in 7 rules on 180 of 900 windows | S11 |
 | Scan shift, every chain | flushed | 19 of 19 chains on T7 after its tree with P6 | `runs/checks.rst` |
 | Partition power | reported | 35.7 mW over the workload, 17.9 mW of it the SRAMs' allowance | S10 |
 | ECO revision at 888.9 ps | within 4% of cells | not started | |
