@@ -8,7 +8,3 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
-# Unpacked arrays stay registers rather than memories. Taken as memories, the level
-# metrics' clipped_5 words became one register clipped_5[0] with its 42 remaining bits
-# renumbered, so that sign-off's RTL check paired the wrong bits (S10b: 312 registers).
-export SYNTH_SLANG_ARGS = --no-implicit-memories
