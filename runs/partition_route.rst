@@ -352,3 +352,66 @@ so it was stopped; the partition stays P6 as signed off in S10. The next
 attempt keeps the untouched nets' wires, as the ECO notes for this kit
 describe (destroy only the touched nets' wires and route those).
 
+
+X1's first step, the flow's finish target, wrote P6's GDS again (00:19, after
+S10b had read it), so its hash no longer matched S10b's, and the top's
+whole run S11 failed ``levels`` on it (``runs/top_route.rst``).
+
+The RTL register check: three trials
+------------------------------------
+
+S10b's ``rtl`` check failed 312 of 4,459 registers. Read from its
+``points.txt`` and the synthesized netlist, they are two faults:
+
+- 192 in the level metrics' ``clipped_5`` and ``excess_6`` (eight lanes and
+  dimensions). Yosys takes each unpacked array as a memory, widens it, and
+  maps it to one register: ``clipped_5``'s five 10-bit words became
+  ``clipped_5[0]`` with its 42 remaining bits numbered 0 to 41, so the
+  names pair the wrong bits.
+- 120, each lane's ``u_combine.llrs``, behind ``u_record_bank``'s
+  ``held[6]`` of both banks, which the check lists as having no partner.
+  That bit loads a constant 1 (state 0 is always present) on a gated clock,
+  and synthesis removes the register, so from a start state with it at 0 the
+  RTL and the netlist part.
+
+Each trial is a synthesis of P6's RTL and ``signoff run --only rtl`` on its
+``1_synth.odb`` (a configuration outside the project that names those files),
+or on P6 itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Registers failed
+     - What stood
+   * - RTL read with ``--no-implicit-memories``
+     - 240 of 4,333
+     - the arrays get flat names (``clipped_5[0]`` to ``[45]``), which pair
+       with nothing; ``decision`` fails too. Area 6,621 -> 6,731 um2
+   * - P6 with ``[[retimed]]`` listing the two arrays
+     - 240 of 4,302
+     - the ``decision`` registers behind them and the ``llrs`` fail; not
+       kept
+   * - memories not widened (``memory -nomap -nowiden``,
+       ``flow/scripts/synth_keep_names.tcl``)
+     - 120 of 4,462
+     - the arrays keep the RTL's names (``clipped_5[word][bit]``); the
+       ``llrs`` behind ``held[6]`` remain. Area 6,657 um2, the same 4,335
+       flops
+
+The third is the partition's synthesis from ``160db3b``. ``held[6]`` needs
+the RTL to keep state 0's constant present bit out of the register, an RTL
+change that this report is the reason for; it is not yet made.
+
+P7: P6's placement, the tree again with long leaves split
+---------------------------------------------------------
+
+P7 takes P6's synthesis and placement (copied, the same flow for those
+stages) and runs the tree step again with the hook that splits clock leaves
+over 60 um (``flow/scripts/clock_leaf_split.tcl``, ``f679dca``), then routes
+at 14 threads. The split found the one leaf of X1::
+
+    [INFO FLW-0943] clknet_2_3_0_u_interval_sum\/sum_clk: 8 of 9 registers to clock_leaf_split_0, fed from clknet_0_u_interval_sum\/sum_clk
+
+Repair after the tree ended as P6's (setup -17.8 ps in the flow's view with
+its 40 ps margin, hold met with 4,279 buffers).
