@@ -186,11 +186,14 @@ module sdm_record_bank
   assign ring_table = bank_rings[ring_bank];
   assign state_value = held_states[state_bank];
 
+  // State 0 is always used, so its bit is a constant rather than a held register bit: a
+  // register that only ever loads a constant is removed by synthesis, and the RTL's copy,
+  // undefined until the first load, then has no partner in the netlist.
   always_comb begin
     for (int s = 0; s < SLIP_STATES; s++) begin
       rotation[s] = state_value[7*s +: 2];
       weight[s] = state_value[7*s+2 +: 4];
-      used[s] = state_value[7*s+6];
+      used[s] = (s == 0) ? 1'b1 : state_value[7*s+6];
     end
   end
 
