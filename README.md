@@ -45,16 +45,22 @@ sign-off figures from `1453376` (S10 on P6), the top's routed figures from
 
 RTL freeze is declared at commit `2d784a7`: the RTL and bench sources in
 `rtl/`, `tb/` and `tests/` as of that commit. Any later RTL change needs a
-reason from a report, a review or a failing test. The outline recomputed from
+reason from a report, a review or a failing test. One has been made since:
+`a79d529` makes state 0's used bit in the record bank a constant rather than
+a held register bit, for sign-off's RTL register check (S10b), where the
+register that synthesis removes had no partner. The function checks were run
+again on it (`--only design,bench,coverage,mutants` at both levels, the
+reset X-check and the loop latency, all pass); no layout has it yet. The
+outline recomputed from
 the routed partition at 53% utilization is in `doc/plan.rst` (floorplan);
 the build still uses the larger outline sized before routing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 16 symbols a cycle | 16.000 | bench `workload`, S5, S8 |
-| Bench against the reference model | every run passes | 11 of 11 runs pass; 22 of 22 gate-level items | S5, S8 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | top 28 / 20 (S5), partition 100% / 95% | S5, S8 |
-| Coverage, lines / branches | 90% / 90% | top 100% / 99.1%, partition 100% / 98.4% | S4, S8 |
+| Bench against the reference model | every run passes | 11 of 11 runs pass at both levels (`a79d529`); 22 of 22 gate-level items (S8, S11) | S5, S8, S11 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | top 28 / 20, partition 30 / 19 (`a79d529`) | S5, S8 |
+| Coverage, lines / branches | 90% / 90% | top 99.8% / 98.9%, partition 99.4% / 97.9% (`a79d529`; an unused state's three lines are unreachable at `SLIP_STATES` 1) | S4, S8 |
 | Estimator loop | at most 12 cycles | 12 cycles in all 215 intervals | L1 |
 | Partition loop stages, placed slack at SS | met | +10.2 ps or more (edge 4 the least) | P6 |
 | Top loop stages, placed slack at SS | met | edges 7 and 9 miss by 69.0 and 71.6 ps before repair, the others are met (T7 keeps T6's placement) | T6 |
