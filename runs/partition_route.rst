@@ -415,3 +415,15 @@ at 14 threads. The split found the one leaf of X1::
 
 Repair after the tree ended as P6's (setup -17.8 ps in the flow's view with
 its 40 ps margin, hold met with 4,279 buffers).
+
+P7 was stopped in its detailed route's second pass (11,756 faults after the
+first): with the record bank change (``a79d529``) and the unwidened synthesis,
+a trial synthesis passed the RTL check (``--only rtl``, 6 of 6 items), so the
+partition's next run starts from synthesis with all three changes.
+
+P8: the partition from synthesis with the three changes
+-------------------------------------------------------
+
+P8 is the partition's flow from synthesis at ``a79d529`` (14 threads): the
+record bank's constant bit, synthesis with memories left unwidened, and the
+tree hook's leaf split.
