@@ -288,10 +288,28 @@ records below the table give cause and fix where a run changed the design.
      -
      - 1,852 routing faults, 108 LVS shorts; 112 DRC markers on 180 of 900 windows
      - SIGNOFF FAIL: 20 passed; failed: levels (the partition's GDS rewritten after S10b); open: size, electrical, slack, clocks, IR, routing, LVS, DRC
+   * - P8
+     - partition, RTL ``a79d529`` (record bank), synthesis with memories unwidened, tree with long leaves split
+     - GDS
+     - +16.1 (flow, final)
+     - 0
+     -
+     - none
+     - none after six passes
+     - 7,489 um2 (50%)
+   * - S12
+     - partition, P8's GDS
+     - sign-off, whole run (``--record``)
+     - +13.1 (func, SS)
+     -
+     - +7.5
+     -
+     - none (DRC, LVS, routing)
+     - SIGNOFF PASS: 27 passed; IR 0.602% / 0.640%; clock slew 51.8 ps at TT
 
 Records: ``sizing.rst`` (Y0 and the arithmetic that followed),
 ``placement.rst`` (P0, P1, T1), ``function.rst`` (S2 to S5),
-``partition_route.rst`` (P3, S6, S7, P4, S8, P5, P6, S10, S10b, X1), ``clock_tree.rst`` (E1, F1, T4 and the tree
+``partition_route.rst`` (P3, S6, S7, P4, S8, P5, P6, S10, S10b, X1, P7, P8, S12), ``clock_tree.rst`` (E1, F1, T4 and the tree
 trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11), ``checks.rst`` (the own checks). L1 is ``make loop-latency``, whose monitor
 follows each interval from its last beat at the pins to the load of its
 threshold in all four partitions.

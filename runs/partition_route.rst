@@ -427,3 +427,37 @@ P8: the partition from synthesis with the three changes
 P8 is the partition's flow from synthesis at ``a79d529`` (14 threads): the
 record bank's constant bit, synthesis with memories left unwidened, and the
 tree hook's leaf split.
+
+P8 routed with no fault after six passes (12,468 -> 1,466 -> 902 -> 31 -> 2
+-> 0, 43.5 minutes at 14 threads); design area 7,489 um2, 50% utilization.
+The tree hook split the interval-sum leaf (8 of its 10 registers to a new
+buffer). The flow's final report reads setup +16.1 ps at SS.
+
+S12: the whole sign-off run on P8
+---------------------------------
+
+S12 is ``signoff run signoff/sdm_partition.toml -D variant=p8 --record`` on
+P8's GDS, with the rows for ``rtl`` and ``clocks`` taken out of
+``signoff/pending`` before it (configuration at ``89190f0``). It took 14
+minutes::
+
+    SIGNOFF PASS sdm_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures: setup +13.1 ps at SS (``sym_valid`` into
+``g_back_config[0].prior_setting[11]``), hold +7.5 ps, output setup
++52.4 ps; clock slew 51.8 ps at TT (60 allowed), port skew 14.2 ps at SS
+(46.4 allowed); static drop 0.602% on VDD and 0.640% on VSS (0.75%);
+45,367 cells, buffers and ties aside (48,525 synthesized); 35.7 mW over the
+workload; ``rtl`` 6 of 6, gate-level simulation 22 of 22, routing, DRC
+and LVS clean.
+
+The partition is signed off as P8 (flow variant ``p8``, the flow of
+``a79d529``). The top still stands on P6's views and GDS (T7, S11); its next
+run takes P8's.
+
+At 08:21 a mistaken ``make`` with no target (its default, ``all``) ran the
+partition's stale stages in ``base``: P6's synthesis, floorplan and first
+placement steps there were written again with the present flow before it was
+stopped, and the top's netlist synthesis was started and stopped. P6's
+routed files in ``base`` (``6_final``, its views and GDS), which S10b and
+S11 read, were not touched; ``base`` is to be rebuilt from P8's flow.

@@ -26,21 +26,19 @@ clock, hold and repair buffers in red.
 
 ## Status
 
-This is the first full pass (clock trees, routing, GDS and whole sign-off runs
-at both levels in both modes). Both levels now reach GDS and have a whole
-sign-off run, however dirty, so that every class of violation is known and
-listed in `signoff/pending`. Nothing is signed off. The RTL, the reference
-model and the bench pass together at full size. The partition's third routed
-run (P6) routes with no router fault, and its whole sign-off run passes every
-check but two, clock slew at one leaf and the RTL register match, which is a
-naming fault of synthesis (S10b: SIGNOFF OPEN, 26 passed). The top's seventh
-run (T7) reaches GDS with its router stopped after two passes; its whole
-sign-off run S11 ends SIGNOFF FAIL, on the hardened-block check alone (the
-partition's GDS had been written again after its own run read it), with
-size, electrical, slack, clocks, IR, routing, LVS and DRC open. The figures name their runs, which are recorded in
-`runs/`; the function figures come from commit `20902a2`, the partition's
-sign-off figures from `1453376` (S10 on P6), the top's routed figures from
-`219c3a3` (T7 routed, S11), T6's from `1453376` and T7's flow figures from
+This is the end of the first full pass (clock trees, routing, GDS and whole
+sign-off runs at both levels in both modes): both levels reach GDS and have
+a whole sign-off run, and every class of violation is listed in
+`signoff/pending`. **`sdm_partition` is signed off**: its eighth run (P8, RTL
+`a79d529`, flow variant `p8`) ends SIGNOFF PASS in the whole run S12, 27
+checks passed. The top is not: its seventh run (T7) reaches GDS with its
+router stopped after two passes, and its whole run S11 ends SIGNOFF FAIL on
+the hardened-block check (it read P6's GDS, written again after P6's own run
+S10b), with size, electrical, slack, clocks, IR, routing, LVS and DRC open.
+The top still stands on P6's views; its next run takes P8's. The figures
+name their runs, which are recorded in `runs/`; the function figures come
+from commit `a79d529`, the partition's sign-off figures from S12 (P8), the
+top's routed figures from `219c3a3` (T7, S11) and T7's flow figures from
 `c95164f`.
 
 RTL freeze is declared at commit `2d784a7`: the RTL and bench sources in
@@ -62,16 +60,16 @@ the build still uses the larger outline sized before routing.
 | Mutants, all / control | 26 of 30 / 14 of 20 | top 28 / 20, partition 30 / 19 (`a79d529`) | S5, S8 |
 | Coverage, lines / branches | 90% / 90% | top 99.8% / 98.9%, partition 99.4% / 97.9% (`a79d529`; an unused state's three lines are unreachable at `SLIP_STATES` 1) | S4, S8 |
 | Estimator loop | at most 12 cycles | 12 cycles in all 215 intervals | L1 |
-| Partition loop stages, placed slack at SS | met | +10.2 ps or more (edge 4 the least) | P6 |
+| Partition loop stages, placed slack at SS | met | +10.5 ps or more (edge 3 the least) | P8 (`make loop-slack-partition` on its global placement) |
 | Top loop stages, placed slack at SS | met | edges 7 and 9 miss by 69.0 and 71.6 ps before repair, the others are met (T7 keeps T6's placement) | T6 |
-| Partition setup at SS, routed | met | +2.2 ps (func) | S10 |
-| Partition hold at FF, routed | met | +12.6 ps | S10 |
-| Partition clock | slew at most 60 ps at TT | 260.3 to 288.1 ps at SS, skew 27.8 ps (`make clock-report`); slew 83.8 ps at 7 pins of one leaf behind the interval-sum gate | P6, S10 |
-| Partition cells | about 24,000 (ceiling 48,000) | 48,139 synthesized, 56,340 placed | S10, P6 |
+| Partition setup at SS, routed | met | +13.1 ps (func) | S12 |
+| Partition hold, routed | met | +7.5 ps | S12 |
+| Partition clock | slew at most 60 ps at TT | slew 51.8 ps at TT, port skew 14.2 ps at SS; P6: 260.3 to 288.1 ps insertion at SS, skew 27.8 ps (`make clock-report`) | S12, P6 |
+| Partition cells | about 24,000 (ceiling 48,000) | 48,525 synthesized, 45,367 buffers and ties aside | S12 |
 | Top cells | about 16,000 (ceiling 32,000, 48,000 synthesized) | 52,099 synthesized, buffers and ties aside (55,451 in all) | S11, T3 |
 | Total placed cells | about 112,000 | 282,745 (4 x 54,005 + 66,725) | P6, T7 |
-| Partition utilization | 53% routed | 49.4% | S10 |
-| Partition routing | no violation | none after nine passes | P6, S10 |
+| Partition utilization | 53% routed | 50% (7,489 um2, the flow's report) | P8 |
+| Partition routing | no violation | none after six passes | P8, S12 |
 | Top setup at SS, routed | met | -150.4 ps on 186 endpoints (broadcast unit through the estimator), output setup -76.8 ps (`u_partition_2/scan_out[2]`); in the flow after the tree -97.4 ps on 71 (T7) | S11, T7 |
 | Top hold at FF, routed | met | -29.0 ps on 151 endpoints (scan-in paths of the broadcast unit); -61.3 ps at SS | S11 |
 | Flat timing, both levels | met | on P6 and T7: func SS setup -150.4 ps, hold -61.3 ps; func FF setup +49.8 ps, hold -39.4 ps (`axi_clk` registers into `u_partition_0`); shift SS setup +344.0 ps, FF +370.4 ps, hold as in func | `runs/checks.rst` |
@@ -79,12 +77,12 @@ the build still uses the larger outline sized before routing.
 | Die | near 1.5:1 | 355.2 um by 246.0 um, 1.44:1 (343.3 um by 239.0 um recomputed) | T2, S8 |
 | Top routing | no violation | 1,852 faults after two router passes (2,202 by the router's count, 1,985 of them in the band) | S11, T7 |
 | Top M7 corridors | a third reserved, no top shape inside | 33.46%; 0 of 4,399 M7 shapes inside (T7 routed) | `make check-targets` |
-| Partition DRC and LVS | no violation | none (DRC on 36 of the die's 180 windows, as sign-off draws them) | S10 |
-| Partition IR drop | at most 0.75% | 0.650% (VDD), 0.706% (VSS) | S10b |
+| Partition DRC and LVS | no violation | none (DRC on the windows that sign-off draws) | S12 |
+| Partition IR drop | at most 0.75% | 0.602% (VDD), 0.640% (VSS) | S12 |
 | Top IR drop | at most 1.75% | 2.28% (VDD), 1.88% (VSS), at the record SRAMs | S11 |
 | Top DRC and LVS | no violation | 108 LVS shorts from the router's faults; 112 DRC markers in 7 rules on 180 of 900 windows | S11 |
 | Scan shift, every chain | flushed | 19 of 19 chains on T7 after its tree with P6 | `runs/checks.rst` |
-| Partition power | reported | 35.7 mW over the workload, 17.9 mW of it the SRAMs' allowance | S10 |
+| Partition power | reported | 35.7 mW over the workload | S12 |
 | ECO revision at 888.9 ps | within 4% of cells | not started | |
 
 The measured cell counts are about 2.5 times the plan's. The level metrics of
