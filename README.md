@@ -11,7 +11,7 @@ register view `doc/interface.rst`.
 
 <img src="runs/partition_routed.png" alt="Routed sdm_partition" height="320">
 
-The picture is the routed partition of run P6, its cells before fill: lane
+The picture is the routed partition of run P8 (signed off in S12), its cells before fill: lane
 front ends (green) along the south edge under the symbol pins, lane back ends
 (blue) above them, the record bank (orange) beside the two delay-buffer SRAMs
 on the east edge, and clock, hold and repair buffers in red.
