@@ -1,7 +1,8 @@
 # kearney_sdm: the top level, with four sdm_partition instances
 kind = "block"
 kit = "asap7"
-cells = 32000
+# Planned size corrected to the frozen RTL: 16,000 estimated, 52,099 synthesized (run S11)
+cells = 52000
 
 [limits]
 ir_drop_pct = 1.75
@@ -66,3 +67,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 16
+
+# Outline at RTL freeze: partitions at 53% (4 x 14,700 um2), channels, and the
+# top's own 8,450 um2 of cells (run S11) at about 35% in the band, column and strip
+[[goal]]
+figure = "die_area_um2"
+max = 86000

@@ -24,3 +24,9 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at RTL freeze: 7,489 um2 of routed cells and macros (run P8) at 53% of
+# the core, with P8's ratio of die to core
+[[goal]]
+figure = "die_area_um2"
+max = 14700
