@@ -727,23 +727,112 @@ ends and the ``stat_``, ``thr_``, ``rec_`` and ``llr_`` pins are on the north
 edge.
 
 We size from routed area, since cell area grows 8 to 24% from the scan
-netlist to routing on this kit (design review, DR-11). The first routed
-partition (run P4, sign-off run S8) holds 6,844 um² of standard cells,
-taps, clock tree and 4,206 hold buffers included, beside the two SRAMs'
-561.8 um², which is 49.5% of its core of 79.60 um by 189.54 um. At the 53%
-utilization target the partition needs
+netlist to routing on this kit (design review, DR-11). The routed partition
+of run P8 holds 7,489 um² of standard cells, taps, clock tree, hold buffers
+and its two SRAMs, 50% of its first core of 79.60 um by 189.54 um. At the
+53% utilization target it needs
 
-   (6,844 + 561.8) / 0.53 ≈ 13,970 um²
+   7,489 / 0.53 ≈ 14,130 um²
 
-of core. Keeping the upright 2.38 to 1 shape that holds the lanes in columns
-from the symbol pins to the LLR pins, that is 1,419 sites by 676 rows, a core
-of 76.63 um by 182.52 um and a die of 78.79 um by 184.68 um with the 1.08 um
-margin. The top then comes to 343.3 um by 239.0 um (1.44 to 1): the 14 um west
-column, four partitions with 4 um channels, the 12 um south strip and the
-40 um band. This outline follows from the routed partition and is the one
-that the limits take at RTL freeze. The present build still uses the outline
-sized before routing (81.76 um by 191.7 um for the partition, 355.2 um by
-246.0 um for the die) until the floorplan is redone at the new size.
+of core. We keep the width of 1,474 sites (79.60 um), so the lanes keep
+their columns and the top keeps its channels, and take the height down to
+657 rows (177.39 um). With the 1.08 um margin the partition's die is
+81.756 um by 179.55 um (14,679 um²).
+
+The top's own cells set the band. Run T7 placed 8,452 um² of top cells after
+routing, 7,297 um² of them in the band (estimators 3,230, broadcast 2,840,
+output bank 204, the rest buffers and the tree), 916 um² in the west column
+and 239 um² in the south strip. T7's 40 um band held them at 53%, and its
+router left 1,985 faults there after two passes, most of them end-of-line
+and spacing faults on M2 and M3 between dense cells. The strip used 6% of
+its area, so it shrinks to 22 rows (5.94 um) and the band takes the
+difference:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Region
+     - Size
+     - Top cells (T7)
+     - Density
+   * - Band, both record SRAMs aside
+     - 353.05 um by 54.27 um
+     - 7,297 um²
+     - 39%
+   * - West column, below the band
+     - 14.0 um by 185.49 um
+     - 916 um²
+     - 35%
+   * - South strip
+     - 339.0 um by 5.94 um
+     - 239 um²
+     - 12%
+
+The die is then 355.212 um by 241.92 um (85,933 um², 1.47 to 1): core rows
+from 1.08 um to 240.84 um, the partitions' row from 7.02 um to 186.57 um, the
+band above it.
+
+.. list-table:: Placement in the band
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Unit
+     - Place
+   * - Estimator, broadcast and record SRAM of polarization X
+     - Over partitions 0 and 1, the SRAM over their channel
+   * - The same of polarization Y
+     - Over partitions 2 and 3
+   * - Pilot unit, demap-scale unit
+     - Middle of the band, over the channel between partitions 1 and 2, and
+       the pilot taps in the strip
+   * - Output bank
+     - Along the north edge over each partition's LLR pins
+   * - AXI4-Lite registers, reset synchronizers
+     - West column, beside their pins
+
+The global placer puts every unit there unaided once the band has room (T7
+did for both polarizations), so no fence is drawn. Fences at this density
+cost legalization more than they save (buffers join no group).
+
+Each partition has 307 pins on its north edge (122 LLR, 185 statistics,
+thresholds, records, configuration, reset and scan), on M5 at a pitch of
+0.25 um, five M5 tracks a pin, across the whole edge, and 66 on its south
+edge. The top's pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Edge
+     - Pins
+     - Ports
+   * - North
+     - 482
+     - ``llr_valid``, ``llr_pilot``, ``llr_data``, each partition's 120 bits
+       over it
+   * - South
+     - 258
+     - ``sym_valid``, ``sym_pilot``, ``sym_data``, each partition's 64 bits
+       under it
+   * - West
+     - 149
+     - clocks, resets, ``s_axi_*`` (106), ``scan_en``, ``scan_in``,
+       ``scan_out``
+
+Through the band run 1,391 tracks on M2, 1,130 on M4 and 848 on M6 east to
+west, before the power straps. Over one partition the band has 2,271 M3,
+1,703 M5 and 1,277 M7 tracks north to south for its 307 pins and the 122 LLR
+nets that continue to the north edge. A plain channel of 4 um carries 111 M3,
+83 M5 and 62 M7 tracks.
+
+A constant partition input must not share one tie cell with another
+partition. In T7 ``rec_data[62]`` of two partitions shared the broadcast
+unit's tie cell, and the global router ran that net along the partitions'
+edge inside their blockage, where no track is free (its only two
+overflowing edges, which stopped the repairs at global routing). The step
+before global routing gives each such partition pin its own tie cell in the
+band above it.
 
 The chip reserves a third of the M7 tracks for subcarrier buses that cross
 the block north to south. We reserve them as contiguous corridors, 3.6 um of
