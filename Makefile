@@ -96,23 +96,6 @@ partition-abstract: partition-final
 	$(MAKE) --no-print-directory partition-views VIEW_ODB=$(PARTITION_RESULTS)/6_final.odb \
 	  VIEW_SPEF=$(PARTITION_RESULTS)/6_final.spef VIEW_DIR=$(PARTITION_RESULTS)
 
-# ECO on the routed partition: clock leaves longer than 60 um are split
-# (flow/scripts/eco_clock_leaves.tcl), then the flow's final report, GDS and views.
-# Not yet in use: its detailed route re-routes every net (runs/partition_route.rst).
-PARTITION_ECO = build/sdm_partition/results/asap7/sdm_partition/eco
-.PHONY: partition-eco
-partition-eco: partition-final
-	mkdir -p $(PARTITION_ECO) build/sdm_partition/logs/asap7/sdm_partition/eco
-	ECO_IN=$(PARTITION_RESULTS)/6_1_fill.odb ECO_SDC=$(PARTITION_RESULTS)/6_1_fill.sdc \
-	  ECO_OUT=$(PARTITION_ECO)/6_1_fill.odb ECO_SPAN_UM=60 LIB_FILES="$(call corner_libs,SS)" \
-	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/scripts/eco_clock_leaves.tcl \
-	  > build/sdm_partition/logs/asap7/sdm_partition/eco/eco.log
-	cp $(PARTITION_RESULTS)/6_1_fill.sdc $(PARTITION_ECO)/6_1_fill.sdc
-	cp $(PARTITION_RESULTS)/1_2_yosys.v $(PARTITION_ECO)/1_2_yosys.v
-	$(PARTITION_FLOW) FLOW_VARIANT=eco do-6_report do-gds
-	$(MAKE) --no-print-directory partition-views VIEW_ODB=$(PARTITION_ECO)/6_final.odb \
-	  VIEW_SPEF=$(PARTITION_ECO)/6_final.spef VIEW_DIR=$(PARTITION_ECO)
-
 # Early views from the partition after its clock tree, which let the top start before the
 # partition is routed. Their LEF lacks the routed layers' obstructions, so the top is routed only on
 # the routed partition's views.
@@ -131,6 +114,12 @@ partition-views:
 	    LIB_FILES="$$libs" $(OPENROAD) flow/scripts/partition_view.tcl \
 	    > $(VIEW_DIR)/view_$$corner.log || exit 1; \
 	done
+
+# The top reads the partition's views and GDS only once they exist, and never asks for them
+# again: the finish step rewrites the GDS whenever the flow finds any of its inputs newer,
+# and the GDS that the partition's sign-off run judged must be the one in the top.
+$(PARTITION_RESULTS)/sdm_partition_slow.lib:
+	$(MAKE) --no-print-directory partition-abstract
 
 # Partition reports
 .PHONY: partition-cells partition-timing top-timing
@@ -167,7 +156,7 @@ partition-port-view: partition-floorplan
 top-netlist: partition-port-view
 	$(call snapshot,designs/kearney_sdm.json,build/kearney_sdm/rtl)
 	$(TOP_SYNTH) FLOW_VARIANT=netlist PARTITION_VIEWS=build/sdm_partition/ports $(TOP_NETLIST)
-top-synth: top-netlist partition-abstract
+top-synth: top-netlist $(TOP_VIEWS)/sdm_partition_slow.lib
 	$(TOP_BASE) synth
 top-floorplan: top-synth top-stale
 	$(TOP_BASE) floorplan
@@ -426,3 +415,4 @@ clean-partition:
 	rm -rf build/sdm_partition
 clean-top:
 	rm -rf build/kearney_sdm
+include flow/make/eco.mk

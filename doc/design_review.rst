@@ -170,3 +170,81 @@ Second review
      - Two words per interval, slots modulo 32; the leaving statistics are
        read before their slot is written.
      - Bench run ``workload`` past 32 intervals.
+
+Floorplan review at RTL freeze
+------------------------------
+
+The floorplan was derived again from the routed partition (P8) and top (T7),
+and one more reader with only the requirements and the plan worked it
+through: areas, pins per edge, tracks through the band and channels, the loop
+and broadcast paths, the clock and the grid. Wire figures assume about 20 ps
+per 100 um of repeated wire at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FR-1
+     - 657 rows give a core of 14,119.5 um², so P8's 7,489 um² stands at
+       53.04%, and 658 rows would take the partition's die to 14,701 um²
+       and the top's to 86,029 um², both over their goals.
+     - medium
+     - None. The utilization target is met within the window that
+       ``make check-targets`` holds (50 to 56%), and 657 rows keep both
+       die goals.
+     - ``make check-targets`` and sign-off's ``goals`` on the routed
+       levels.
+   * - FR-2
+     - A partition pitch of 85.756 um is not a whole number of M5 tracks
+       (1,786.5), so every other partition's north pins would stand off
+       the top's M5 grid, and a 4 um channel is not a whole number of
+       sites.
+     - medium
+     - None in the outline. The macro script already moves each partition
+       onto the top's M5 grid (by 4 to 16 nm in T5) and does so again
+       before global routing; rows in the channels are cut to whole
+       sites by the flow.
+     - The top's global route (no pin without access) and sign-off's
+       ``placement`` and ``routing``.
+   * - FR-3
+     - By the plan's own figure for an 8 by 8 multiply, the 16 by 16
+       multiplies of the reciprocal and the 27 by 8 gate product need
+       about 700 to 800 ps at SS, against 730 ps in the base revision and
+       694 ps in the ECO one, and the loop has no spare cycle (DR-10).
+     - high
+     - Open. The estimator's loop stages are being rebalanced in the RTL
+       toward the edges with slack (10 to 12), at 12 cycles, with T6's
+       placed report as the reason.
+     - ``make loop-slack`` on the placed and routed top, and
+       ``make loop-latency``.
+   * - FR-4
+     - The plan states no grid for the top's own band, column and strip,
+       so the top's share of the IR limit rests on a grid that is not
+       specified.
+     - medium
+     - The plan's power section now states the top's grid: M5 and M6
+       straps every 5.4 um, M7 between the corridors, the M8 and M9 mesh
+       every 10.8 um, and the record SRAMs' own M5 and M6 straps.
+     - Sign-off's ``ir`` on the routed top.
+   * - FR-5
+     - With the corridors anchored at the east end of each 10.8 um period,
+       33 corridors would reserve 1,837 of the die's 5,550 M7 tracks,
+       under a third.
+     - low
+     - None needed. The corridor script anchors them 1.8 um from the
+       die's west edge, which gives 33 corridors and 33.46% (T7).
+     - ``make check-targets`` (``m7_corridors``).
+   * - FR-6
+     - ``rec_data[63:58]`` carry no record field and are tied to zero at
+       the top, 24 pins and tie cells in all; T7's two overflowing
+       global-route edges were on one of them.
+     - low
+     - Kept, because narrowing the record bus changes both levels' RTL
+       after freeze. Each constant partition pin now gets a tie cell of
+       its own above it, before global routing.
+     - The top's global route (no overflow at the partitions' edge).

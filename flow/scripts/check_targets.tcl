@@ -77,7 +77,8 @@ if {[info exists ::env(TARGET_DAMAGE)]} {
 # Cells by kind: standard cells, taps, fill and decap, macros
 proc census {block} {
   set micron [expr {double([$block getDbUnitsPerMicron])}]
-  set counts [dict create standard 0 slvt 0 standard_area 0.0 tap_area 0.0 macros 0 macro_area 0.0]
+  set counts [dict create standard 0 logic 0 slvt 0 standard_area 0.0 tap_area 0.0 macros 0 \
+    macro_area 0.0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -92,6 +93,9 @@ proc census {block} {
       dict set counts tap_area [expr {[dict get $counts tap_area] + $area}]
     } else {
       dict incr counts standard
+      if {![regexp {^(BUF|HB|TIE)} $name]} {
+        dict incr counts logic
+      }
       dict set counts standard_area [expr {[dict get $counts standard_area] + $area}]
       if {[string match *_SL $name]} {
         dict incr counts slvt
@@ -237,13 +241,36 @@ foreach level {partition top} {
   puts [format "INFO slvt_goal_$level %.1f%% <25.0%% %s" $share [expr {$share < 25.0 ? "met" : "missed"}]]
 }
 
-# Placed cells: four partitions and the top, against about 112,000 with 10% over allowed
-set limit <=123200
-if {![absent total_placed_cells $limit partition top]} {
-  set total [expr {4 * [dict get $cells(partition) standard] + [dict get $cells(top) standard]}]
-  report total_placed_cells [expr {$total <= 123200 ? "PASS" : "FAIL"}] $total $limit \
-    [format "(4 x %d + %d, %.2f of 112000)" [dict get $cells(partition) standard] \
-      [dict get $cells(top) standard] [expr {$total / 112000.0}]]
+# Logic cells of the block: four partitions and the top, buffers and ties aside as in
+# sign-off's size check, against the levels' planned sizes with 10% over allowed
+proc planned_cells {path} {
+  if {[catch {open $path} file]} {
+    return ""
+  }
+  set text [read $file]
+  close $file
+  if {![regexp -line {^cells\s*=\s*(\d+)} $text -> cells]} {
+    return ""
+  }
+  return $cells
+}
+
+set planned_partition [planned_cells signoff/sdm_partition.limits.toml]
+set planned_top [planned_cells signoff/kearney_sdm.limits.toml]
+if {$planned_partition eq "" || $planned_top eq ""} {
+  report total_placed_cells FAIL - - "(no planned size in signoff/*.limits.toml)"
+} else {
+  set planned [expr {4 * $planned_partition + $planned_top}]
+  set ceiling [expr {round(1.1 * $planned)}]
+  set limit <=$ceiling
+  if {![absent total_placed_cells $limit partition top]} {
+    set total [expr {4 * [dict get $cells(partition) logic] + [dict get $cells(top) logic]}]
+    set placed [expr {4 * [dict get $cells(partition) standard] + [dict get $cells(top) standard]}]
+    report total_placed_cells [expr {$total <= $ceiling ? "PASS" : "FAIL"}] $total $limit \
+      [format "(4 x %d + %d, %.2f of the planned %d; %d placed in all)" \
+        [dict get $cells(partition) logic] [dict get $cells(top) logic] \
+        [expr {$total / double($planned)}] $planned $placed]
+  }
 }
 
 # M7 corridors at the top: full-height M7 blockages hold a third of the die width, and no

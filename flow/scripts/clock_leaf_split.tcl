@@ -1,5 +1,4 @@
-# Splitting of long clock leaves, shared by the tree hook (cts_post.tcl) and the ECO on a
-# routed partition (eco_clock_leaves.tcl).
+# Splitting of long clock leaves, for the tree hook (cts_post.tcl)
 #
 # A leaf net is a clock net driven by a buffer whose loads are register clock pins only,
 # besides the tree builder's dummy loads. One whose registers span more than a limit (the

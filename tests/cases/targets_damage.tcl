@@ -70,12 +70,12 @@ if {$top_block ne ""} {
 
   damage_names $top_block {^g_polarization\[\d+\]\.u_estimator/thr_}
 
-  # Enough SLVT buffers at the top alone to pass the ceiling of placed cells and the SLVT cap
-  set buffer [[$top_block getDataBase] findMaster BUFx2_ASAP7_75t_SL]
-  for {set index 0} {$index < 123201} {incr index} {
-    odb::dbInst_create $top_block $buffer "damage_buffer_$index"
+  # Enough SLVT gates at the top alone to pass the ceiling of logic cells and the SLVT cap
+  set gate [[$top_block getDataBase] findMaster NAND2x1_ASAP7_75t_SL]
+  for {set index 0} {$index < 268401} {incr index} {
+    odb::dbInst_create $top_block $gate "damage_gate_$index"
   }
-  puts "damage: 123201 SLVT buffers added at the top"
+  puts "damage: 268401 SLVT gates added at the top"
 
   # A signal wire, a strap and a via in the first corridor, then every third corridor removed
   set corridors {}

@@ -115,7 +115,6 @@ from a fresh clone.
 |---|---|
 | `make partition-place`, `partition-final` | partition through placement, or to GDS |
 | `make partition-abstract` | partition LEF and Liberty from the routed partition, one corner a session |
-| `make partition-eco` | ECO on a routed partition that splits long clock leaves (not in use: the tree hook now splits them before routing, and this stage's route re-routes every net) |
 | `make top-netlist` | the top's netlist, against a view of the partition's ports |
 | `make top-early` | top placement on the partition's post-tree views |
 | `make top-place`, `top-final` | top through placement, or to GDS, on the routed partition's views |
