@@ -55,7 +55,9 @@ export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_PLACE_TCL = flow/scripts/global_place_post.tcl
 export SCAN_CHAINS = core_clk {16 17} axi_clk {18}
 export SCAN_SYNCHRONIZED_PORTS = core_rst_n axi_rst_n
-export PLACE_DENSITY = 0.62
+# The band holds the top's cells at about 40% of its area; a lower target spreads them
+# over it evenly instead of packing them to 62% over the partitions' pins (T7).
+export PLACE_DENSITY = 0.50
 export POST_DETAIL_PLACE_TCL = flow/scripts/detail_place_post.tcl
 
 # Clock tree and repair
@@ -71,7 +73,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 12
 export CTS_CLUSTER_DIAMETER = 25
 export SETUP_SLACK_MARGIN = 40
-export HOLD_SLACK_MARGIN = 10
+# S11 missed hold by 61.3 ps at SS on scan-in paths that the routed tree set apart,
+# with the repairs at global routing left out. They run again, with a wider margin.
+export HOLD_SLACK_MARGIN = 15
 
 # Final report
 export PRE_FINAL_REPORT_TCL = flow/scripts/final_pre_top.tcl
@@ -79,18 +83,10 @@ export PRE_FINAL_REPORT_TCL = flow/scripts/final_pre_top.tcl
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/global_route_pre_top.tcl
 # In T5 global routing left 30 to 50 overflowing edges after its tenth pass and no fewer
-# after thirty, at the mouth of the channel under a record SRAM. It stops at ten and
-# leaves those to the detailed router, whose faults sign-off lists.
+# after thirty, at the mouth of the channel under a record SRAM. It stops at ten, and the
+# flow's repairs after it (which stop on any overflow) tell whether the route is clean.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Each pass of the global router took 18 minutes in T5, and the repairs after it run
-# it twice more, so this pass repairs timing after the tree only.
-export SKIP_INCREMENTAL_REPAIR = 1
-# The kit has no antenna rules (sign-off reports antenna as not applicable). With the
-# overflow that the global route is allowed to leave, the flow's antenna repair after
-# it left no routes to extract (EST-0005 in T6), so it is skipped.
+# The kit has no antenna rules (sign-off reports antenna as not applicable).
 export SKIP_ANTENNA_REPAIR = 1
-# The router stops after its second pass, so that the first full pass reaches GDS with
-# whatever faults remain listed: on T7's global route the first two passes took 43
-# minutes at 14 threads, and a try with ten passes stalled in its first. Ten passes,
-# as in the partition, wait for a placement that leaves the band fewer faults.
-export DETAILED_ROUTE_END_ITERATION = 1
+# As in the partition, the router stops at its tenth pass.
+export DETAILED_ROUTE_END_ITERATION = 10

@@ -33,7 +33,11 @@ if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
 }
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written without the driver, since write_timing_model
+# would add its delay to every arc from an input.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Port budgets, from the mean clock arrival at the registers

@@ -1,27 +1,72 @@
-# Before global routing: macro pins on the top's tracks, and the routing reserve
+# Before global routing: macro pins on the top's tracks, constant partition pins, and the
+# routing reserve
 source flow/scripts/macro_tracks.tcl
 align_to_tracks sdm_partition M5
 align_to_tracks fakeregfile_64x64 M4
 
-# With the platform's reserve of a quarter of every layer, T5's global route left 106
-# overflowing edges at the channel mouths under the record SRAMs (17.9% of the tracks
-# used in all), and the flow's incremental passes stop on any overflow.
-set_global_routing_layer_adjustment M2-M7 0.10
-
-# The flow's global route takes GLOBAL_ROUTE_ARGS with -allow_congestion, but its later
-# incremental pass, around power recovery, is called without it and stops on any
-# overflow left: in T6 on 3 edges at the partitions' north edge, out of 4.2 million
-# tracks. Given the allowance, that pass left the routes unusable for extraction
-# (EST-0005). With incremental repair skipped and no power recovery the pass changes
-# nothing, so here it is left out, and the detailed router meets the overflow; its
-# faults are listed by sign-off.
-if {[info commands ::global_route_flow] eq ""} {
-  rename ::global_route ::global_route_flow
-  proc ::global_route {args} {
-    if {("-start_incremental" in $args || "-end_incremental" in $args)
-        && $::env(SKIP_INCREMENTAL_REPAIR) && $::env(RECOVER_POWER) == 0} {
-      return
-    }
-    return [::global_route_flow {*}$args]
+# Constant partition pins
+# Each gets a tie cell of its own just outside the partition's edge. In T7 two partitions'
+# rec_data[62] shared one tie cell of the broadcast unit, and the global router joined
+# the two pins along the partitions' edge, inside their blockage, where no track is free:
+# those were its only overflowing edges, and the flow's repairs after global routing stop
+# on any.
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set ties {}
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    lappend ties $inst
   }
 }
+set split 0
+foreach tie $ties {
+  set output {}
+  foreach iterm [$tie getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set output $iterm
+    }
+  }
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set partition [$iterm getInst]
+    if {![[$partition getMaster] isBlock]} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set edge_box [$partition getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$pin_box yMax] >= [$edge_box yMax]} {
+      set y [expr {[$edge_box yMax] + $row_height}]
+    } else {
+      set y [expr {[$edge_box yMin] - 2 * $row_height}]
+    }
+    set name "[$partition getName]_[[$iterm getMTerm] getName]_tie"
+    set own [odb::dbInst_create $block [$tie getMaster] $name]
+    set own_net [odb::dbNet_create $block "${name}_net"]
+    $own_net setSigType SIGNAL
+    $iterm disconnect
+    $iterm connect $own_net
+    [$own findITerm [[$output getMTerm] getName]] connect $own_net
+    $own setLocation $x $y
+    $own setPlacementStatus PLACED
+    incr split
+  }
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+utl::info FLW 961 "Constant partition pins: $split given their own tie cell"
+if {$split > 0} {
+  global_connect
+  detailed_placement
+  check_placement
+}
+
+# With the platform's reserve of a quarter of every layer, T5's global route left 106
+# overflowing edges at the channel mouths under the record SRAMs (17.9% of the tracks
+# used in all).
+set_global_routing_layer_adjustment M2-M7 0.10

@@ -26,8 +26,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.0 -pitch 10.8 -offset $m7_offset
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 5.0
+# S11 read 5 to 9 mV of drop over the whole band at the slow corner, before any SRAM's
+# share, so the mesh has twice the straps that T7 had.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -48,9 +50,13 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 # Record SRAMs: supply bars on M4 under the M5 straps
 # The top grid's M5 straps, 5.4 um apart, crossed each SRAM's bars a few times only, and
 # run S9 read 4.06% of drop on VDD at the record SRAM of polarization 1. Their own M5
-# straps, 1.08 um apart as in the partition, take the bars up to the M6 straps.
+# straps, 1.08 um apart as in the partition, take the bars up to the M6 straps. S11 still
+# read 5 to 7 mV more at each SRAM than around it (2.28% in all), with its current
+# carried to the M7 straps on five narrow M6 straps, so the SRAM grid doubles those.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.4
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078

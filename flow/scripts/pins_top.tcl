@@ -52,20 +52,36 @@ for {set q 0} {$q < 4} {incr q} {
 place_vertical llr_valid [expr {$middle - 0.5}] $die_height
 place_vertical llr_pilot [expr {$middle + 0.5}] $die_height
 
-# West: clocks at the band's height, then resets, AXI4-Lite and scan going south
+# West: clocks and resets at the band's foot, scan up the band's edge and AXI4-Lite
+# down the column. In T7 the scan ports stood low on the column, and u_partition_2's
+# scan_out[2] missed its output budget by 76.8 ps on the way there from the band.
 set band_y [expr {$core_y + $::env(TOP_STRIP_HEIGHT) + $partition_height + 2.0}]
-set names {core_clk axi_clk core_rst_n axi_rst_n}
-foreach pattern {s_axi_* scan_*} {
-  set group {}
+proc edge_names {pattern} {
+  set names {}
   foreach port [get_ports $pattern] {
-    lappend group [get_name $port]
+    lappend names [get_name $port]
   }
-  lappend names {*}[lsort -dictionary $group]
+  return [lsort -dictionary $names]
 }
-set step [expr {($band_y - 2.0) / [llength $names]}]
-set y $band_y
-foreach name $names {
+proc place_west {name y} {
   place_pin -pin_name $name -layer M4 -location [list 0.0 $y] -pin_size {0.12 0.024} \
     -force_to_die_boundary
+}
+
+set y $band_y
+foreach name {core_clk axi_clk core_rst_n axi_rst_n} {
+  place_west $name $y
+  set y [expr {$y + 1.0}]
+}
+foreach name [edge_names scan_*] {
+  place_west $name $y
+  set y [expr {$y + 1.0}]
+}
+
+set names [edge_names s_axi_*]
+set step [expr {($band_y - 4.0) / [llength $names]}]
+set y [expr {$band_y - 2.0}]
+foreach name $names {
+  place_west $name $y
   set y [expr {$y - $step}]
 }
