@@ -27,6 +27,10 @@ set corner $::env(VIEW_CORNER)
 write_timing_model -library_name sdm_partition_$corner \
   $::env(VIEW_DIR)/sdm_partition_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/sdm_partition.lef
+  set lef $::env(VIEW_DIR)/sdm_partition.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  source flow/scripts/lef_blockage.tcl
+  widen_blockages $lef
 }
 report_clock_latency -include_internal_latency
