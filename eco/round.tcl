@@ -1,0 +1,360 @@
+# One timing ECO round on a routed level: sizing, Vt swaps and buffering within the cell
+# cap, then routing of the touched nets only
+# Environment (set by flow/make/eco.mk):
+#   ECO_IN, ECO_FROZEN           routed database of this round's start, and of the frozen level
+#   ECO_SPEF_SLOW, ECO_SPEF_FAST parasitics of ECO_IN at each corner
+#   ECO_SDC, SLOW_LIBS, FAST_LIBS, FLOW_HOME
+#   ECO_ROUND, ECO_OUT_DIR, ECO_LIST, ECO_TOTAL
+#   ECO_CAP_PERCENT, ECO_BUDGET (optional, tighter), ECO_SETUP_MARGIN, ECO_HOLD_MARGIN (ps)
+#   ECO_PARASITICS (extracted or global_route)
+#   ECO_TOP_LAYER, ECO_ROUTE_ITERATIONS, ECO_DRY (stops before routing and writes nothing)
+
+foreach variable {ECO_IN ECO_FROZEN ECO_SPEF_SLOW ECO_SPEF_FAST ECO_SDC SLOW_LIBS FAST_LIBS FLOW_HOME
+    ECO_ROUND ECO_OUT_DIR ECO_LIST ECO_TOTAL ECO_CAP_PERCENT ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+    ECO_PARASITICS ECO_TOP_LAYER ECO_ROUTE_ITERATIONS} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    puts "ECO ERROR $variable is not set"
+    exit 2
+  }
+}
+foreach file [list $::env(ECO_IN) $::env(ECO_FROZEN) $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST) $::env(ECO_SDC)] {
+  if {![file exists $file]} {
+    puts "ECO ERROR $file does not exist"
+    exit 2
+  }
+}
+set dry [expr {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY) eq "1"}]
+
+# Cells by name: master and place, standard cells only
+proc is_standard {master} {
+  set name [$master getName]
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
+    return 0
+  }
+  return [expr {[$master getType] ne "CORE_WELLTAP"}]
+}
+proc census {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[is_standard $master]} {
+      dict set cells [$inst getName] [list [$master getName] {*}[$inst getLocation]]
+    }
+  }
+  return $cells
+}
+
+# Changes from one census to another: instance, change, old cell, new cell
+proc vt_of {cell} {
+  regexp {_ASAP7_75t_([A-Z]+)$} $cell -> vt
+  return $vt
+}
+proc changes {before after} {
+  set rows {}
+  dict for {name now} $after {
+    lassign $now cell x y
+    if {![dict exists $before $name]} {
+      lappend rows [list $name added - $cell]
+      continue
+    }
+    lassign [dict get $before $name] old_cell old_x old_y
+    if {$old_cell ne $cell} {
+      set same_size [expr {[regsub {_[A-Z]+$} $old_cell {}] eq [regsub {_[A-Z]+$} $cell {}]}]
+      lappend rows [list $name [expr {$same_size ? "vt" : "resized"}] $old_cell $cell]
+    } elseif {$old_x != $x || $old_y != $y} {
+      lappend rows [list $name moved $old_cell $cell]
+    }
+  }
+  dict for {name old} $before {
+    if {![dict exists $after $name]} {
+      lappend rows [list $name removed [lindex $old 0] -]
+    }
+  }
+  return $rows
+}
+
+# Frozen level
+set frozen_db [odb::dbDatabase_create]
+odb::read_db $frozen_db $::env(ECO_FROZEN)
+set frozen [census [[$frozen_db getChip] getBlock]]
+set frozen_count [dict size $frozen]
+set cap [expr {int(floor($::env(ECO_CAP_PERCENT) / 100.0 * $frozen_count))}]
+odb::dbDatabase_destroy $frozen_db
+
+# Corners and design
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+set design [$block getName]
+set target [expr {$design eq "kearney_sdm" ? "eco-top" : "eco-partition"}]
+set ::env(FLOW_SCAN_EN_FREE) 1
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
+source flow/scripts/wire_rc.tcl
+set top_layer $::env(ECO_TOP_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+# The global router must hold routes before any cell changes: the database's stored
+# guides make it follow every change, and without routes of its own it crashes there.
+remove_fillers
+global_route
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+
+set start [census $block]
+set used_before [llength [changes $frozen $start]]
+set budget [expr {$cap - $used_before}]
+if {[info exists ::env(ECO_BUDGET)] && $::env(ECO_BUDGET) ne "" && $::env(ECO_BUDGET) < $budget} {
+  set budget $::env(ECO_BUDGET)
+}
+puts "ECO $design round $::env(ECO_ROUND): frozen $frozen_count standard cells, cap $cap,\
+  $used_before touched before this round, budget $budget"
+if {$budget <= 0} {
+  puts "ECO ERROR no cells left under the cap"
+  exit 1
+}
+
+# Timing summary
+proc worst {delay corner} {
+  set path [lindex [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] 0]
+  if {$path eq ""} {
+    return "-"
+  }
+  return [format %.1f [get_property $path slack]]
+}
+proc failing {delay corner} {
+  llength [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0]
+}
+proc slvt_share {block} {
+  set standard 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[is_standard $master]} {
+      incr standard
+      if {[string match *_SL [$master getName]]} {
+        incr slvt
+      }
+    }
+  }
+  return [format %.2f [expr {100.0 * $slvt / $standard}]]
+}
+proc summary {label block} {
+  puts [format "ECO %-6s setup SS %7s ps (%d failing), setup FF %7s, hold SS %7s, hold FF %7s (%d failing), SLVT %s%%" \
+    $label [worst max slow] [failing max slow] [worst max fast] [worst min slow] [worst min fast] \
+    [failing min fast] [slvt_share $block]]
+}
+summary before $block
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout capacitance slew} -digits 1
+
+# The frozen parts: clock network, macros and registers stay as they are
+set_dont_use [concat [get_lib_cells *x1p*_ASAP7*] [get_lib_cells *xp*_ASAP7*] [get_lib_cells SDF*] \
+  [get_lib_cells ICG*] [get_lib_cells DFFHQx4_ASAP7*]]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    set_dont_touch [get_nets -quiet [$net getName]]
+    foreach iterm [$net getITerms] {
+      set_dont_touch [get_cells -quiet [[$iterm getInst] getName]]
+    }
+  }
+}
+foreach clock_pin [get_pins -quiet -of_objects [all_registers] -filter "is_clock == 1"] {
+  set_dont_touch [get_cells -of_objects $clock_pin]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
+# Parasitics for the repair. With the extracted ones the round only swaps Vt and sizes,
+# and the resized cells' nets get global-route estimates. Buffering crashed there in the
+# trial on P8 (it ran before the global route above), and an estimate read ahead of the
+# extracted parasitics stops the resizer (EST-0104). Global-route parasitics allow
+# buffering but read about 25 ps worse than extraction on P8's worst paths.
+if {$::env(ECO_PARASITICS) eq "global_route"} {
+  estimate_parasitics -global_routing
+  set moves {vt_swap sizeup buffer}
+} elseif {$::env(ECO_PARASITICS) eq "extracted"} {
+  set moves {vt_swap sizeup}
+} else {
+  puts "ECO ERROR ECO_PARASITICS is $::env(ECO_PARASITICS), not extracted or global_route"
+  exit 2
+}
+summary repair $block
+
+# Setup: repair in steps, counting touched cells after each, until the margin is met or
+# a tenth of the budget is left for hold
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set setup_budget [expr {$budget - $budget / 10}]
+set step 20
+while {1} {
+  set touched [llength [changes $start [census $block]]]
+  set slack [worst max slow]
+  puts "ECO setup step: $touched touched, worst $slack ps"
+  if {$slack ne "-" && $slack >= $setup_margin} {
+    break
+  }
+  if {$touched + 2 * $step > $setup_budget} {
+    puts "ECO setup budget reached"
+    break
+  }
+  repair_timing -setup -setup_margin $setup_margin -sequence [join $moves ,] -skip_pin_swap \
+    -skip_gate_cloning -skip_buffer_removal -max_iterations $step
+  if {[llength [changes $start [census $block]]] == $touched && [worst max slow] == $slack} {
+    puts "ECO setup repair makes no further progress"
+    break
+  }
+}
+
+# Hold at both corners with what is left
+set touched [llength [changes $start [census $block]]]
+set left [expr {$budget - $touched}]
+if {[worst min fast] < $::env(ECO_HOLD_MARGIN) || [worst min slow] < $::env(ECO_HOLD_MARGIN)} {
+  if {"buffer" ni $moves} {
+    puts "ECO ERROR hold needs buffers, which these parasitics do not allow: run with ECO_PARASITICS=global_route"
+    exit 1
+  }
+  set percent [expr {100.0 * $left / [llength [$block getInsts]]}]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $percent
+}
+
+global_route -start_incremental
+
+# Legal places for new and changed cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start $name] && [dict get $start $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set final [census $block]
+set rows [changes $start $final]
+set total [llength [changes $frozen $final]]
+summary after $block
+puts "ECO round $::env(ECO_ROUND): [llength $rows] cells touched, $total of $frozen_count since the frozen level (cap $cap)"
+
+# Touched cells of this round, and the running total of the level
+set counts [dict create added 0 removed 0 resized 0 vt 0 moved 0]
+foreach row $rows {
+  dict incr counts [lindex $row 1]
+}
+if {!$dry} {
+  file mkdir [file dirname $::env(ECO_LIST)]
+  set out [open $::env(ECO_LIST) w]
+  puts $out "# Generated by eco/round.tcl (make $target, round $::env(ECO_ROUND)) from [file tail [file dirname $::env(ECO_IN)]]/[file tail $::env(ECO_IN)]"
+  puts $out "# instance\tchange\told cell\tnew cell"
+  foreach row [lsort -index 0 $rows] {
+    puts $out [join $row \t]
+  }
+  close $out
+
+  set lines {}
+  if {[file exists $::env(ECO_TOTAL)]} {
+    set in [open $::env(ECO_TOTAL)]
+    foreach line [split [read -nonewline $in] \n] {
+      if {![string match #* $line] && [lindex [split $line \t] 0] ni [list round $::env(ECO_ROUND)]} {
+        lappend lines $line
+      }
+    }
+    close $in
+  }
+  lappend lines [join [list $::env(ECO_ROUND) [llength $rows] [dict get $counts resized] [dict get $counts vt] \
+    [dict get $counts added] [dict get $counts moved] [dict get $counts removed] $total $frozen_count $cap \
+    [format %.2f [expr {100.0 * $total / $frozen_count}]] [slvt_share $block]] \t]
+  set out [open $::env(ECO_TOTAL) w]
+  puts $out "# Generated by eco/round.tcl (make $target): each round's touched cells and the level's running total against the cap"
+  puts $out [join {round touched resized vt added moved removed total frozen_cells cap total_percent slvt_percent} \t]
+  puts $out [join $lines \n]
+  close $out
+}
+if {$total > $cap} {
+  puts "ECO ERROR $total cells touched since the frozen level, over the cap of $cap"
+  exit 1
+}
+if {[slvt_share $block] > 32.0} {
+  puts "ECO ERROR SLVT share [slvt_share $block]% over 32%"
+  exit 1
+}
+if {$dry} {
+  puts "ECO dry run: nothing routed or written"
+  exit 0
+}
+
+# Routing of the touched nets only. A Vt swap keeps the cell's layout, so its nets keep
+# their wires.
+set nets {}
+foreach row $rows {
+  lassign $row name change
+  if {$change in {added resized moved}} {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+}
+puts "ECO nets routed again: [dict size $nets]"
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+# The router can stop on a pin without access point (DRT-1231) on a net that was not
+# touched. That net loses its wires too, and the router runs again.
+set drc_report $::env(ECO_OUT_DIR)/eco_route_drc.rpt
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+      -output_drc $drc_report -verbose 1} message]} {
+    break
+  }
+  puts "ECO detailed route stopped: $message"
+  set stuck {}
+  foreach {match name} [regexp -all -inline {[Nn]et ([^ ,;:]+)} $message] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend stuck $name
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {$attempt == 3 || ![llength $stuck]} {
+    puts "ECO ERROR detailed route failed"
+    exit 1
+  }
+  puts "ECO wires removed from [join $stuck {, }]; routing again"
+}
+
+# Fill in the three thresholds that the flow uses, and supplies
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${base}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+global_connect
+write_db $::env(ECO_OUT_DIR)/6_1_fill.odb
+puts "ECO round $::env(ECO_ROUND) written: $::env(ECO_OUT_DIR)/6_1_fill.odb"
