@@ -460,8 +460,18 @@ clock-to-output, setup, uncertainty and OCV, and one 8 by 8 multiply takes
 stage, and no stage has two multiplies in series (design review, DR-10). The
 loop carries only the reciprocal of Wn and the threshold. The reciprocal of
 We for the demap scale and the phase factor branches off after edge 6 and
-takes as many cycles as it needs. The estimates below are to be replaced by
-the placed figures.
+takes as many cycles as it needs.
+
+Placed, the first allocation of the top's edges (one multiply a stage, each
+product added out in its own stage) missed at edges 7 and 9 by 40.5 and
+58.1 ps on the new floorplan (T8), with 433 ps to spare at edge 12. The
+stages were then rebalanced toward edge 12 without adding one: every product
+leaves its stage in carry-save form and is added out in the next, and the
+threshold's last shift and limits move between the edge-11 registers and the
+partitions' ``thr_*`` pins, where ``thr_energy`` holds for at least 8 cycles.
+The table gives each edge's placed setup slack at SS, before repair, from
+``make loop-slack`` (P9 for the partition, T8L for the top: T8's floorplan
+with the rebalanced RTL).
 
 .. list-table::
    :header-rows: 1
@@ -470,66 +480,70 @@ the placed figures.
    * - Edge
      - Stage
      - Place
-     - Estimate
+     - Placed slack
    * - 0
      - Input register takes the last beat of interval k
      - Partition, south
-     -
+     - +80.7 ps
    * - 1
      - Slice
      - Lane front end
-     - 300 ps
+     - +68.8 ps
    * - 2
      - Error and cross terms
      - Lane front end
-     - 550 ps
+     - +103.5 ps
    * - 3
      - Energies and u
      - Lane front end
-     - 600 ps
+     - -1.5 ps
    * - 4
      - Gate (ε against the threshold) and lane sums
      - Lane front end
-     - 450 ps
+     - +21.6 ps
    * - 5
      - Partition interval sum, registered as ``stat_*``
      - Partition, north
-     - 400 ps
+     - +54.2 ps
    * - 6
      - Carry-save add of both partitions, the window sum and the leaving
        term (read from the record memory ahead of time)
      - Top band
-     - 450 ps
+     - -20.5 ps
    * - 7
-     - Normalization of Wn and seed lookup, and in parallel WG = We G
-       (27 by 8)
+     - Normalization of Wn, We and G, seed lookup
      - Top band
-     - 600 ps
+     - +11.7 ps
    * - 8
-     - t = Mn r0 (12 by 16), and in parallel normalization of WG
+     - t = Mn r0 (12 by 16) and WG = We G (27 by 8), both in carry-save
+       form, and the base of the shift
      - Top band
-     - 650 ps
+     - +108.2 ps
    * - 9
-     - d, then rn = r0 d (16 by 16)
+     - Adds of t and WG, Mw and the shift s, then rn = r0 d (16 by 16) in
+       carry-save form
      - Top band
-     - 650 ps
+     - +41.7 ps
    * - 10
-     - P = Mw rn (16 by 16)
+     - P = Mw rn (16 by 32 rows) in carry-save form
      - Top band
-     - 650 ps
+     - +57.9 ps
    * - 11
-     - Shift by 35 + kn - kw, saturate, floor, 65535 on a thin window or
-       a disabled gate, registered as ``thr_*``
+     - Add of P and the floor compare, registered
      - Top band
-     - 400 ps
+     - +69.0 ps
    * - 12
-     - ``thr_*`` register of the parity, in use at the next compare
-     - Partition
-     - wire
+     - Shift by s, saturate, floor, 65535 on a thin window or a disabled
+       gate, then the ``thr_*`` register of the parity, in use at the next
+       compare
+     - Top band, partition
+     - +61.1 ps at the pin, +58.8 ps inside
 
-Both crossings of the partition boundary are register to register. The ring
-scales are not in the loop. Each estimator makes two ring scales a cycle,
-nine in five of the eight cycles of an interval (design review, DR-2).
+The first crossing of the partition boundary is register to register. The
+second leaves the top's edge-11 registers through the threshold's last shift
+and limits. The ring scales are not in the loop. Each estimator makes two
+ring scales a cycle, nine in five of the eight cycles of an interval (design
+review, DR-2).
 
 Records
 -------

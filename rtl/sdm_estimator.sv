@@ -1,11 +1,13 @@
 // Noise and residual-phase estimator of one polarization. When its two partitions deliver an
 // interval's statistics, the sums enter the window of the last 32 intervals while the interval
 // that leaves, read from the record memory ahead of time, is taken out. The gate threshold, the
-// error energy that the gate constant allows at the window's noise level, is registered toward
-// the partitions six cycles after the statistics: it needs the reciprocal of the gated count and
-// the product of the energy sum with the gate constant. The demap scale and phase factor of the
-// record at the window's center need the reciprocal of the energy sum, which the same reciprocal
-// unit forms one cycle later, and products from a multiplier that serves both polarizations.
+// error energy that the gate constant allows at the window's noise level, leaves for the
+// partitions from registers loaded six cycles after the statistics: it needs the reciprocal of
+// the gated count and the product of the energy sum with the gate constant, and its last shift
+// and limits run between those registers and the partitions. The demap scale and phase factor of
+// the record at the window's center need the reciprocal of the energy sum, which the same
+// reciprocal unit forms one cycle later, and products from a multiplier that serves both
+// polarizations.
 module sdm_estimator
   import sdm_pkg::*;
 (
@@ -97,37 +99,56 @@ module sdm_estimator
   logic [21:0]               closing_energy;
 
   // Loop
-  logic [26:0]               reciprocal_input;
-  logic [4:0]                reciprocal_shift;
-  logic [15:0]                reciprocal_value;
-  logic [34:0]               gate_product_next;
-  logic [34:0]               gate_product;
+  logic [11:0]               count_above;
+  logic [11:0]               count_leading;
+  logic [3:0]                count_msb;
+  logic [14:0]               count_mantissa;
+  logic [26:0]               energy_above;
+  logic [26:0]               energy_leading;
+  logic [4:0]                energy_msb;
+  logic [25:0]               energy_mantissa_next;
+  logic [7:0]                gate_above;
+  logic [7:0]                gate_leading;
+  logic [2:0]                gate_msb;
+  logic [6:0]                gate_mantissa_next;
+  logic [3:0]                count_shift;
+  logic [25:0]               energy_mantissa;
+  logic [4:0]                energy_exponent;
+  logic                      energy_zero;
+  logic [6:0]                gate_constant;
+  logic [2:0]                gate_exponent;
+  logic                      gate_constant_zero;
   logic                      force_open;
   logic [15:0]               gate_floor;
-  logic [34:0]               gate_above;
-  logic [34:0]               gate_leading;
-  logic [5:0]                gate_msb;
-  logic [15:0]               gate_mantissa_next;
-  logic [5:0]                gate_shift;
-  logic [15:0]               gate_mantissa;
+  logic [14:0]               reciprocal_mantissa;
+  logic                      reciprocal_zero;
+  logic [30:0]               step_sum;
+  logic [30:0]               step_carry;
+  logic                      step_zero;
+  logic [34:0]               gate_sum_next;
+  logic [34:0]               gate_carry_next;
+  logic [34:0]               gate_sum;
+  logic [34:0]               gate_carry;
   logic                      gate_zero;
-  logic [4:0]                count_shift;
+  logic [5:0]                shift_base;
+  logic [34:0]               gate_product;
+  logic [15:0]               gate_mantissa;
   logic [5:0]                threshold_shift;
-  logic [31:0]               threshold_sum_next;
-  logic [31:0]               threshold_carry_next;
-  logic [31:0]               threshold_sum;
-  logic [31:0]               threshold_carry;
-  logic [31:0]               threshold_limit;
+  logic [15:0]               step_low;
+  logic [31:0]               round_row;
+  logic [31:0]               threshold_rows_next [2];
   logic [5:0]                floor_shift;
   logic [47:0]               floor_shifted;
+  logic [31:0]               threshold_rows [2];
+  logic                      threshold_round;
+  logic [31:0]               threshold_limit;
   logic [32:0]               floor_limit;
+  logic [33:0]               threshold_difference;
   logic [31:0]               threshold_product;
   logic                      threshold_below;
   logic [15:0]               threshold_value;
-  logic [15:0]               threshold_kept;
 
   // Demap
-  logic [4:0]                energy_shift;
   logic [33:0]               phase_shifted;
   logic                      demap_held;
   logic                      demap_flat;
@@ -227,111 +248,149 @@ module sdm_estimator
     end
   end
 
-  // Reciprocal of the count at edges 7 to 9 (shift kn at 7, rn at 9), and of the energy sum one
-  // cycle behind (ke at 8, r1e at 10)
-  assign reciprocal_input = stage[8] ? window_energy : 27'(window_count);
+  // Edge 7: the count, the energy sum and the gate constant normalized, each to the bits below
+  // its leading one. The count's mantissa goes straight into the reciprocal, and the energy
+  // sum's follows one cycle later from its register.
+  always_comb begin
+    count_above = window_count;
+    for (int span = 1; span < 12; span = span * 2) begin
+      count_above = count_above | (count_above >> span);
+    end
+    energy_above = window_energy;
+    for (int span = 1; span < 27; span = span * 2) begin
+      energy_above = energy_above | (energy_above >> span);
+    end
+    gate_above = interval_gate;
+    for (int span = 1; span < 8; span = span * 2) begin
+      gate_above = gate_above | (gate_above >> span);
+    end
+  end
 
-  sdm_reciprocal u_reciprocal (
-    .clk(clk),
-    .value(reciprocal_input),
-    .shift(reciprocal_shift),
-    .reciprocal(reciprocal_value)
-  );
+  assign count_leading = window_count & ~(count_above >> 1);
+  assign energy_leading = window_energy & ~(energy_above >> 1);
+  assign gate_leading = interval_gate & ~(gate_above >> 1);
 
-  // Edge 7: energy sum times the gate constant, and the conditions that open the gate
-  sdm_multiplier #(
-    .MULTIPLICAND_BITS(27),
-    .MULTIPLIER_BITS(8),
-    .ADDENDS(1),
-    .WIDTH(35),
-    .SHIFT(0)
-  ) u_gate_product (
-    .multiplicand(window_energy),
-    .multiplier(interval_gate),
-    .addends('{35'd0}),
-    .product(gate_product_next)
-  );
+  always_comb begin
+    count_msb = 4'd0;
+    count_mantissa = 15'd0;
+    for (int i = 0; i < 12; i++) begin
+      count_msb = count_msb | (count_leading[i] ? 4'(i) : 4'd0);
+      count_mantissa = count_mantissa
+                       | (count_leading[i] ? 15'({window_count, 15'd0} >> i) : 15'd0);
+    end
+    energy_msb = 5'd0;
+    energy_mantissa_next = 26'd0;
+    for (int i = 0; i < 27; i++) begin
+      energy_msb = energy_msb | (energy_leading[i] ? 5'(i) : 5'd0);
+      energy_mantissa_next = energy_mantissa_next
+                             | (energy_leading[i] ? 26'({window_energy, 26'd0} >> i) : 26'd0);
+    end
+    gate_msb = 3'd0;
+    gate_mantissa_next = 7'd0;
+    for (int i = 0; i < 8; i++) begin
+      gate_msb = gate_msb | (gate_leading[i] ? 3'(i) : 3'd0);
+      gate_mantissa_next = gate_mantissa_next
+                           | (gate_leading[i] ? 7'({interval_gate, 7'd0} >> i) : 7'd0);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    gate_product <= gate_product_next;
     if (stage[7]) begin
+      count_shift <= count_msb;
+      energy_mantissa <= energy_mantissa_next;
+      energy_exponent <= energy_msb;
+      energy_zero <= window_energy == 27'd0;
+      gate_constant <= gate_mantissa_next;
+      gate_exponent <= gate_msb;
+      gate_constant_zero <= interval_gate == 8'd0;
       force_open <= window_count < cfg_min_count || window_count == 12'd0 || !cfg_gate_enable;
       gate_floor <= interval_floor;
     end
   end
 
-  // Edge 8: the product normalized to Mw with its leading one at bit 15
-  always_comb begin
-    gate_above = gate_product;
-    for (int span = 1; span < 35; span = span * 2) begin
-      gate_above = gate_above | (gate_above >> span);
-    end
-  end
+  // Reciprocal of the count from edge 7 (rn at 9), and of the energy sum one cycle behind (r1e at
+  // 10). Both leave as carry-save pairs.
+  assign reciprocal_mantissa = stage[8] ? energy_mantissa[25:11] : count_mantissa;
+  assign reciprocal_zero = stage[8] ? energy_zero : window_count == 12'd0;
 
-  assign gate_leading = gate_product & ~(gate_above >> 1);
+  sdm_reciprocal u_reciprocal (
+    .clk(clk),
+    .mantissa(reciprocal_mantissa),
+    .zero(reciprocal_zero),
+    .step_sum(step_sum),
+    .step_carry(step_carry),
+    .step_zero(step_zero)
+  );
 
-  always_comb begin
-    gate_msb = 6'd0;
-    gate_mantissa_next = 16'd0;
-    for (int i = 0; i < 35; i++) begin
-      gate_msb = gate_msb | (gate_leading[i] ? 6'(i) : 6'd0);
-      gate_mantissa_next = gate_mantissa_next
-                           | (gate_leading[i] ? 16'({gate_product, 15'd0} >> i) : 16'd0);
-    end
-  end
+  // Edge 8: the normalized energy sum times the normalized gate constant, in carry-save form.
+  // With L = 33 - ke - kg the product is WG << L, which lies in 2^33 to 2^35, so the mantissa
+  // Mw is one of two bit fields and kw = ke + kg + 1 or ke + kg. The shift 35 + kn - kw is
+  // formed here for the lower case.
+  sdm_product_tree #(
+    .MULTIPLICAND_BITS(27),
+    .MULTIPLIER_BITS(8),
+    .MULTIPLIER_WORDS(1),
+    .ADDENDS(1),
+    .WIDTH(35)
+  ) u_gate_tree (
+    .multiplicand({1'b1, energy_mantissa}),
+    .multiplier('{{1'b1, gate_constant}}),
+    .addends('{35'd0}),
+    .sum(gate_sum_next),
+    .carry(gate_carry_next)
+  );
 
   always_ff @(posedge clk) begin
-    if (stage[8]) begin
-      gate_shift <= gate_msb;
-      gate_mantissa <= gate_mantissa_next;
-      gate_zero <= gate_product == 35'd0;
-      count_shift <= reciprocal_shift;
-    end
+    gate_sum <= gate_sum_next;
+    gate_carry <= gate_carry_next;
+    gate_zero <= energy_zero || gate_constant_zero;
+    shift_base <= 6'd35 + 6'(count_shift) - 6'(energy_exponent) - 6'(gate_exponent);
   end
 
-  // Edge 9: T = (Mw rn) >> s with s = 35 + kn - kw, between 1 and 46
+  // Edge 9: Mw and the shift s = 35 + kn - kw, between 1 and 46
+  assign gate_product = gate_sum + gate_carry;
+
   always_ff @(posedge clk) begin
-    if (stage[9]) begin
-      threshold_shift <= 6'd35 + 6'(count_shift) - gate_shift;
-      energy_shift <= reciprocal_shift;
-    end
+    gate_mantissa <= gate_product[34] ? gate_product[34:19] : gate_product[33:18];
+    threshold_shift <= gate_product[34] ? shift_base - 6'd1 : shift_base;
   end
 
-  // Edge 10: Mw rn in carry-save form, and the limits of the threshold at this shift
+  // Edge 10: Mw rn in carry-save form, and the limits of the threshold at this shift. The
+  // reciprocal's pair gives rn = (sum >> 15) + (carry >> 15) + the carry out of their low
+  // fifteen bits, so the tree takes the two upper halves as multiplier words and the last term
+  // waits for edge 11 as one more row of Mw.
   sdm_product_tree #(
     .MULTIPLICAND_BITS(16),
     .MULTIPLIER_BITS(16),
-    .MULTIPLIER_WORDS(1),
+    .MULTIPLIER_WORDS(2),
     .ADDENDS(1),
     .WIDTH(32)
   ) u_threshold_tree (
     .multiplicand(gate_mantissa),
-    .multiplier('{reciprocal_value}),
+    .multiplier('{step_sum[30:15], step_carry[30:15]}),
     .addends('{32'd0}),
-    .sum(threshold_sum_next),
-    .carry(threshold_carry_next)
+    .sum(threshold_rows_next[0]),
+    .carry(threshold_rows_next[1])
   );
+
+  assign step_low = 16'(step_sum[14:0]) + 16'(step_carry[14:0]);
 
   assign floor_shift = threshold_shift > 6'd32 ? 6'd32 : threshold_shift;
   assign floor_shifted = 48'(gate_floor) << floor_shift;
 
   always_ff @(posedge clk) begin
-    threshold_sum <= threshold_sum_next;
-    threshold_carry <= threshold_carry_next;
+    threshold_rows <= threshold_rows_next;
+    threshold_round <= step_low[15];
     threshold_limit <= threshold_shift >= 6'd16 ? 32'd0
                        : ~((32'd1 << (6'd16 + threshold_shift)) - 32'd1);
     floor_limit <= |floor_shifted[47:32] ? 33'h1_0000_0000 : 33'(floor_shifted);
   end
 
-  // Edge 11: T limited to 65535, raised to the floor, and opened on a low count; a zero product
-  // of energy and gate constant means noiseless input, which takes the floor. The floor test
-  // (Mw rn >= floor << s) runs on the carry-save pair beside the main adder; the pair adds up
-  // exactly, because every row of the tree is non-negative and Mw rn < 2^32.
-  assign threshold_product = threshold_sum + threshold_carry;
-  assign threshold_value = |(threshold_product & threshold_limit) ? 16'hFFFF
-                           : 16'(threshold_product >> threshold_shift);
-  assign threshold_below = 1'((34'(threshold_sum) + 34'(threshold_carry) - 34'(floor_limit)) >> 33);
-  assign threshold_kept = threshold_below ? gate_floor : threshold_value;
+  // Edge 11: Mw rn, and the floor test (Mw rn < floor << s) beside it on the same three rows.
+  // Every row is non-negative and Mw rn < 2^32, so the rows add up exactly.
+  assign round_row = threshold_round ? 32'(gate_mantissa) : 32'd0;
+  assign threshold_difference = 34'(threshold_rows[0]) + 34'(threshold_rows[1]) + 34'(round_row)
+                                - 34'(floor_limit);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -344,25 +403,37 @@ module sdm_estimator
   always_ff @(posedge clk) begin
     if (stage[11]) begin
       thr_parity <= interval_index[0];
-      if (force_open) begin
-        thr_energy <= 16'hFFFF;
-      end else if (gate_zero) begin
-        thr_energy <= gate_floor;
-      end else begin
-        thr_energy <= threshold_kept;
-      end
+      threshold_product <= threshold_rows[0] + threshold_rows[1] + round_row;
+      threshold_below <= threshold_difference[33];
+    end
+  end
+
+  // Edge 12: T limited to 65535, raised to the floor, and opened on a low count; a zero product
+  // of energy and gate constant means noiseless input, which takes the floor. This logic sits
+  // between the registers of edge 11 and the partitions' threshold registers, whose path has
+  // the room. Its inputs hold until the next interval reaches edge 7.
+  assign threshold_value = |(threshold_product & threshold_limit) ? 16'hFFFF
+                           : 16'(threshold_product >> threshold_shift);
+
+  always_comb begin
+    if (force_open) begin
+      thr_energy = 16'hFFFF;
+    end else if (gate_zero || threshold_below) begin
+      thr_energy = gate_floor;
+    end else begin
+      thr_energy = threshold_value;
     end
   end
 
   // Demap inputs: the phase sum scaled like the energy sum at edge 10, the rest kept at edge 11
-  assign phase_shifted = window_phase[33:0] >> energy_shift;
+  assign phase_shifted = window_phase[33:0] >> energy_exponent;
 
   always_ff @(posedge clk) begin
     if (stage[10]) begin
       demap_mantissa <= |phase_shifted[33:16] ? 16'hFFFF : phase_shifted[15:0];
     end
     if (stage[11]) begin
-      demap_reciprocal <= reciprocal_value;
+      demap_reciprocal <= step_zero ? 16'hFFFF : 16'((step_sum + step_carry) >> 15);
     end
   end
 
@@ -371,7 +442,7 @@ module sdm_estimator
   always_ff @(posedge clk) begin
     if (stage[11]) begin
       demap_count <= window_count;
-      demap_shift <= energy_shift;
+      demap_shift <= energy_exponent;
       demap_held <= window_count < cfg_min_count;
       demap_flat <= window_energy == 27'd0;
       demap_zero <= window_phase <= 35'sd0;

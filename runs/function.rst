@@ -93,6 +93,26 @@ sequence 0, 9, 2, 11, and so on reaches zero again only after 16 beats, while
 an interval has at most 15. No input of the partition can therefore show it,
 but the prover did not decide it within its minute.
 
+S13F is ``signoff run --only lock,design,bench,coverage,mutants`` of the top
+on the rebalanced estimator loop (the RTL change after freeze below): bench
+15 of 15, coverage and mutants pass, the model tests 33 of 33, the reset
+check and ``make loop-latency`` (215 of 215 intervals at 12 cycles, and the
+bad case fails at 11). Besides survivors 1 and 15 it leaves two in the new
+estimator RTL::
+
+   survivor 6 (all): rtl/sdm_carry_save.sv:28: bit 8 of 'current[g+1] & current[g+2]'
+     stuck at 1, in the logic of g_polarization[1].u_estimator.u_threshold_tree.u_carry_save.sum
+   survivor 97 (control): rtl/sdm_estimator.sv:298: g_polarization[0].u_estimator.stage[7]
+     stuck at 1 as the condition of 'if (stage[7]) begin', in the logic of
+     g_polarization[0].u_estimator.gate_constant
+
+Survivor 97 loads the gate constant on every cycle. It is read only in the
+cycle after edge 7, when it still holds the value loaded at edge 7, so no
+input can show the change. Survivor 6 is a carry of the threshold product's
+carry-save tree. It is not shown to be unobservable, and no bench run yet
+drives the product into the operands that set it; it is open until a run
+does.
+
 Faults found by the bench
 -------------------------
 

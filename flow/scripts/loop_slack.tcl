@@ -48,11 +48,11 @@ if {$design eq "sdm_partition"} {
 } elseif {$design eq "kearney_sdm"} {
   set stages [list \
     6 "${estimator}window_(count|energy)$" \
-    7 "${estimator}(u_reciprocal/(shift|seed|base|mantissa_complement|zero_seed)|gate_product|force_open|gate_floor)$" \
-    8 "${estimator}(u_reciprocal/(quotient|step_seed|step_base|zero_step)|gate_shift|gate_mantissa|gate_zero|count_shift)$" \
-    9 "${estimator}(u_reciprocal/reciprocal|threshold_shift)$" \
-    10 "${estimator}(threshold_sum|threshold_carry|threshold_limit|floor_limit)$" \
-    11 "${estimator}thr_(valid|parity|energy)$" \
+    7 "${estimator}(u_reciprocal/(seed|base|mantissa_complement|zero_seed)|count_shift|energy_(mantissa|exponent|zero)|gate_(constant|exponent|constant_zero|floor)|force_open)$" \
+    8 "${estimator}(u_reciprocal/(quotient_(sum|carry|generate|propagate)|step_seed|step_base|zero_step)|gate_(sum|carry|zero)|shift_base)$" \
+    9 "${estimator}(u_reciprocal/step_(sum|carry|zero)|gate_mantissa|threshold_shift)$" \
+    10 "${estimator}(threshold_(rows|round|limit)|floor_limit)$" \
+    11 "${estimator}(thr_(valid|parity)|threshold_(product|below))$" \
     12 {^u_partition_\d+/thr_(valid|parity|energy)$}]
   puts "edges 0 to 5 and the threshold registers of edge 12 are in the partition"
 } else {
