@@ -341,33 +341,46 @@ clock-report:
 	  $(OPENROAD) flow/scripts/clock_report.tcl | grep -e '^CLOCK' -e '^BLOCK'
 
 # CI: the partition through global placement, held to its constraints, macros,
-# supplies and floorplan, then early sign-off on it. CI places a variant of its own
-# from the same netlist, without the timing- and routability-driven passes, which
-# judge nothing that CI checks and take most of the time.
+# supplies and floorplan, then early sign-off on it. CI synthesizes and places a variant
+# of its own, with the partition's settings but without the timing- and
+# routability-driven passes, which judge nothing that CI checks and take most of the time.
 CI_RESULTS = build/sdm_partition/results/asap7/sdm_partition/ci
-CI_FLOW = $(PARTITION_FLOW) FLOW_VARIANT=ci SYNTH_NETLIST_FILES=$(PARTITION_RESULTS)/1_2_yosys.v \
-  GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+CI_FLOW = $(PARTITION_FLOW) FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+CI_PLACED = $(CI_RESULTS)/3_3_place_gp.odb
+
+# CI runs under make -j (.ci/run): the function checks beside the flow, and the top's
+# netlist beside the partition's placement. Threads are pinned for each job: the flow
+# takes NUM_CORES, each sign-off run CI_SIGNOFF_CORES, and every other check one.
+CI_SIGNOFF_CORES ?= 3
+CI_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
 
 .PHONY: ci ci-function ci-partition ci-top cases
-ci: ci-function ci-partition ci-top
+ci: ci-partition ci-top ci-function
 
-# Model, bench and mutants at both levels, and the four-state reset check
-ci-function:
+# Model, bench, coverage and mutants at both levels, the four-state reset check and the
+# loop latency
+CI_FUNCTION = ci-model ci-bench-partition ci-bench-top ci-reset-xcheck loop-latency loop-latency-bad
+.PHONY: $(CI_FUNCTION)
+ci-function: $(CI_FUNCTION)
+ci-model:
 	python3 -m pytest -q -p no:cacheprovider model
+ci-bench-partition:
 	$(SIGNOFF) run signoff/sdm_partition.toml --only lock,design,bench,coverage,mutants \
-	  --out build/signoff_function_partition
+	  -j $(CI_SIGNOFF_CORES) --out build/signoff_function_partition
+ci-bench-top:
 	$(SIGNOFF) run signoff/kearney_sdm.toml --only lock,design,bench,coverage,mutants \
-	  --out build/signoff_function_top
-	bash tests/reset_xcheck.sh
-	$(MAKE) --no-print-directory loop-latency loop-latency-bad
+	  -j $(CI_SIGNOFF_CORES) --out build/signoff_function_top
+ci-reset-xcheck:
+	FLOW_HOME=$(FLOW_HOME) bash tests/reset_xcheck.sh
 
-# Estimator loop latency in cycles, at most 12; the bad case holds it to 11 and must fail
+# Estimator loop latency in cycles, at most 12; the bad case holds it to 11 and must fail.
+# The bad case runs in the good run's folder, where Verilator finds the model up to date.
 .PHONY: loop-latency loop-latency-bad
 loop-latency:
 	bash tests/loop_latency.sh
 
-loop-latency-bad:
-	bash tests/loop_latency.sh --limit 11 --out build/loop_latency_bad; status=$$?; \
+loop-latency-bad: loop-latency
+	bash tests/loop_latency.sh --limit 11; status=$$?; \
 	if [ $$status -ne 1 ]; then echo "loop-latency-bad: expected exit 1, got $$status"; exit 1; fi; \
 	echo "loop-latency-bad: the check failed as it must"
 
@@ -375,31 +388,56 @@ loop-latency-bad:
 cases:
 	python3 tests/gen_cases.py
 
-ci-partition: partition-synth
+# Partition: synthesis, the floorplan, global placement, and the checks on it side by side
+CI_PARTITION = ci-constraints ci-floorplan ci-targets ci-loop-slack ci-scan-shift ci-early-partition
+.PHONY: ci-partition-synth ci-partition-floorplan ci-partition-place $(CI_PARTITION)
+ci-partition: $(CI_PARTITION)
+ci-partition-synth:
+	$(call stale,$(CI_RESULTS)/1_1_yosys_canonicalize.rtlil,flow/sdm_partition/synth.mk)
+	$(call snapshot,designs/sdm_partition.json,build/sdm_partition/rtl)
+	$(PARTITION_SYNTH) FLOW_VARIANT=ci synth
+ci-partition-floorplan: ci-partition-synth
+	$(CI_FLOW) $(CI_RESULTS)/2_1_floorplan.odb
+ci-partition-place: ci-partition-floorplan
 	$(CI_FLOW) 3_3_place_gp
+ci-constraints: ci-partition-place
 	for mode in func shift; do \
-	  CHECK_ODB=$(CI_RESULTS)/3_3_place_gp.odb CHECK_SDC=flow/sdm_partition/$$mode.sdc \
-	    LIB_FILES="$(SLOW_LIBS)" $(OPENROAD) flow/scripts/ci_checks.tcl || exit 1; \
+	  CHECK_ODB=$(CI_PLACED) CHECK_SDC=flow/sdm_partition/$$mode.sdc \
+	    LIB_FILES="$(SLOW_LIBS)" $(CI_OPENROAD) flow/scripts/ci_checks.tcl || exit 1; \
 	done
-	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(CI_RESULTS)/3_3_place_gp.odb
-	$(MAKE) --no-print-directory check-floorplan-bad FLOORPLAN_ODB=$(CI_RESULTS)/3_3_place_gp.odb
-	$(MAKE) --no-print-directory check-targets-bad TARGET_ONLY=partition \
-	  TARGET_PARTITION_ODB=$(CI_RESULTS)/3_3_place_gp.odb
-	$(MAKE) --no-print-directory loop-slack-partition loop-slack-bad \
-	  LOOP_PARTITION_ODB=$(CI_RESULTS)/3_3_place_gp.odb
-	$(MAKE) --no-print-directory scan-shift-partition scan-shift-bad \
-	  SCAN_PARTITION_ODB=$(CI_RESULTS)/3_3_place_gp.odb
-	$(SIGNOFF) run signoff/sdm_partition.toml --early $(CI_RESULTS)/3_3_place_gp.odb \
+ci-floorplan: ci-partition-place
+	$(MAKE) --no-print-directory NUM_CORES=1 check-floorplan check-floorplan-bad \
+	  FLOORPLAN_ODB=$(CI_PLACED)
+ci-targets: ci-partition-place
+	$(MAKE) --no-print-directory NUM_CORES=1 check-targets-bad TARGET_ONLY=partition \
+	  TARGET_PARTITION_ODB=$(CI_PLACED)
+ci-loop-slack: ci-partition-place
+	$(MAKE) --no-print-directory NUM_CORES=1 loop-slack-partition loop-slack-bad \
+	  LOOP_PARTITION_ODB=$(CI_PLACED)
+ci-scan-shift: ci-partition-place
+	$(MAKE) --no-print-directory NUM_CORES=1 scan-shift-partition scan-shift-bad \
+	  SCAN_PARTITION_ODB=$(CI_PLACED)
+ci-early-partition: ci-partition-place
+	$(SIGNOFF) run signoff/sdm_partition.toml --early $(CI_PLACED) -j $(CI_SIGNOFF_CORES) \
 	  --out build/signoff_early_partition_ci
 
-# The top's netlist, with the partition as a black box from the CI placement's view
+# Top: its netlist against a port view of the CI floorplan, as top-netlist takes one of
+# the partition's own floorplan, so that the top's synthesis runs beside the partition's
+# placement. Early sign-off then judges that netlist.
+CI_PORTS = build/sdm_partition/ci_ports
 TOP_CI_RESULTS = build/kearney_sdm/results/asap7/kearney_sdm/ci
-ci-top: ci-partition
-	$(CI_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_3_place_gp CORNERS=slow
+.PHONY: ci-port-view ci-top-netlist
+ci-port-view: ci-partition-floorplan
+	mkdir -p $(CI_PORTS)
+	VIEW_ODB=$(CI_RESULTS)/2_1_floorplan.odb VIEW_SPEF= VIEW_CORNER=slow VIEW_DIR=$(CI_PORTS) \
+	  FLOW_HOME=$(FLOW_HOME) LIB_FILES="$(call corner_libs,SS)" $(CI_OPENROAD) flow/scripts/partition_view.tcl \
+	  > $(CI_PORTS)/view_slow.log
+ci-top-netlist: ci-port-view
 	$(call snapshot,designs/kearney_sdm.json,build/kearney_sdm/rtl)
-	$(TOP_SYNTH) FLOW_VARIANT=ci PARTITION_VIEWS=$(CI_RESULTS) $(TOP_CI_RESULTS)/1_2_yosys.v
+	$(TOP_SYNTH) FLOW_VARIANT=ci PARTITION_VIEWS=$(CI_PORTS) $(TOP_CI_RESULTS)/1_2_yosys.v
+ci-top: ci-top-netlist
 	$(SIGNOFF) run signoff/kearney_sdm.toml --early $(TOP_CI_RESULTS)/1_2_yosys.v \
-	  --out build/signoff_early_top_ci
+	  -j $(CI_SIGNOFF_CORES) --out build/signoff_early_top_ci
 
 # Early sign-off
 .PHONY: early-partition early-top
@@ -416,3 +454,5 @@ clean-partition:
 clean-top:
 	rm -rf build/kearney_sdm
 include flow/make/eco.mk
+include flow/make/views.mk
+include flow/make/signoff.mk
