@@ -222,6 +222,21 @@ if {![absent channel_width $limit top]} {
     "(partitions [llength $boxes], channels $channels[expr {[llength $problems] ? "; [join $problems {; }]" : ""}])"
 }
 
+# Outline of the top near 1.5:1, taken as 1.35 to 1.65
+set limit 1.35-1.65
+if {![absent aspect_ratio $limit top]} {
+  set die [$top_block getDieArea]
+  if {[$die dy] <= 0} {
+    report aspect_ratio FAIL - $limit "(no die area)"
+  } else {
+    set ratio [expr {double([$die dx]) / [$die dy]}]
+    set micron [expr {double([$top_block getDbUnitsPerMicron])}]
+    report aspect_ratio [expr {$ratio >= 1.35 && $ratio <= 1.65 ? "PASS" : "FAIL"}] \
+      [format %.3f $ratio] $limit [format "(%.3f um by %.3f um)" [expr {[$die dx] / $micron}] \
+      [expr {[$die dy] / $micron}]]
+  }
+}
+
 # SLVT share of the standard cells, one figure per level. The base revision aims under 25%,
 # which leaves the ECO's swaps room under the 32% cap.
 foreach level {partition top} {

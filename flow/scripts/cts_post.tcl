@@ -482,6 +482,30 @@ if {[llength [get_clocks -quiet axi_clk]]} {
     set gap [expr {$core_mean - [mean_clock_arrival axi_clk slow]}]
     set per_buffer [expr {max(5.0, ($start_gap - $gap) / $step)}]
     set count [expr {max(1, int($gap / $per_buffer / 2))}]
+    utl::info FLW 945 "axi_clk chain of $step buffers, [format %.1f $gap] ps short of the core_clk mean"
+  }
+
+  # A chain that overshot loses its last buffers, half of the excess at a time.
+  # In T8 the rounds ended 271.8 ps past the mean with 39 buffers.
+  while {$gap <= -20 && $step > 0} {
+    set count [expr {max(1, min($step, int(-$gap / $per_buffer / 2)))}]
+    for {set i 0} {$i < $count} {incr i} {
+      incr step -1
+      set buffer [$block findInst axi_clk_delay_$step]
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+    estimate_parasitics -placement
+    set gap [expr {$core_mean - [mean_clock_arrival axi_clk slow]}]
+    utl::info FLW 946 "axi_clk chain cut to $step buffers, [format %.1f $gap] ps short of the core_clk mean"
   }
   utl::info FLW 933 "axi_clk delayed by $step buffers, [format %.1f $gap] ps short of the core_clk mean"
 }

@@ -70,6 +70,11 @@ if {$top_block ne ""} {
 
   damage_names $top_block {^g_polarization\[\d+\]\.u_estimator/thr_}
 
+  # Die made square
+  $top_block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] \
+    [expr {[$die yMin] + [$die dx]}]]
+  puts "damage: die made square"
+
   # Enough SLVT gates at the top alone to pass the ceiling of logic cells and the SLVT cap
   set gate [[$top_block getDataBase] findMaster NAND2x1_ASAP7_75t_SL]
   for {set index 0} {$index < 268401} {incr index} {
