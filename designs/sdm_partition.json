@@ -68,7 +68,8 @@
       "+test=full_scale",
       "+test=config_axi",
       "+test=estimates",
-      "+test=config_midinterval"
+      "+test=config_midinterval",
+      "+test=thresholds"
     ]
   },
   "spec": "doc/plan.rst",

@@ -108,10 +108,18 @@ estimator RTL::
 
 Survivor 97 loads the gate constant on every cycle. It is read only in the
 cycle after edge 7, when it still holds the value loaded at edge 7, so no
-input can show the change. Survivor 6 is a carry of the threshold product's
-carry-save tree. It is not shown to be unobservable, and no bench run yet
-drives the product into the operands that set it; it is open until a run
-does.
+input can show the change. Survivor 6 adds 512 to polarization Y's threshold
+product, which moves the threshold only when the product lies within 512 of
+a step, and shows only if a symbol's error energy falls at the threshold.
+Random traffic rarely does both. The bench run ``thresholds`` was added for
+it: a noise sweep over eight noise levels and gate constants from 0.75 to
+15.94, then intervals whose error energies are chosen from the model, with
+one symbol exactly at the threshold in force and the next above it, at grids
+16 and 2 on both polarizations. It passes on the RTL (top 16 of 16 items,
+partition 15 of 15), fails on the mutant (``BENCH FAIL thresholds: 6
+errors``, COUNT of polarization Y off by 1 to 6), and S13M (``--only
+bench,mutants`` of the top with the run added) reports mutant 6 caught by
+it, 28 of 30 and 19 of 20, with survivors 1, 15 and 97 left.
 
 Faults found by the bench
 -------------------------

@@ -5,6 +5,7 @@ Run from the repository root: python3 tests/gen_cases.py [test ...]
 """
 
 import argparse
+import bisect
 import copy
 import random
 import re
@@ -14,7 +15,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model.arithmetic import SEEDS, mantissa_reciprocal, normalize, unpack_symbols  # noqa: E402
+from model.arithmetic import (  # noqa: E402
+    SEEDS, THRESHOLD_LIMIT, front_end_terms, gate_threshold, mantissa_reciprocal, normalize, unpack_symbols,
+)
 from model.channel import make_stream, pack_symbols  # noqa: E402
 from model.sdm_model import BUFFER_WORDS, DELAY_BEATS, SdmModel  # noqa: E402
 
@@ -415,6 +418,112 @@ def interval_with_energies(case, energies, grid=16, pilot_point=(80, 80)):
             symbols.append((levels[0] + error[0], levels[1] + error[1]))
         data.append(pack_symbols(symbols))
     return data, [1] + [0] * 7
+
+
+def error_vectors(grid):
+    """Error vectors that one symbol can carry at grid step H, by error energy. A component
+    from -H to H - 1 fits every level, and a larger one only the outer level on its side."""
+    low = min(-grid, 7 * grid - 128)
+    high = max(grid - 1, 127 - 7 * grid)
+    vectors = {}
+    for error_i in range(low, high + 1):
+        for error_q in range(low, high + 1):
+            vectors.setdefault(error_i * error_i + error_q * error_q, []).append((error_i, error_q))
+    return vectors
+
+
+def error_symbol(case, error, grid):
+    point = []
+    for component in error:
+        if -grid <= component < grid:
+            level = 2 * case.random.randrange(8) - 7
+        else:
+            level = 7 if component > 0 else -7
+        point.append(level * grid + component)
+    return tuple(point)
+
+
+def interval_of_energies(case, energies, vectors, grid, pilot_point):
+    """One aligned 8-beat interval whose 63 data symbols of polarization p carry the error
+    energies energies[p], in random order and on random levels."""
+    order = [case.random.sample(energies[p], len(energies[p])) for p in range(2)]
+    data = []
+    for beat in range(8):
+        symbols = []
+        for i in range(16):
+            polarization, lane = divmod(i, 8)
+            if beat == 0 and lane == 0:
+                symbols.append(pilot_point)
+                continue
+            energy = order[polarization].pop()
+            symbol = error_symbol(case, case.random.choice(vectors[energy]), grid)
+            assert front_end_terms(*symbol, grid)[0] == energy, (symbol, energy)
+            symbols.append(symbol)
+        data.append(pack_symbols(symbols))
+    return data, [1] + [0] * 7
+
+
+def threshold_step(count, energy, gate):
+    """Gate threshold of a window by the plan's estimator, before its limits, and how far the
+    product P = Mw rn lies below the next multiple of 2^s, where the threshold steps up."""
+    count_mantissa, count_shift = normalize(count)
+    inverse = mantissa_reciprocal(count_mantissa)
+    product_mantissa, product_shift = normalize(energy * gate)
+    shift = 35 + count_shift - product_shift
+    product = product_mantissa * inverse
+    return product >> shift, (1 << shift) - (product & ((1 << shift) - 1))
+
+
+def threshold_edges(count, energy, gate, low, high, usable):
+    """Ranges of interval totals from low to high that give the window (count, energy + total)
+    a threshold T in usable whose product lies less than 2^9 below a step, so that an error
+    in its bits 9 and up moves T to T + 1."""
+    ranges = []
+    count_mantissa, count_shift = normalize(count)
+    inverse = mantissa_reciprocal(count_mantissa)
+    product_low = (energy + low) * gate
+    product_high = (energy + high) * gate
+    for exponent in range(max(15, product_low.bit_length() - 1), product_high.bit_length()):
+        drop = exponent - 15
+        shift = 35 + count_shift - exponent
+        first = max(product_low, 1 << exponent) >> drop
+        last = min(product_high, (2 << exponent) - 1) >> drop
+        for mantissa in range(first, last + 1):
+            product = mantissa * inverse
+            if (1 << shift) - (product & ((1 << shift) - 1)) > 1 << 9 or (product >> shift) not in usable:
+                continue
+            total_low = -(-max(product_low, mantissa << drop) // gate) - energy
+            total_high = min(product_high, ((mantissa + 1) << drop) - 1) // gate - energy
+            if total_low <= total_high:
+                ranges.append((total_low, total_high))
+    return ranges
+
+
+def split_total(case, total, count, cap, energies):
+    """count error energies from the sorted list energies, each at most cap, that add up to
+    total, spread around their mean. The total must leave a tenth of count times cap spare."""
+    for _ in range(50):
+        values = []
+        rest = total
+        for left in range(count, 2, -1):
+            low = max(0, rest - int(0.9 * (left - 1) * cap))
+            high = min(cap, rest)
+            want = min(high, max(low, rest / left * case.random.uniform(0.4, 1.6)))
+            index = bisect.bisect_right(energies, want) - 1
+            if index < 0 or energies[index] < low:
+                index += 1
+            if index >= len(energies) or energies[index] > high:
+                break
+            values.append(energies[index])
+            rest -= energies[index]
+        else:
+            present = set(energies)
+            firsts = [energy for energy in energies
+                      if rest - cap <= energy <= min(cap, rest) and rest - energy in present]
+            if firsts:
+                first = case.random.choice(firsts)
+                return values + [first, rest - first]
+    raise ValueError(f"no split of {total} into {count} energies of at most {cap}")
 
 
 def place_markers(data, lengths, pilot_point):
@@ -967,6 +1076,113 @@ def configuration_midinterval():
     case.save()
 
 
+def edge_interval(case, history, threshold, mean, gate, energies, usable):
+    """Error energies of one polarization's 63 data symbols for the next interval, with its
+    passing count and total. One symbol sits at the threshold T in force and the others that
+    fail lie above it, the first at the least energy above T. The passing total is put where
+    the window that the interval closes has its threshold product just below a step, when
+    such a total is in reach."""
+    base_count = sum(count for count, _ in history[-31:])
+    base_energy = sum(energy for _, energy in history[-31:])
+    cap = max(energy for energy in energies if energy <= threshold)
+    above = [energy for energy in energies if energy > threshold]
+    at = cap if above else 0
+
+    def totals(count):
+        low = max(at, int(0.5 * count * mean))
+        high = min(at + int(0.9 * (count - 1) * cap), int(1.5 * count * mean))
+        return min(low, high), high
+
+    counts = list(range(40, 63)) if above else [63]
+    choices = []
+    for count in counts:
+        for total_low, total_high in threshold_edges(base_count + count, base_energy, gate, *totals(count), usable):
+            choices.append((count, total_low, total_high))
+    if choices:
+        count, total_low, total_high = case.random.choice(choices)
+    else:
+        count = counts[-1]
+        total_low, total_high = totals(count)
+    total = case.random.randint(total_low, total_high)
+    if choices:
+        window = (base_count + count, base_energy + total)
+        threshold_next, below_step = threshold_step(*window, gate)
+        assert below_step <= 1 << 9 and threshold_next in usable, (window, gate)
+        assert threshold_next == gate_threshold(*window, gate, 1), (window, gate)
+
+    symbols = split_total(case, total - at, count - bool(above), cap, energies)
+    if above:
+        symbols += [at, above[0]] + [case.random.choice(above) for _ in range(62 - count)]
+    return symbols, count, total, bool(choices)
+
+
+def gate_thresholds():
+    case = Case("thresholds", 12)
+    case.write(PRIOR, shaped_priors())
+
+    # Noise and gate constant stepped together at the default grid
+    steps = ((0x40, 1.5), (0x40, 4.0), (0x18, 6.0), (0xFF, 3.0), (0x80, 10.0), (0x2C, 20.0), (0x0C, 5.0),
+             (0x40, 8.0))
+    for gate, noise in steps:
+        case.write(GATE, (16 << 16) | gate)
+        case.beats(channel(case, 48, shaping=0.02, noise_rms=noise, phase_rms=0.03))
+        case.status()
+
+    # Error energies chosen interval by interval, first at the default grid step, where a symbol
+    # carries at most 512 LSB^2, then at a step of 2, where it carries up to 25,992 LSB^2. The
+    # symbols at T and just above it make a threshold one too high or too low change the gated
+    # count. Most windows get a total whose threshold product lies just below a step of T, so
+    # that a small error in the product shows two intervals later. COUNT is read after every
+    # interval.
+    # (grid step, [(gate constant, mean error energy at the start and the end, intervals)])
+    sections = (
+        (16, ((0x40, 20, 110, 16), (0x80, 12, 55, 16), (0x1B, 100, 260, 16), (0x5A, 80, 30, 16))),
+        (2, ((0x40, 300, 1500, 24), (0xFF, 150, 1500, 24), (0x1B, 1500, 14000, 24), (0x28, 8000, 2000, 24),
+             (0x8C, 400, 2500, 20), (0xFF, 1500, 6000, 10), (0x30, 3000, 800, 20))),
+    )
+    for grid, segments in sections:
+        vectors = error_vectors(grid)
+        energies = sorted(vectors)
+        usable = {energy - 1 for energy in energies if energy >= 2}
+        case.write(GRID, grid)
+        case.write(GATE, (1 << 16) | segments[0][0])
+        case.core_reset(16)
+        history = [[], []]
+        edges = [0, 0]
+        probes = [0, 0]
+        seen = [set(), set()]
+        for gate, start, end, intervals in segments:
+            case.write(GATE, (1 << 16) | gate)
+            for step in range(intervals):
+                mean = start * (end / start) ** (step / (intervals - 1))
+                index = case.model.closed_intervals
+                interval_energies = []
+                for polarization in range(2):
+                    threshold = case.model.thresholds[polarization][index % 2]
+                    symbols, count, total, edge = edge_interval(case, history[polarization], threshold, mean, gate,
+                                                                energies, usable)
+                    interval_energies.append(symbols)
+                    history[polarization].append((count, total))
+                    edges[polarization] += edge
+                    probes[polarization] += threshold + 1 in symbols
+                    seen[polarization].add(threshold)
+                case.beats(interval_of_energies(case, interval_energies, vectors, grid, (80, 80)))
+                for polarization in range(2):
+                    window = history[polarization][-32:]
+                    assert case.model.window_count[polarization] == sum(count for count, _ in window)
+                    assert case.model.window_energy[polarization] == sum(energy for _, energy in window)
+                case.idle(ESTIMATE_WAIT)
+                case.read(COUNT)
+        for polarization in range(2):
+            thresholds = sorted(seen[polarization] - {THRESHOLD_LIMIT})
+            print(f"thresholds: grid {grid}, polarization {polarization}: {edges[polarization]} windows at a step "
+                  f"of T, {probes[polarization]} intervals with a symbol at T + 1, T from {thresholds[0]} to "
+                  f"{thresholds[-1]}")
+            assert edges[polarization] >= 10, edges
+    case.status()
+    case.save()
+
+
 TESTS = {
     "workload": workload,
     "core_reset": core_reset,
@@ -979,6 +1195,7 @@ TESTS = {
     "config_axi": configuration,
     "estimates": estimates,
     "config_midinterval": configuration_midinterval,
+    "thresholds": gate_thresholds,
 }
 
 
