@@ -306,10 +306,28 @@ records below the table give cause and fix where a run changed the design.
      -
      - none (DRC, LVS, routing)
      - SIGNOFF PASS: 27 passed; IR 0.602% / 0.640%; clock slew 51.8 ps at TT
+   * - P9
+     - partition, P8's RTL and flow, outline of 657 rows (``e30492e``)
+     - GDS
+     - -12.7 (flow, after global route repair)
+     -
+     - +20.0 (flow)
+     - none
+     - none after seven passes
+     - 7,489 um2 (53%)
+   * - S13
+     - partition, P9's GDS
+     - sign-off, whole run (``--record``)
+     - +3.8 (func, SS)
+     -
+     - +9.5 (FF)
+     -
+     - none (DRC, LVS, routing)
+     - SIGNOFF PASS: 28 passed; die 14,679 um2; IR 0.673%; clock slew 48.1 ps at TT
 
 Records: ``sizing.rst`` (Y0 and the arithmetic that followed),
 ``placement.rst`` (P0, P1, T1), ``function.rst`` (S2 to S5),
-``partition_route.rst`` (P3, S6, S7, P4, S8, P5, P6, S10, S10b, X1, P7, P8, S12), ``clock_tree.rst`` (E1, F1, T4 and the tree
+``partition_route.rst`` (P3, S6, S7, P4, S8, P5, P6, S10, S10b, X1, P7, P8, S12, P9, S13), ``clock_tree.rst`` (E1, F1, T4 and the tree
 trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11), ``checks.rst`` (the own checks). L1 is ``make loop-latency``, whose monitor
 follows each interval from its last beat at the pins to the load of its
 threshold in all four partitions.

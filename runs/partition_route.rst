@@ -461,3 +461,66 @@ placement steps there were written again with the present flow before it was
 stopped, and the top's netlist synthesis was started and stopped. P6's
 routed files in ``base`` (``6_final``, its views and GDS), which S10b and
 S11 read, were not touched; ``base`` is to be rebuilt from P8's flow.
+
+P9: the partition at 53%
+------------------------
+
+P9 is ``make partition-abstract`` at ``e30492e`` (10 threads): P8's flow on
+the outline that the plan derives from P8's routed area, 657 rows instead of
+702 at the same width (81.756 um by 179.55 um). Synthesis is P8's, the same
+netlist to the byte.
+
+Placed, the loop stages of the partition have -1.5 ps or more before repair
+(edge 3 the least; ``make loop-slack`` on ``3_place.odb``). The flow's repair
+after the tree and at global routing ended at -15.8 and -12.7 ps on the same
+``sym_valid`` paths into ``g_back_config[0].prior_setting`` that bind in P8.
+The router needed seven passes (12,386 -> 1,764 -> 994 -> 39 -> 4 -> 4 -> 0,
+63 minutes at 10 threads beside the top's runs)::
+
+    Design area 7489 um^2 53% utilization.
+
+The partition's abstract now blocks the die's whole width, since
+``write_abstract_lef`` leaves the core's 1.08 um margins open and the
+partition's router may use them.
+
+S13: the whole sign-off run on P9
+---------------------------------
+
+S13 is ``signoff run signoff/sdm_partition.toml --record`` into
+``build/signoff/sdm_partition``, where the top's ``levels`` check looks, on
+P9's GDS in ``base`` (configuration at ``e30492e``, 22 minutes)::
+
+    SIGNOFF PASS sdm_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P8 (S12)
+     - P9 (S13)
+   * - Die
+     - 15,673 um²
+     - 14,679 um² (goal 14,700)
+   * - Utilization
+     - 49.6%
+     - 53.0%
+   * - Setup at SS
+     - +13.1 ps
+     - +3.8 ps
+   * - Hold, worst corner
+     - +7.5 ps
+     - +9.5 ps (FF)
+   * - Clock slew at TT, port skew at SS
+     - 51.8 ps, 14.2 ps
+     - 48.1 ps, 22.9 ps
+   * - Static drop
+     - 0.602% / 0.640%
+     - 0.673% (limit 0.75%)
+   * - Power over the workload
+     - 35.7 mW
+     - 35.8 mW
+
+The smaller core costs setup margin on the ``sym_valid`` fan-out, whose
+input budget is 60% of the period, and the drop rises with the current
+density, both within their limits. The partition is signed off as P9, and
+the top reads its views and GDS from ``base``.

@@ -18,15 +18,15 @@ kearney_sdm,wire_length_um,356554
 sdm_partition,bench_steady_from_ns,224.576
 sdm_partition,bench_steady_to_ns,973.472
 sdm_partition,bench_symbols_per_cycle,16
-sdm_partition,cell_area_um2,6859.03
-sdm_partition,core_area_um2,15086.6
-sdm_partition,die_area_um2,15672.6
+sdm_partition,cell_area_um2,6863.36
+sdm_partition,core_area_um2,14119.5
+sdm_partition,die_area_um2,14679.3
 sdm_partition,excepted_endpoints,0
 sdm_partition,exceptions,1
-sdm_partition,hold_slack_ns,0.007472
+sdm_partition,hold_slack_ns,0.009549
 sdm_partition,period_ns,0.9275
-sdm_partition,power_mw,35.7477
-sdm_partition,setup_slack_ns,0.013103
+sdm_partition,power_mw,35.7607
+sdm_partition,setup_slack_ns,0.003762
 sdm_partition,synth_cells,48525
 sdm_partition,timed_endpoints,22356
-sdm_partition,wire_length_um,198080
+sdm_partition,wire_length_um,198707
