@@ -11,7 +11,7 @@ register view `doc/interface.rst`.
 
 <img src="runs/partition_routed.png" alt="Routed sdm_partition" height="320">
 
-The picture is the routed partition of run P8 (signed off in S12), its cells before fill: lane
+The picture is the routed partition of run P9 (signed off in S13), its cells before fill: lane
 front ends (green) along the south edge under the symbol pins, lane back ends
 (blue) above them, the record bank (orange) beside the two delay-buffer SRAMs
 on the east edge, and clock, hold and repair buffers in red.
@@ -101,7 +101,7 @@ OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys with
 
 The test command, which CI runs, is
 
-    make ci
+    make -j8 --output-sync=target ci NUM_CORES=3 CI_SIGNOFF_CORES=3
 
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the four-state reset check, the estimator loop latency, the
@@ -109,7 +109,11 @@ partition through global placement with its constraint, macro, supply,
 floorplan and target checks, the loop-stage slack, the scan shift simulation,
 and `signoff run --early` on both levels. Each of our own checks also runs on
 a damaged input and must fail there. CI took 54 minutes on commit `586bb1e`
-from a fresh clone.
+from a fresh clone, one job at a time. It now runs the levels and the function
+checks side by side at pinned thread counts, synthesizes the partition once in
+its own variant and builds the top's netlist beside the partition's placement;
+from the pieces timed on this machine (`18fed6b`) that is about 19 to 20
+minutes on eight cores, not yet measured whole.
 
 | Target | What it builds |
 |---|---|
@@ -125,6 +129,9 @@ from a fresh clone.
 | `make clock-report` | clock insertion delay and skew of each level |
 | `make cases` | the bench vectors from the reference model |
 | `make ci` | the CI checks above |
+| `make signoff` | every level rebuilt to GDS, both whole sign-off runs and the own checks, with one summary in `build/signoff/summary.txt` |
+| `make views REVISION=base` | hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
+| `make eco-partition`, `eco-top` | one timing ECO round of the ECO revision on a routed level, with its touched-cell list |
 
 | Folder | Contents |
 |---|---|
@@ -134,5 +141,6 @@ from a fresh clone.
 | `tb/`, `tests/` | self-checking bench, vectors, reset X-check |
 | `flow/` | constraints by mode and level, flow settings and Tcl hooks |
 | `signoff/` | sign-off configurations, locked limits, open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
+| `eco/` | ECO round script and the touched-cell lists it writes |
 | `runs/` | run table, run records, layout pictures |
