@@ -2,10 +2,13 @@ include = ["signoff/kearney_sdm.limits.toml", "signoff/kearney_sdm.sources.toml"
 design = "designs/kearney_sdm.json"
 related_clocks = [["core_clk", "axi_clk"]]
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/kearney_sdm/results/asap7/kearney_sdm/base/1_2_yosys.v"
-odb = "build/kearney_sdm/results/asap7/kearney_sdm/base/6_final.odb"
-gds = "build/kearney_sdm/results/asap7/kearney_sdm/base/6_final.gds"
+synth = "build/kearney_sdm/results/asap7/kearney_sdm/$variant/1_2_yosys.v"
+odb = "build/kearney_sdm/results/asap7/kearney_sdm/$variant/6_final.odb"
+gds = "build/kearney_sdm/results/asap7/kearney_sdm/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
