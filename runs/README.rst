@@ -324,10 +324,37 @@ records below the table give cause and fix where a run changed the design.
      -
      - none (DRC, LVS, routing)
      - SIGNOFF PASS: 28 passed; die 14,679 um2; IR 0.673%; clock slew 48.1 ps at TT
+   * - T8
+     - top, T7's RTL, new floorplan (``dd48820``) on P9's post-tree views
+     - placement, tree (stopped in global route)
+     - loop edges 7 and 9 at -40.5 and -58.1 (placed)
+     -
+     -
+     -
+     -
+     -
+   * - T8L
+     - top, rebalanced loop RTL on T8's floorplan
+     - placement
+     - loop edges 7 to 12 met, edge 6 -20.5 (placed)
+     -
+     -
+     -
+     -
+     -
+   * - T9
+     - top, RTL ``73c5323``, T8's floorplan, P9's views
+     - global route
+     - -6.47 (flow, after global route repair)
+     - -6.47
+     - met (flow)
+     - none
+     -
+     -
 
 Records: ``sizing.rst`` (Y0 and the arithmetic that followed),
 ``placement.rst`` (P0, P1, T1), ``function.rst`` (S2 to S5),
 ``partition_route.rst`` (P3, S6, S7, P4, S8, P5, P6, S10, S10b, X1, P7, P8, S12, P9, S13), ``clock_tree.rst`` (E1, F1, T4 and the tree
-trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11), ``checks.rst`` (the own checks). L1 is ``make loop-latency``, whose monitor
+trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11, T8, T8L, T9), ``checks.rst`` (the own checks). L1 is ``make loop-latency``, whose monitor
 follows each interval from its last beat at the pins to the load of its
 threshold in all four partitions.

@@ -371,3 +371,80 @@ S11's verdict line::
 The run took 62 minutes, 57 of them in the DRC of 180 windows. ``levels`` is
 listed in ``signoff/pending`` with its cause; it clears once the partition's
 own whole run judges the GDS that the top reads.
+
+T8: the new floorplan, placed
+-----------------------------
+
+T8 is the top on the plan's new floorplan (``dd48820``): a 5.94 um strip,
+a 54.27 um band and a die of 355.212 um by 241.92 um, the scan pins up the
+band's west edge, placement density 0.50, the repairs at global routing
+back on, a tie cell for each constant partition pin, the M8 and M9 mesh every
+10.8 um and M6 straps over the record SRAMs. It ran on views of P9 written
+after P9's tree (the abstract blocked on M1 to M6 as the routed one is), 5
+threads, with T7's RTL.
+
+The band holds both polarizations over their own partitions (X over 0 and
+1, Y over 2 and 3), with no unit in the strip but the pilot taps. Placed,
+the loop stages at the top (``make loop-slack``, SS, before repair)::
+
+    LOOP_STAGE 6 -25.3 g_polarization[0].u_estimator/window_energy[21]
+    LOOP_STAGE 7 -40.5 g_polarization[1].u_estimator/gate_product[31]
+    LOOP_STAGE 9 -58.1 g_polarization[0].u_estimator/u_reciprocal/reciprocal[8]
+    LOOP_STAGE 12 455.3 u_partition_1/thr_valid
+
+Edges 7 and 9 gained 28.5 and 13.5 ps on T6 from the roomier band but still
+missed, which is the reason for the RTL change that rebalances the loop
+(``73c5323``). On T8's floorplan the new RTL placed (T8L, same flow, its own
+variant) at +11.7 ps on edge 7 and +41.7 ps on edge 9, with every edge from 7
+to 12 met. T8's tree then showed the ``axi_clk`` delay chain ending 271.8 ps
+past the ``core_clk`` mean with 39 buffers; the chain is now cut back when
+it overshoots. T8 was stopped in its global route when its netlist was
+synthesized again from the new RTL; it judged nothing further.
+
+T9: the top on P9 with the rebalanced loop
+------------------------------------------
+
+T9 is the top from the netlist of ``73c5323`` on T8's floorplan, placed on
+P9's post-tree views (the placement equals T8L's), then its tree and global
+route on P9's final views (flow variant ``t9``, 6 threads; the ORFS steps run
+one by one, since the new views would otherwise restart synthesis).
+
+Tree (at SS, by estimate): mean register arrival 656.9 ps (T7 709.8), the
+column and strip roots within 11.2 ps of it, partition feeds 5.7 to 31.4 ps
+from their targets, the ``axi_clk`` chain 25 buffers and 3.5 ps short of the
+mean. Repair after the tree left setup at -0.1 ps on 154 endpoints and fixed
+hold with 4,160 buffers.
+
+Global route: 28 constant partition pins got their own tie cells, and the
+route ended with no overflow after six extra passes (15.62% of the tracks),
+so the flow's repairs at global routing ran::
+
+    Total          4384954        684941           15.62%             0 /  0 /  0
+    final |       0 |     507 |      121 |      3 |    75 |    +0.0% |   -5.791 |    -6349.3 |       -5.8 |     28 | u_pilot_unit/u_unit_gate/u_cell/ENA
+    worst slack max -6.47
+
+The one miss left is the pilot unit's clock-gate enable. The loop stages
+after the repair (``make loop-slack`` on ``5_1_grt.odb``, placement
+parasitics)::
+
+    LOOP_STAGE 6 94.7    LOOP_STAGE 7 107.2   LOOP_STAGE 8 136.0   LOOP_STAGE 9 93.9
+    LOOP_STAGE 10 78.9   LOOP_STAGE 11 88.0   LOOP_STAGE 12 142.9 (u_partition_3/thr_energy[1])
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T7
+     - T9
+   * - Band height, die
+     - 40.3 um, 87,370 um²
+     - 54.27 um, 85,933 um²
+   * - Global route overflow
+     - 2 edges, repairs skipped
+     - none, repairs run
+   * - Setup after global route (flow)
+     - -168.0 ps
+     - -6.47 ps, one endpoint
+   * - Worst loop edge after repair
+     - edge 9, -71.6 ps (placed, T6)
+     - edge 10, +78.9 ps
