@@ -7,18 +7,19 @@ the reviewers showed with a concrete case, the change made to the plan, and
 the test or run that covers it.
 
 Every bench run and model test named below passes on the present RTL (runs
-S4 and S5 in ``runs/function.rst``). For DR-10 the bench measures the loop at
-12 cycles for all 215 intervals of the ``workload`` and ``gaps`` runs (run L1),
-and the partition's loop stages have 10.2 ps or more of placed slack at SS (run
-P6, edge 4 the least). On the placed top (run T6, before the tree and its
-repair) edges 7 and 9, the two multiplies, miss by 69.0 ps and 71.6 ps (T3:
-59.2 and 48.8 ps) and the others are met, so DR-10 is not closed yet; on
-the routed top (run S11) the path from ``closed_gate`` into the estimator's
-``gate_product`` misses by 118.0 ps at SS. For
-DR-11 the routed partition stands at 49.4% (run P6), and the plan's outline
-is recomputed from run P4's routed area at 53%. For DR-12 ``make
-check-targets`` on the routed top (run T7) finds the reserved M7 share at
-33.46% and none of its 4,399 M7 shapes in a corridor.
+S4 and S5 in ``runs/function.rst``, and S13F for the top after the loop's
+rebalance). For DR-10 the bench measures the loop at 12 cycles for all 215
+intervals of the ``workload`` and ``gaps`` runs (run L1, and again on the
+rebalanced RTL), and the partition's loop stages have -1.5 ps or more of
+placed slack at SS before repair (run P9, edge 3 the least). On the top, the
+first allocation missed at edges 7 and 9 by 69.0 and 71.6 ps placed (T6) and
+still by 40.5 and 58.1 ps on the new floorplan (T8), so the stages were
+rebalanced at 12 cycles (FR-3). On T9 every top edge from 6 to 12 has
++78.9 ps or more after the tree and the repair at global routing. For DR-11
+the partition is rebuilt from P8's routed area on 657 rows and stands at
+53.0% routed (run P9, S13). For DR-12 ``make check-targets`` on the routed
+top (run T7) finds the reserved M7 share at 33.46% and none of its 4,399 M7
+shapes in a corridor.
 
 First review
 ------------
