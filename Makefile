@@ -96,13 +96,18 @@ partition-abstract: partition-final
 	$(MAKE) --no-print-directory partition-views VIEW_ODB=$(PARTITION_RESULTS)/6_final.odb \
 	  VIEW_SPEF=$(PARTITION_RESULTS)/6_final.spef VIEW_DIR=$(PARTITION_RESULTS)
 
-# Early views from the partition after its clock tree, which let the top start before the
-# partition is routed. Their LEF lacks the routed layers' obstructions, so the top is routed only on
-# the routed partition's views.
-partition-early-views: partition-cts
-	mkdir -p build/sdm_partition/early
+# Early views from the partition after its clock tree, on which the top is placed while
+# the partition is routed. Their abstract blocks M1 to M6 over the core, as the routed
+# partition's does; the top's tree, repair and routing take the routed partition's views.
+# They too are written once and never asked for again, so that the top's placement does
+# not restart when the partition's later stages run.
+EARLY_VIEWS = build/sdm_partition/early
+.PHONY: partition-early-views
+partition-early-views: $(EARLY_VIEWS)/sdm_partition_slow.lib
+$(EARLY_VIEWS)/sdm_partition_slow.lib:
+	$(MAKE) --no-print-directory partition-cts
 	$(MAKE) --no-print-directory partition-views VIEW_ODB=$(PARTITION_RESULTS)/4_cts.odb \
-	  VIEW_SPEF= VIEW_DIR=build/sdm_partition/early
+	  VIEW_SPEF= VIEW_DIR=$(EARLY_VIEWS)
 
 .PHONY: partition-views
 partition-views:
@@ -135,39 +140,57 @@ top-stale:
 	$(call stale,$(TOP_RESULTS)/2_1_floorplan.odb,flow/kearney_sdm/outline.mk flow/kearney_sdm/func.sdc flow/scripts/pins_top.tcl flow/scripts/scan_swap.tcl flow/scripts/corridors_top.tcl flow/scripts/floorplan_post_top.tcl flow/scripts/macros_top.tcl flow/scripts/macro_tracks.tcl flow/scripts/pdn_top.tcl)
 	$(call stale,$(TOP_RESULTS)/3_3_place_gp.odb,flow/scripts/scan_stitch.tcl flow/scripts/global_place_post.tcl)
 	$(call stale,$(TOP_RESULTS)/4_1_cts.odb,flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/cts_post_top.tcl flow/scripts/clock_leaf_split.tcl flow/scripts/wire_rc.tcl)
+	$(call stale,$(TOP_RESULTS)/5_1_grt.odb,flow/scripts/global_route_pre_top.tcl)
 
 # Top stages
 # The top's netlist takes the partition as a black box from a view of its ports, written
 # from the partition's floorplan, so that it is synthesized once whatever the partition's
-# later views. The early run places the top on the placed partition's views, before the
-# partition is routed; the base run takes the routed partition's views.
+# later views. The top is synthesized, floorplanned and placed on the partition's early
+# views (after its tree), beside the partition's routing; from the tree on it takes the
+# routed partition's views and GDS. The stages from the tree on run as the flow's own
+# steps (do-), each redone when the stage before it is newer or its hooks changed: the
+# flow's stage targets would see the routed views newer than the synthesis and start again.
 TOP_NETLIST = build/kearney_sdm/results/asap7/kearney_sdm/netlist/1_2_yosys.v
 TOP_VIEWS ?= $(PARTITION_RESULTS)
+TOP_EARLY = $(TOP_FLOW) SYNTH_NETLIST_FILES=$(TOP_NETLIST) PARTITION_VIEWS=$(EARLY_VIEWS)
 TOP_BASE = $(TOP_FLOW) SYNTH_NETLIST_FILES=$(TOP_NETLIST) PARTITION_VIEWS=$(TOP_VIEWS)
-TOP_EARLY = $(TOP_FLOW) FLOW_VARIANT=early SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
-  PARTITION_VIEWS=build/sdm_partition/early
 
-.PHONY: partition-port-view top-netlist top-synth top-floorplan top-place top-cts top-route top-final
+# Runs the flow's steps $(2) when $(1) is missing or older than $(3)
+define top_step
+	@if [ ! -e $(1) ] || [ $(3) -nt $(1) ]; then \
+	  echo "top: $(notdir $(1)) from $(notdir $(3))"; $(TOP_BASE) $(2) || exit 1; \
+	else echo "top: $(notdir $(1)) is up to date"; fi
+endef
+
+.PHONY: partition-port-view top-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-final
+# The port view is written beside the one in use and replaces it only where its content
+# changed, so that the top's netlist is synthesized again only when the ports change.
+PORT_VIEW = build/sdm_partition/ports
 partition-port-view: partition-floorplan
-	mkdir -p build/sdm_partition/ports
+	mkdir -p $(PORT_VIEW) $(PORT_VIEW).new
 	VIEW_ODB=$(PARTITION_RESULTS)/2_1_floorplan.odb VIEW_SPEF= VIEW_CORNER=slow \
-	  VIEW_DIR=build/sdm_partition/ports LIB_FILES="$(call corner_libs,SS)" \
-	  $(OPENROAD) flow/scripts/partition_view.tcl > build/sdm_partition/ports/view_slow.log
+	  VIEW_DIR=$(PORT_VIEW).new LIB_FILES="$(call corner_libs,SS)" FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) flow/scripts/partition_view.tcl > $(PORT_VIEW).new/view_slow.log
+	for file in sdm_partition_slow.lib sdm_partition.lef; do \
+	  cmp -s $(PORT_VIEW).new/$$file $(PORT_VIEW)/$$file || cp $(PORT_VIEW).new/$$file $(PORT_VIEW)/$$file; \
+	done
 top-netlist: partition-port-view
 	$(call snapshot,designs/kearney_sdm.json,build/kearney_sdm/rtl)
-	$(TOP_SYNTH) FLOW_VARIANT=netlist PARTITION_VIEWS=build/sdm_partition/ports $(TOP_NETLIST)
-top-synth: top-netlist $(TOP_VIEWS)/sdm_partition_slow.lib
-	$(TOP_BASE) synth
+	$(TOP_SYNTH) FLOW_VARIANT=netlist PARTITION_VIEWS=$(PORT_VIEW) $(TOP_NETLIST)
+top-synth: top-netlist $(EARLY_VIEWS)/sdm_partition_slow.lib
+	$(TOP_EARLY) synth
 top-floorplan: top-synth top-stale
-	$(TOP_BASE) floorplan
+	$(TOP_EARLY) floorplan
 top-place: top-synth top-stale
-	$(TOP_BASE) place
-top-cts: top-synth top-stale
-	$(TOP_BASE) cts
-top-route: top-synth top-stale
-	$(TOP_BASE) route
-top-final: top-synth top-stale
-	$(TOP_BASE) finish
+	$(TOP_EARLY) place
+top-cts: top-place $(TOP_VIEWS)/sdm_partition_slow.lib
+	$(call top_step,$(TOP_RESULTS)/4_1_cts.odb,do-cts,$(TOP_RESULTS)/3_place.odb)
+top-grt: top-cts
+	$(call top_step,$(TOP_RESULTS)/5_1_grt.odb,do-5_1_grt,$(TOP_RESULTS)/4_cts.odb)
+top-route: top-grt
+	$(call top_step,$(TOP_RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_RESULTS)/5_1_grt.odb)
+top-final: top-route
+	$(call top_step,$(TOP_RESULTS)/6_final.gds,do-finish do-gds,$(TOP_RESULTS)/5_route.odb)
 top-timing: top-place
 	CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_SDC=flow/kearney_sdm/func.sdc \
 	  LIB_FILES="$(SLOW_LIBS) $(PARTITION_RESULTS)/sdm_partition_slow.lib" \
@@ -190,15 +213,6 @@ pictures:
 	  klayout -zz -r flow/scripts/layout_picture.py -rd boxes=build/pictures/$$level.txt \
 	    -rd png=runs/$${level}_routed.png || exit 1; \
 	done
-
-# Early top placement on the placed partition's views
-EARLY_RESULTS = build/kearney_sdm/results/asap7/kearney_sdm/early
-.PHONY: top-early
-top-early: top-netlist partition-early-views
-	$(TOP_EARLY) place
-	CHECK_ODB=$(EARLY_RESULTS)/3_place.odb CHECK_SDC=flow/kearney_sdm/func.sdc \
-	  LIB_FILES="$(SLOW_LIBS) build/sdm_partition/early/sdm_partition_slow.lib" \
-	  $(OPENROAD) flow/scripts/report_timing.tcl > build/kearney_sdm/early_timing.txt
 
 # Floorplan and scan targets
 FLOORPLAN_ODB = build/sdm_partition/placed.odb

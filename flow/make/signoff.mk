@@ -11,7 +11,9 @@ SIGNOFF_FLAGS ?=
 # and their output folders, its result folders and its RTL checks. The ECO revision adds
 # the same rows for its own targets (eco-partition, eco-top, signoff/*_eco.toml) and joins
 # SIGNOFF_REVISIONS.
+SIGNOFF_PARTITION_EARLY_base = partition-early-views
 SIGNOFF_PARTITION_BUILD_base = partition-abstract
+SIGNOFF_TOP_PLACE_base = top-place
 SIGNOFF_TOP_BUILD_base = top-final
 SIGNOFF_PARTITION_CONFIG_base = signoff/sdm_partition.toml
 SIGNOFF_TOP_CONFIG_base = signoff/kearney_sdm.toml
@@ -61,7 +63,7 @@ define signoff_step
 	cat $$verdict
 endef
 
-SIGNOFF_STEP_NAMES = partition-build partition-run top-build top-run flat-timing scan-partition \
+SIGNOFF_STEP_NAMES = partition-early partition-build partition-run top-place top-build top-run flat-timing scan-partition \
   scan-top targets clock-report reset-xcheck loop-latency
 
 .PHONY: signoff signoff-summary signoff-revision $(addprefix signoff-,$(SIGNOFF_STEP_NAMES))
@@ -101,14 +103,21 @@ signoff-revision:
 	@$(MAKE) --no-print-directory $(addprefix signoff-,$(SIGNOFF_STEP_NAMES)) REVISION=$(REVISION)
 
 # Levels
-# The top's build reads the partition's views and GDS as they are, so the partition's run
-# judges the GDS that goes into the top.
-signoff-partition-build:
-	$(call signoff_step,partition-build,,$(SIGNOFF_MAKE) $(call revision,PARTITION_BUILD),$(SIGNOFF_BUILD_LINES))
+# The partition is built to its tree and early views first; the top then synthesizes and
+# places on those views while the partition is routed. The top's tree, repair and route
+# wait for the routed partition, and read its views and GDS as they are, so the
+# partition's run judges the GDS that goes into the top. No two steps run the flow on the
+# same level at once.
+signoff-partition-early:
+	$(call signoff_step,partition-early,,$(SIGNOFF_MAKE) $(call revision,PARTITION_EARLY),$(SIGNOFF_BUILD_LINES))
+signoff-partition-build: signoff-partition-early
+	$(call signoff_step,partition-build,partition-early,$(SIGNOFF_MAKE) $(call revision,PARTITION_BUILD),$(SIGNOFF_BUILD_LINES))
 signoff-partition-run: signoff-partition-build
 	$(call signoff_step,partition-run,partition-build,$(SIGNOFF) run $(call revision,PARTITION_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS),$(SIGNOFF_RUN_LINES),^SIGNOFF PASS)
-signoff-top-build: signoff-partition-build
-	$(call signoff_step,top-build,partition-build,$(SIGNOFF_MAKE) $(call revision,TOP_BUILD),$(SIGNOFF_BUILD_LINES))
+signoff-top-place: signoff-partition-early
+	$(call signoff_step,top-place,partition-early,$(SIGNOFF_MAKE) $(call revision,TOP_PLACE),$(SIGNOFF_BUILD_LINES))
+signoff-top-build: signoff-top-place signoff-partition-build
+	$(call signoff_step,top-build,top-place partition-build,$(SIGNOFF_MAKE) $(call revision,TOP_BUILD),$(SIGNOFF_BUILD_LINES))
 signoff-top-run: signoff-top-build signoff-partition-run
 	$(call signoff_step,top-run,top-build,$(SIGNOFF) run $(call revision,TOP_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS),$(SIGNOFF_RUN_LINES),^SIGNOFF PASS)
 

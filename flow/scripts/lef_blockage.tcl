@@ -18,3 +18,33 @@ proc widen_blockages {lef} {
   puts -nonewline $file "[string range $text 0 [expr {$start - 1}]]$blockages"
   close $file
 }
+
+# An abstract written before routing blocks only the layers that hold shapes so far. The
+# one that the top places on must block what the routed partition's will: every routing
+# layer of the partition over the core, from its lowest to its highest.
+proc block_layers {lef layers} {
+  set block [ord::get_db_block]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  set rect [format "%g %g %g %g" [expr {[$core xMin] / $micron}] [expr {[$core yMin] / $micron}] \
+    [expr {[$core xMax] / $micron}] [expr {[$core yMax] / $micron}]]
+  set file [open $lef]
+  set text [read $file]
+  close $file
+  set obs "  OBS\n"
+  foreach layer $layers {
+    append obs "    LAYER $layer ;\n      RECT $rect ;\n"
+  }
+  append obs "  END\n"
+  set tail [string first "END [$block getName]" $text]
+  if {$tail < 0} {
+    error "no end of macro [$block getName] in $lef"
+  }
+  set start [string first "  OBS" $text]
+  if {$start < 0 || $start > $tail} {
+    set start $tail
+  }
+  set file [open $lef w]
+  puts -nonewline $file "[string range $text 0 [expr {$start - 1}]]$obs[string range $text $tail end]"
+  close $file
+}

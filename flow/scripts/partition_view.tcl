@@ -31,6 +31,9 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $lef
 
   source flow/scripts/lef_blockage.tcl
+  if {$::env(VIEW_SPEF) eq ""} {
+    block_layers $lef {M1 M2 M3 M4 M5 M6}
+  }
   widen_blockages $lef
 }
 report_clock_latency -include_internal_latency

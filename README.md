@@ -118,10 +118,9 @@ minutes on eight cores, not yet measured whole.
 | Target | What it builds |
 |---|---|
 | `make partition-place`, `partition-final` | partition through placement, or to GDS |
-| `make partition-abstract` | partition LEF and Liberty from the routed partition, one corner a session |
+| `make partition-early-views`, `partition-abstract` | partition LEF and Liberty after its tree, or from the routed partition, one corner a session |
 | `make top-netlist` | the top's netlist, against a view of the partition's ports |
-| `make top-early` | top placement on the partition's post-tree views |
-| `make top-place`, `top-final` | top through placement, or to GDS, on the routed partition's views |
+| `make top-place`, `top-grt`, `top-final` | top placed on the partition's post-tree views, then its tree, global route and route to GDS on the routed partition's views |
 | `make check-floorplan`, `check-targets` | floorplan, scan and specification targets of the placed or routed levels |
 | `make loop-latency`, `loop-slack` | estimator loop in cycles, and the placed slack of each loop stage |
 | `make scan-shift-partition`, `scan-shift-top` | scan shift simulation through every chain |
