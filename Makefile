@@ -76,7 +76,6 @@ partition-global-place: partition-synth
 	$(PARTITION_FLOW) 3_3_place_gp
 partition-place: partition-synth
 	$(PARTITION_FLOW) place
-	cp $(PARTITION_RESULTS)/3_place.odb build/sdm_partition/placed.odb
 partition-cts: partition-synth
 	$(PARTITION_FLOW) cts
 partition-route: partition-synth
@@ -215,7 +214,7 @@ pictures:
 	done
 
 # Floorplan and scan targets
-FLOORPLAN_ODB = build/sdm_partition/placed.odb
+FLOORPLAN_ODB = $(PARTITION_RESULTS)/3_place.odb
 
 .PHONY: check-floorplan check-floorplan-bad check-floorplan-top
 check-floorplan:
@@ -259,7 +258,7 @@ check-targets-bad:
 	echo "check-targets-bad: every item judged failed as it must"
 
 # Estimator loop: setup slack of each stage at SS, the partition's stages and the top's
-LOOP_PARTITION_ODB = build/sdm_partition/placed.odb
+LOOP_PARTITION_ODB = $(PARTITION_RESULTS)/3_place.odb
 LOOP_TOP_ODB = $(TOP_RESULTS)/3_place.odb
 LOOP_PARTITION = LOOP_ODB=$(LOOP_PARTITION_ODB) LOOP_SDC=flow/sdm_partition/func.sdc \
   LIB_FILES="$(SLOW_LIBS)" FLOW_HOME=$(FLOW_HOME)
@@ -285,7 +284,7 @@ loop-slack-bad:
 
 # Scan shift simulation through every chain, on netlists written from the placed
 # databases without supply pins. The top's check is flat, with the partition's netlist.
-SCAN_PARTITION_ODB ?= build/sdm_partition/placed.odb
+SCAN_PARTITION_ODB ?= $(PARTITION_RESULTS)/3_place.odb
 SCAN_TOP_ODB ?= $(TOP_RESULTS)/3_place.odb
 SCAN_PARTITION_NETLIST ?= build/scan_shift/sdm_partition.v
 SCAN_TOP_NETLIST ?= build/scan_shift/kearney_sdm.v
@@ -456,7 +455,7 @@ ci-top: ci-top-netlist
 # Early sign-off
 .PHONY: early-partition early-top
 early-partition: partition-place
-	$(SIGNOFF) run signoff/sdm_partition.toml --early build/sdm_partition/placed.odb \
+	$(SIGNOFF) run signoff/sdm_partition.toml --early $(PARTITION_RESULTS)/3_place.odb \
 	  --out build/signoff_early_partition
 early-top: top-netlist
 	$(SIGNOFF) run signoff/kearney_sdm.toml --early $(TOP_RESULTS)/1_2_yosys.v \
