@@ -146,19 +146,22 @@ top-stale:
 # from the partition's floorplan, so that it is synthesized once whatever the partition's
 # later views. The top is synthesized, floorplanned and placed on the partition's early
 # views (after its tree), beside the partition's routing; from the tree on it takes the
-# routed partition's views and GDS. The stages from the tree on run as the flow's own
-# steps (do-), each redone when the stage before it is newer or its hooks changed: the
-# flow's stage targets would see the routed views newer than the synthesis and start again.
+# routed partition's views and GDS.
+# Every top stage runs as the flow's own steps (do-), redone when the stage before it is
+# newer or its hooks changed. The flow's stage targets would start again from synthesis
+# each time: with a netlist given, synthesis writes no intermediate file for make to find,
+# and copies the constraints afresh.
 TOP_NETLIST = build/kearney_sdm/results/asap7/kearney_sdm/netlist/1_2_yosys.v
 TOP_VIEWS ?= $(PARTITION_RESULTS)
 TOP_EARLY = $(TOP_FLOW) SYNTH_NETLIST_FILES=$(TOP_NETLIST) PARTITION_VIEWS=$(EARLY_VIEWS)
 TOP_BASE = $(TOP_FLOW) SYNTH_NETLIST_FILES=$(TOP_NETLIST) PARTITION_VIEWS=$(TOP_VIEWS)
 
-# Runs the flow's steps $(2) when $(1) is missing or older than $(3)
+# Runs $(2) when a file of $(1) is missing or older than $(3)
 define top_step
-	@if [ ! -e $(1) ] || [ $(3) -nt $(1) ]; then \
-	  echo "top: $(notdir $(1)) from $(notdir $(3))"; $(TOP_BASE) $(2) || exit 1; \
-	else echo "top: $(notdir $(1)) is up to date"; fi
+	@redo=; for file in $(1); do [ -e $$file ] && [ ! $(3) -nt $$file ] || redo=1; done; \
+	if [ -n "$$redo" ]; then \
+	  echo "top: $(notdir $(1)) from $(notdir $(3))"; $(2) || exit 1; \
+	else echo "top: $(notdir $(1)) up to date"; fi
 endef
 
 .PHONY: partition-port-view top-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-final
@@ -177,19 +180,19 @@ top-netlist: partition-port-view
 	$(call snapshot,designs/kearney_sdm.json,build/kearney_sdm/rtl)
 	$(TOP_SYNTH) FLOW_VARIANT=netlist PARTITION_VIEWS=$(PORT_VIEW) $(TOP_NETLIST)
 top-synth: top-netlist $(EARLY_VIEWS)/sdm_partition_slow.lib
-	$(TOP_EARLY) synth
+	$(call top_step,$(TOP_RESULTS)/1_synth.odb,$(TOP_EARLY) synth,$(TOP_NETLIST))
 top-floorplan: top-synth top-stale
-	$(TOP_EARLY) floorplan
-top-place: top-synth top-stale
-	$(TOP_EARLY) place
+	$(call top_step,$(TOP_RESULTS)/2_1_floorplan.odb $(TOP_RESULTS)/2_floorplan.odb,$(TOP_EARLY) do-floorplan,$(TOP_RESULTS)/1_synth.odb)
+top-place: top-floorplan
+	$(call top_step,$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/3_place.odb,$(TOP_EARLY) do-place,$(TOP_RESULTS)/2_floorplan.odb)
 top-cts: top-place $(TOP_VIEWS)/sdm_partition_slow.lib
-	$(call top_step,$(TOP_RESULTS)/4_1_cts.odb,do-cts,$(TOP_RESULTS)/3_place.odb)
+	$(call top_step,$(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_cts.odb,$(TOP_BASE) do-cts,$(TOP_RESULTS)/3_place.odb)
 top-grt: top-cts
-	$(call top_step,$(TOP_RESULTS)/5_1_grt.odb,do-5_1_grt,$(TOP_RESULTS)/4_cts.odb)
+	$(call top_step,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_BASE) do-5_1_grt,$(TOP_RESULTS)/4_cts.odb)
 top-route: top-grt
-	$(call top_step,$(TOP_RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_RESULTS)/5_1_grt.odb)
+	$(call top_step,$(TOP_RESULTS)/5_route.odb,$(TOP_BASE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_RESULTS)/5_1_grt.odb)
 top-final: top-route
-	$(call top_step,$(TOP_RESULTS)/6_final.gds,do-finish do-gds,$(TOP_RESULTS)/5_route.odb)
+	$(call top_step,$(TOP_RESULTS)/6_final.gds,$(TOP_BASE) do-finish do-gds,$(TOP_RESULTS)/5_route.odb)
 top-timing: top-place
 	CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_SDC=flow/kearney_sdm/func.sdc \
 	  LIB_FILES="$(SLOW_LIBS) $(PARTITION_RESULTS)/sdm_partition_slow.lib" \
