@@ -351,10 +351,28 @@ records below the table give cause and fix where a run changed the design.
      - none
      -
      -
+   * - P10
+     - partition, P9's RTL and flow (``b599549``), rebuilt on a new machine
+     - GDS and views
+     - +8.6 (flow, final report)
+     -
+     -
+     - none
+     - none after seven passes, as P9
+     - 7,489 um2 (53%)
+   * - S15
+     - partition, P10's GDS
+     - sign-off, whole run (``--record``)
+     - +3.8 (func, SS)
+     -
+     - +9.5 (FF)
+     -
+     - none (DRC, LVS, routing)
+     - SIGNOFF PASS: 28 passed; figures equal to S13's
 
 Records: ``sizing.rst`` (Y0 and the arithmetic that followed),
 ``placement.rst`` (P0, P1, T1), ``function.rst`` (S2 to S5),
-``partition_route.rst`` (P3, S6, S7, P4, S8, P5, P6, S10, S10b, X1, P7, P8, S12, P9, S13), ``clock_tree.rst`` (E1, F1, T4 and the tree
+``partition_route.rst`` (P3, S6, S7, P4, S8, P5, P6, S10, S10b, X1, P7, P8, S12, P9, S13, P10, S15), ``clock_tree.rst`` (E1, F1, T4 and the tree
 trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11, T8, T8L, T9), ``checks.rst`` (the own checks). L1 is ``make loop-latency``, whose monitor
 follows each interval from its last beat at the pins to the load of its
 threshold in all four partitions.

@@ -524,3 +524,23 @@ The smaller core costs setup margin on the ``sym_valid`` fan-out, whose
 input budget is 60% of the period, and the drop rises with the current
 density, both within their limits. The partition is signed off as P9, and
 the top reads its views and GDS from ``base``.
+
+P10 and S15: the partition rebuilt on a new machine
+---------------------------------------------------
+
+The build folder did not survive a change of machine, so the partition was
+built again from the committed flow at ``b599549``, as ``make signoff``
+builds it: ``make partition-early-views`` and ``make partition-abstract``
+at 10 threads. P10 is P9's flow and RTL, and it gave P9's layout. Synthesis
+has the same 48,525 cells, and the router went through the same seven
+passes with the same fault counts (12,386 -> 1,764 -> 994 -> 39 -> 4 -> 4
+-> 0), in 29 minutes. Synthesis to GDS and views took 65 minutes.
+
+S15 is ``signoff run signoff/sdm_partition.toml --record -j 4`` on P10's GDS
+(20 minutes)::
+
+    SIGNOFF PASS sdm_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal S13's: setup +3.762 ps at SS, hold +9.549 ps, die
+14,679 um², 35.761 mW over the workload. The top reads P10's views and GDS
+from here on.
