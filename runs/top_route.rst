@@ -448,3 +448,50 @@ parasitics)::
    * - Worst loop edge after repair
      - edge 9, -71.6 ps (placed, T6)
      - edge 10, +78.9 ps
+
+T10: the top rebuilt on P10, stopped after its tree
+---------------------------------------------------
+
+T10 is the top built from the committed flow on P10, as ``make signoff``
+builds it: placed on P10's post-tree views beside P10's route (5 threads),
+then its tree and global route on P10's routed views (11 threads). Its
+netlist and floorplan are T9's, but the placement is not: the early views are
+now written by the flow (M1 to M6 blocked over the core, ``b599549``) where
+T9's were patched by hand, and the global placement came out different. The
+placed loop stages (``make loop-slack``, SS, before repair) are close to
+T8L's::
+
+    LOOP_STAGE 6 -18.3   LOOP_STAGE 7 19.7   LOOP_STAGE 8 121.9   LOOP_STAGE 9 41.4
+    LOOP_STAGE 10 44.9   LOOP_STAGE 11 59.9  LOOP_STAGE 12 92.9
+
+After the tree, the repair left setup at -143.7 ps and stopped hold repair
+after 274 buffers with 2,350 endpoints inside the margin (T9: -0.1 ps, 4,160
+buffers)::
+
+    final |       0 |    1564 |       75 |     11 |    70 |    +0.0% | -143.730 |    -7105.1 |    -2613.6 |    641 | u_pilot_unit/u_unit_gate/u_cell/ENA
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 274 hold buffers.
+
+The worst path is the enable of the pilot unit's clock gate. It starts at
+``band_pilot``, which the placer left in the strip at (71.1, 5.4) um beside
+its driver, runs up to the framing in the band at (123, 191) um, and back
+down to the gate in the west column at (10.4, 112.6) um, 634 ps in all. The
+gate's clock pin comes at 337.5 ps, since the gated tree below it spans the
+column and the strip (212 registers from 547.7 to 657.3 ps, mean 617.0 ps,
+against 657.6 ps for all ``core_clk`` registers, rising arrival without
+derating)::
+
+     710.4   band_pilot$_DFF_P_/CLK
+     837.9   place15263/Y (BUFx10_ASAP7_75t_SL)     at (52.8, 5.7)
+     932.6   wire15459/Y (BUFx16f_ASAP7_75t_SL)     at (11.8, 98.8)
+    1068.0   place15262/Y (BUFx12f_ASAP7_75t_SL)    at (57.6, 239.5)
+    1183.1   _1543_/Y (AND3x4_ASAP7_75t_SL)         in the band
+    1344.3   u_pilot_unit/u_unit_gate/u_cell/ENA    required 1199.4, slack -144.9
+
+The band stage exists to carry the strip's inputs up to the band in a cycle of
+its own, and the placer is free to leave it at either end. The top's hook
+after global placement (``global_place_post_top.tcl``) now moves every
+``band_*`` register to the centroid of its loads before the scan chains are
+ordered and the cells legalized. T10 was stopped in its global route, whose
+repair sat at -147.4 ps on the same enable, and the top was placed again as
+T11.

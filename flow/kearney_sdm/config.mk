@@ -52,7 +52,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement and scan
-export POST_GLOBAL_PLACE_TCL = flow/scripts/global_place_post.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/global_place_post_top.tcl
 export SCAN_CHAINS = core_clk {16 17} axi_clk {18}
 export SCAN_SYNCHRONIZED_PORTS = core_rst_n axi_rst_n
 # The band holds the top's cells at about 40% of its area; a lower target spreads them
