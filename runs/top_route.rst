@@ -495,3 +495,66 @@ after global placement (``global_place_post_top.tcl``) now moves every
 ordered and the cells legalized. T10 was stopped in its global route, whose
 repair sat at -147.4 ps on the same enable, and the top was placed again as
 T11.
+
+T11 and T12: the band stage at its loads
+----------------------------------------
+
+T11 placed the top again with the first version of the hook, which moved 94
+``band_*`` registers to the centroid of their loads. ``band_pilot`` did not
+move: timing-driven placement had already put buffers on its output beside
+it, and those were its only loads. T11 was stopped in its tree. In T12 the
+hook first removes the placement buffers on the band registers' outputs,
+then moves each register with its inverters to the cells that they feed
+(``87b5f84``). ``band_pilot`` now stands at (121.7, 190.6) um beside the
+framing, and the clock-gate enable that bound T10 has +282.8 ps placed.
+
+T12's placed loop stages are T10's within 4 ps (edge 6 at -17.0 ps, edges 7
+to 12 from +20.1 to +120.1 ps). After the tree::
+
+    final |       0 |    1408 |      232 |      2 |   163 |    +0.0% |  -33.612 |    -6523.0 |     -585.0 |     32 | u_pilot_unit/metrics_y\[14\]$_DFFE_PP_/D
+    [INFO RSZ-0032] Inserted 4552 hold buffers.
+
+Global route ended with no overflow (14.95% of the tracks), and the repairs
+at global routing left setup at -19.4 ps on 52 endpoints, all in
+``u_pilot_unit/metrics_y``, with hold met within its 15 ps margin::
+
+    Total          4511612        674400           14.95%             0 /  0 /  0
+    final |       0 |    1046 |      181 |      4 |   128 |    +0.0% |  -19.417 |    -6463.1 |     -293.8 |     52 | u_pilot_unit/metrics_y\[11\]$_DFFE_PP_/D
+
+The loop stages after that repair (``make loop-slack`` on ``5_1_grt.odb``,
+propagated clocks, placement parasitics) are all met, edge 6 the least::
+
+    LOOP_STAGE 6 32.0    LOOP_STAGE 7 57.5    LOOP_STAGE 8 87.2    LOOP_STAGE 9 68.6
+    LOOP_STAGE 10 68.2   LOOP_STAGE 11 64.4   LOOP_STAGE 12 76.1 (u_partition_1/thr_energy[1])
+
+The ``metrics_y`` miss is of the same kind as T10's. The pilot unit's
+datapath lies in the west column, but the placer pulled its output registers
+and their last gates into the band beside the closed-interval registers that
+they feed, so the last stage of the pilot metric crosses 130 um of the die
+(from (11.8, 93.2) to (31.3, 232.5) and on to (144.3, 189.5) um). The
+register-to-register hop into the band has a whole cycle and would carry
+that wire instead. This is not yet fixed; T12 was routed as it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T9
+     - T10
+     - T12
+   * - Setup after the tree (flow)
+     - -0.1 ps
+     - -143.7 ps (pilot clock-gate enable)
+     - -33.6 ps (``u_pilot_unit/metrics_y``)
+   * - Hold buffers after the tree
+     - 4,160
+     - 274 (repair stopped)
+     - 4,552
+   * - Global route
+     - no overflow, 15.62%
+     - stopped in repair
+     - no overflow, 14.95%
+   * - Setup after global route (flow)
+     - -6.47 ps, one endpoint
+     -
+     - -19.4 ps, 52 endpoints
