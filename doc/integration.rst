@@ -18,9 +18,9 @@ Outline and pins
 
 The outlines are those of the plan's floorplan section, derived from the
 routed partition of run P8 and the routed top of run T7, and they keep
-within the specification's die areas (14,700 um² and 86,000 um²). Run T7
-itself was built on the earlier outline (partition 81.756 um by 191.7 um,
-die 355.212 um by 245.97 um), so views made from it carry that size.
+within the specification's die areas (14,700 um² and 86,000 um²). The
+partition of run P10 (signed off in S15) and the top of run T12 are built on
+them.
 
 .. list-table::
    :header-rows: 1

@@ -8,11 +8,12 @@
 #   ECO_CAP_PERCENT, ECO_BUDGET (optional, tighter), ECO_SETUP_MARGIN, ECO_HOLD_MARGIN (ps)
 #   ECO_PARASITICS (extracted or global_route)
 #   ECO_WIRE_DELAY (ps): a failing path's net whose wire takes longer moves to the upper layers
+#   ECO_MOVE_SLEW (ps): a failing path's gate with a slower output edge gets its loads moved next to it
 #   ECO_TOP_LAYER, ECO_ROUTE_ITERATIONS, ECO_DRY (stops before routing and writes nothing)
 
 foreach variable {ECO_IN ECO_FROZEN ECO_SPEF_SLOW ECO_SPEF_FAST ECO_SDC SLOW_LIBS FAST_LIBS FLOW_HOME
     ECO_ROUND ECO_OUT_DIR ECO_LIST ECO_TOTAL ECO_CAP_PERCENT ECO_SETUP_MARGIN ECO_HOLD_MARGIN
-    ECO_PARASITICS ECO_WIRE_DELAY ECO_TOP_LAYER ECO_ROUTE_ITERATIONS} {
+    ECO_PARASITICS ECO_WIRE_DELAY ECO_MOVE_SLEW ECO_TOP_LAYER ECO_ROUTE_ITERATIONS} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     puts "ECO ERROR $variable is not set"
     exit 2
@@ -199,6 +200,8 @@ summary repair $block
 # below M4, is routed again on M4 and up. This touches no cell. The global router has no
 # layer range for a single net, but it keeps a non-leaf clock net on the clock layers, so
 # these nets are marked as clock nets while it routes them, and as signals again after.
+# Timing here keeps their extracted parasitics from the start: estimating one net again
+# (est::estimate_parasitic_net) crashed in EST, so their gain shows only at sign-off.
 proc low_share {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -274,12 +277,9 @@ if {[dict size $raised]} {
   global_route
   dict for {name entry} $raised {
     [lindex $entry 1] setSigType SIGNAL
-    if {[catch {est::estimate_parasitic_net [lindex $entry 2]} message]} {
-      puts "ECO parasitics of $name not estimated again: $message"
-    }
+    report_wire_length -net [lindex $entry 2] -global_route -verbose
   }
   puts "ECO nets raised to M4 and up: [dict size $raised]"
-  summary raised $block
 }
 
 # Setup: repair in steps, counting touched cells after each, until the margin is met or
@@ -320,6 +320,67 @@ if {[worst min fast] < $::env(ECO_HOLD_MARGIN) || [worst min slow] < $::env(ECO_
 
 global_route -start_incremental
 
+# Loads of slow drivers on the failing paths
+# A gate whose output edge on a failing path is slower than ECO_MOVE_SLEW (on P10 the
+# AOI21x1 of the sym_valid decode, at 80 ps) spends its time charging wire. Each of its
+# loads on those paths that sits 5 um or more away moves next to it, if the load's other
+# inputs have 50 ps to spare. The moves come after the incremental global route opens, so
+# that it routes their nets again; timing here keeps the start's parasitics on them.
+set move_distance 5.0
+set side_slack 50.0
+set dbu [$block getDbUnitsPerMicron]
+
+# Candidates first: a cell moved while the paths are read frees them (a crash in PathExpanded)
+set candidates {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_SETUP_MARGIN)] {
+  set driver ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq "" || [get_property $pin direction] eq "output"} {
+      set driver [expr {$cell eq "" ? "" : $pin}]
+      continue
+    }
+    if {$driver ne "" && [get_property $driver slew_max] >= $::env(ECO_MOVE_SLEW)} {
+      lappend candidates [list $driver $pin [get_property $driver slew_max]]
+    }
+    set driver ""
+  }
+}
+
+set moved [dict create]
+foreach candidate $candidates {
+  lassign $candidate driver pin slew
+  set cell [get_cells -of_objects $pin]
+  set source [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set load [sta::sta_to_db_inst $cell]
+  if {[dict exists $moved [$load getName]] || [$load isDoNotTouch] || [[$load getMaster] isSequential]
+      || ![is_standard [$load getMaster]]} {
+    continue
+  }
+  lassign [$source getLocation] source_x source_y
+  lassign [$load getLocation] load_x load_y
+  set distance [expr {double(abs($source_x - $load_x) + abs($source_y - $load_y)) / $dbu}]
+  if {$distance < $move_distance} {
+    continue
+  }
+  set spare 1
+  foreach other [get_pins -of_objects $cell -filter "direction == input"] {
+    if {$other ne $pin && [get_property $other slack_max] < $side_slack} {
+      set spare 0
+    }
+  }
+  if {!$spare} {
+    continue
+  }
+  $load setLocation $source_x $source_y
+  dict set moved [$load getName] 1
+  puts [format "ECO moved %s (%s) next to %s (%s): %.1f um, its edge %.1f ps" [$load getName] \
+    [[$load getMaster] getName] [$source getName] [[$source getMaster] getName] $distance $slew]
+}
+puts "ECO cells moved to slow drivers: [dict size $moved]"
+
 # Legal places for new and changed cells only
 set locked {}
 foreach inst [$block getInsts] {
@@ -340,6 +401,9 @@ set final [census $block]
 set rows [changes $start $final]
 set total [llength [changes $frozen $final]]
 summary after $block
+if {[dict size $raised] || [dict size $moved]} {
+  puts "ECO the after line keeps the start's extracted parasitics on raised nets and moved cells' nets"
+}
 puts "ECO round $::env(ECO_ROUND): [llength $rows] cells touched, $total of $frozen_count since the frozen level (cap $cap)"
 
 # Touched cells of this round, and the running total of the level
@@ -446,6 +510,10 @@ for {set attempt 1} {1} {incr attempt} {
     exit 1
   }
   puts "ECO wires removed from [join $stuck {, }]; routing again"
+}
+
+dict for {name entry} $raised {
+  puts [format "ECO raised net %s routed %.0f%% below M4" $name [expr {100 * [low_share [lindex $entry 1]]}]]
 }
 
 # Fill in the three thresholds that the flow uses, and supplies
