@@ -1,4 +1,4 @@
-# One timing ECO round on a routed level: sizing, Vt swaps and buffering within the cell
+# One timing ECO round on a routed level: sizing, Vt swaps, buffering and moves within the cell
 # cap, then routing of the touched nets only
 # Environment (set by flow/make/eco.mk):
 #   ECO_IN, ECO_FROZEN           routed database of this round's start, and of the frozen level
