@@ -15,8 +15,8 @@ placed slack at SS before repair (run P9, edge 3 the least). On the top, the
 first allocation missed at edges 7 and 9 by 69.0 and 71.6 ps placed (T6) and
 still by 40.5 and 58.1 ps on the new floorplan (T8), so the stages were
 rebalanced at 12 cycles (FR-3). On T9 every top edge from 6 to 12 has
-+78.9 ps or more after the tree and the repair at global routing, with ideal
-clocks, and on T12 +32.0 ps or more with the tree's propagated clocks. For
++78.9 ps or more after the tree and the repair at global routing, and on
+T12, timed with the tree's propagated clocks, +32.0 ps or more. For
 DR-11 the partition is rebuilt from P8's routed area on 657 rows and stands
 at 53.0% routed (run P9, S13, and its rebuild P10, S15). For DR-12 ``make check-targets`` on the routed
 top (run T7) finds the reserved M7 share at 33.46% and none of its 4,399 M7
