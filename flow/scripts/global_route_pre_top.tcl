@@ -43,7 +43,9 @@ foreach tie $ties {
     } else {
       set y [expr {[$edge_box yMin] - 2 * $row_height}]
     }
-    set name "[$partition getName]_[[$iterm getMTerm] getName]_tie"
+    # A bracket in a flat name does not survive the parasitics: in T12 sign-off found no
+    # parasitics for these nets and its drop analysis stopped on them
+    set name [string map {[ _ ] {}} "[$partition getName]_[[$iterm getMTerm] getName]_tie"]
     set own [odb::dbInst_create $block [$tie getMaster] $name]
     set own_net [odb::dbNet_create $block "${name}_net"]
     $own_net setSigType SIGNAL
