@@ -369,10 +369,19 @@ records below the table give cause and fix where a run changed the design.
      -
      - none (DRC, LVS, routing)
      - SIGNOFF PASS: 28 passed; figures equal to S13's
+   * - R1
+     - partition, ECO revision at 888.9 ps, round 1 on P10's routed database
+     - ECO round, routing repair, GDS; sign-off whole (``sdm_partition_eco.toml``, ``--record``)
+     - +3.1 (func, SS; P10 at 888.9 ps: -10.5 on 42 endpoints)
+     -
+     - +9.1 (FF)
+     -
+     - none (DRC, LVS, routing)
+     - SIGNOFF PASS: 29 passed; 13 cells touched of a cap of 2,173; IR 0.703%; 37.1 mW
 
 Records: ``sizing.rst`` (Y0 and the arithmetic that followed),
 ``placement.rst`` (P0, P1, T1), ``function.rst`` (S2 to S5),
 ``partition_route.rst`` (P3, S6, S7, P4, S8, P5, P6, S10, S10b, X1, P7, P8, S12, P9, S13, P10, S15), ``clock_tree.rst`` (E1, F1, T4 and the tree
-trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11, T8, T8L, T9), ``checks.rst`` (the own checks). L1 is ``make loop-latency``, whose monitor
+trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11, T8, T8L, T9), ``checks.rst`` (the own checks), ``eco_trial.rst`` and ``eco_partition.rst`` (the ECO revision's trial and round R1). L1 is ``make loop-latency``, whose monitor
 follows each interval from its last beat at the pins to the load of its
 threshold in all four partitions.

@@ -30,3 +30,19 @@ sdm_partition,setup_slack_ns,0.003762
 sdm_partition,synth_cells,48525
 sdm_partition,timed_endpoints,22356
 sdm_partition,wire_length_um,198707
+sdm_partition_eco,bench_steady_from_ns,224.576
+sdm_partition_eco,bench_steady_to_ns,973.472
+sdm_partition_eco,bench_symbols_per_cycle,16
+sdm_partition_eco,cell_area_um2,6863.9
+sdm_partition_eco,core_area_um2,14119.5
+sdm_partition_eco,die_area_um2,14679.3
+sdm_partition_eco,eco_touched_pct,0.0312862
+sdm_partition_eco,excepted_endpoints,0
+sdm_partition_eco,exceptions,1
+sdm_partition_eco,hold_slack_ns,0.009136
+sdm_partition_eco,period_ns,0.8889
+sdm_partition_eco,power_mw,37.0877
+sdm_partition_eco,setup_slack_ns,0.003052
+sdm_partition_eco,synth_cells,48525
+sdm_partition_eco,timed_endpoints,22356
+sdm_partition_eco,wire_length_um,198737

@@ -37,6 +37,11 @@ figure = "eco_touched_pct"
 value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max = 4
 
+# The bench clocks the design's base period unless told otherwise, and power wants the
+# workload at the period signed off. The bench takes the first period_ns it is given.
+[power]
+workload = "test=workload +period_ns=0.8889"
+
 [[macro]]
 name = "sdm_partition"
 lef = "build/sdm_partition/results/asap7/sdm_partition/$partition/sdm_partition.lef"
