@@ -186,6 +186,8 @@ top-floorplan: top-synth top-stale
 top-place: top-floorplan
 	$(call top_step,$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/3_place.odb,$(TOP_EARLY) do-place,$(TOP_RESULTS)/2_floorplan.odb)
 top-cts: top-place $(TOP_VIEWS)/sdm_partition_slow.lib
+	@cmp -s $(EARLY_VIEWS)/sdm_partition.lef $(TOP_VIEWS)/sdm_partition.lef || { \
+	  echo "top: the routed partition's abstract differs from the one the top was placed on"; exit 1; }
 	$(call top_step,$(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_cts.odb,$(TOP_BASE) do-cts,$(TOP_RESULTS)/3_place.odb)
 top-grt: top-cts
 	$(call top_step,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_BASE) do-5_1_grt,$(TOP_RESULTS)/4_cts.odb)

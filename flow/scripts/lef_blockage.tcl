@@ -20,20 +20,22 @@ proc widen_blockages {lef} {
 }
 
 # An abstract written before routing blocks only the layers that hold shapes so far. The
-# one that the top places on must block what the routed partition's will: every routing
-# layer of the partition over the core, from its lowest to its highest.
+# one that the top places on must be the routed partition's: its layers blocked over the
+# whole die, margins too, since the partition's own wires to its pins run in the margins.
+# In T12 the top was routed on an early abstract blocked over the core only, and its
+# pin-access wires in the margin shorted to the partition's at 17 places.
 proc block_layers {lef layers} {
   set block [ord::get_db_block]
   set micron [expr {double([$block getDbUnitsPerMicron])}]
-  set core [$block getCoreArea]
-  set rect [format "%g %g %g %g" [expr {[$core xMin] / $micron}] [expr {[$core yMin] / $micron}] \
-    [expr {[$core xMax] / $micron}] [expr {[$core yMax] / $micron}]]
+  set die [$block getDieArea]
+  set rect [format "%g %g %g %g" [expr {[$die xMin] / $micron}] [expr {[$die yMin] / $micron}] \
+    [expr {[$die xMax] / $micron}] [expr {[$die yMax] / $micron}]]
   set file [open $lef]
   set text [read $file]
   close $file
   set obs "  OBS\n"
   foreach layer $layers {
-    append obs "    LAYER $layer ;\n      RECT $rect ;\n"
+    append obs "    LAYER $layer ;\n     RECT  $rect ;\n"
   }
   append obs "  END\n"
   set tail [string first "END [$block getName]" $text]

@@ -32,7 +32,7 @@ if {$corner eq "slow"} {
 
   source flow/scripts/lef_blockage.tcl
   if {$::env(VIEW_SPEF) eq ""} {
-    block_layers $lef {M1 M2 M3 M4 M5 M6}
+    block_layers $lef {LVTN LVTP RVTN RVTP SLVTN SLVTP M1 M2 M3 M4 M5 M6}
   }
   widen_blockages $lef
 }
