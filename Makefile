@@ -25,8 +25,9 @@ PARTITION_REPORTS = build/sdm_partition/reports/asap7/sdm_partition/base
 TOP_SETTINGS = DESIGN_CONFIG=flow/kearney_sdm/config.mk WORK_HOME=build/kearney_sdm
 TOP_FLOW = $(ORFS) $(TOP_SETTINGS)
 TOP_SYNTH = $(ORFS_SYNTH) $(TOP_SETTINGS)
-TOP_RESULTS = build/kearney_sdm/results/asap7/kearney_sdm/base
-TOP_REPORTS = build/kearney_sdm/reports/asap7/kearney_sdm/base
+TOP_VARIANT ?= base
+TOP_RESULTS = build/kearney_sdm/results/asap7/kearney_sdm/$(TOP_VARIANT)
+TOP_REPORTS = build/kearney_sdm/reports/asap7/kearney_sdm/$(TOP_VARIANT)
 
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
@@ -153,12 +154,15 @@ top-stale:
 # and copies the constraints afresh.
 TOP_NETLIST = build/kearney_sdm/results/asap7/kearney_sdm/netlist/1_2_yosys.v
 TOP_VIEWS ?= $(PARTITION_RESULTS)
-TOP_EARLY = $(TOP_FLOW) SYNTH_NETLIST_FILES=$(TOP_NETLIST) PARTITION_VIEWS=$(EARLY_VIEWS)
-TOP_BASE = $(TOP_FLOW) SYNTH_NETLIST_FILES=$(TOP_NETLIST) PARTITION_VIEWS=$(TOP_VIEWS)
+TOP_EARLY = $(TOP_FLOW) FLOW_VARIANT=$(TOP_VARIANT) SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
+  PARTITION_VIEWS=$(EARLY_VIEWS)
+TOP_BASE = $(TOP_FLOW) FLOW_VARIANT=$(TOP_VARIANT) SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
+  PARTITION_VIEWS=$(TOP_VIEWS)
 
-# Runs $(2) when a file of $(1) is missing or older than $(3)
+# Runs $(2) when a file of $(1) is missing or older than a file of $(3)
 define top_step
-	@redo=; for file in $(1); do [ -e $$file ] && [ ! $(3) -nt $$file ] || redo=1; done; \
+	@redo=; for file in $(1); do for source in $(3); do \
+	  [ -e $$file ] && [ ! $$source -nt $$file ] || redo=1; done; done; \
 	if [ -n "$$redo" ]; then \
 	  echo "top: $(notdir $(1)) from $(notdir $(3))"; $(2) || exit 1; \
 	else echo "top: $(notdir $(1)) up to date"; fi
@@ -180,7 +184,7 @@ top-netlist: partition-port-view
 	$(call snapshot,designs/kearney_sdm.json,build/kearney_sdm/rtl)
 	$(TOP_SYNTH) FLOW_VARIANT=netlist PARTITION_VIEWS=$(PORT_VIEW) $(TOP_NETLIST)
 top-synth: top-netlist $(EARLY_VIEWS)/sdm_partition_slow.lib
-	$(call top_step,$(TOP_RESULTS)/1_synth.odb,$(TOP_EARLY) synth,$(TOP_NETLIST))
+	$(call top_step,$(TOP_RESULTS)/1_synth.odb,$(TOP_EARLY) synth,$(TOP_NETLIST) $(EARLY_VIEWS)/sdm_partition.lef)
 top-floorplan: top-synth top-stale
 	$(call top_step,$(TOP_RESULTS)/2_1_floorplan.odb $(TOP_RESULTS)/2_floorplan.odb,$(TOP_EARLY) do-floorplan,$(TOP_RESULTS)/1_synth.odb)
 top-place: top-floorplan
