@@ -558,3 +558,90 @@ that wire instead. This is not yet fixed; T12 was routed as it stands.
      - -6.47 ps, one endpoint
      -
      - -19.4 ps, 52 endpoints
+
+T12 routed
+----------
+
+The router cleared T12 in five passes (15,329 -> 1,645 -> 710 -> 16 -> 0,
+37 minutes at 11 threads, 22.1 GB at its peak), and fill, the final report
+and the GDS took 8 minutes more. The flow's final report reads setup
++17.0 ps at SS. ``make check-targets`` on P10 and T12 passes every item:
+utilization 53.0%, channels 4.02 um, aspect 1.468, SLVT 2.1% and 2.8%,
+240,010 logic cells against 268,400, and the M7 corridors at 33.46% with
+none of the top's 4,866 M7 shapes inside. ``make clock-report`` at SS::
+
+    CLOCK core_clk registers 4754 insertion min 482.1 mean 608.4 max 648.9 skew 166.8 ps
+    CLOCK axi_clk registers 201 insertion min 653.1 mean 668.2 max 689.0 skew 35.9 ps
+    BLOCK u_partition_0 core_clk pin arrival 394.3 ps   (u_partition_1 360.3, _2 377.5, _3 381.9)
+
+The partition's own insertion is 252.6 to 291.8 ps (P10), so its flops
+arrive some 20 to 80 ps after the top's mean; sign-off's port-register
+window (46 ps) is met.
+
+S16Q and S16: sign-off on T12
+-----------------------------
+
+S16Q is ``signoff run signoff/kearney_sdm.toml --only
+levels,placement,grid,size,slack,electrical,clocks,corners,parasitics,routing,lvs,ir,goals``
+on T12 (10 minutes); the pending rows were then set from it and S16, the
+whole run with ``--record``, started. Their lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on T12
+   * - levels, routing, clocks
+     - pass (their rows in ``signoff/pending`` are gone)
+   * - size, placement, grid, design, structure, equiv, bench (16 of 16),
+       crossings, corners, coverage, gatesim (24 of 24), exceptions,
+       constrained, sdc, rtl (7 of 7), mutants
+     - pass
+   * - slack
+     - setup met at every corner, +17.0 ps at SS; hold -14.5 ps at SS on 8
+       endpoints and -3.6 ps at TT on 2, ``u_pilot_unit/held_y[11]`` to
+       ``input_lane_y[2]/SI``; shift hold -17.8 ps at SS on 13 endpoints,
+       ``scan_en`` to ``u_axi_regs`` SE pins
+   * - electrical
+     - slew over 320 ps on 23 pins at SS, ``g_polarization[1].u_broadcast/_2315_/Y``
+       the worst at 417.7 ps, and on 7 at FF (322.4 ps)
+   * - parasitics
+     - 24 of 77,294 loaded nets have no or partial parasitics at every
+       corner: the nets of the tie cells of constant partition pins
+   * - power, ir
+     - did not run: ``the parasitics do not fit the layout (instance
+       u_partition_2_rec_data\[58\]_tie:L not found)``
+   * - lvs
+     - 17 shorts, such as ``net17548`` to ``partition_llr_data[22]`` and
+       ``[23]``
+   * - macros
+     - ``lef/sdm_partition: 12 differences from the LEF that the layout
+       was made with: the obstructions on M1 ... M5 and 7 more``
+
+Three causes stand behind the failures. The tie cells that the hook before
+global routing gives each constant partition pin were named after the pin,
+brackets and all (``u_partition_2_rec_data[58]_tie``), and such a flat name
+does not survive the parasitics. S16N, a diagnostic run of ``--only
+parasitics,ir`` on a copy of T12's database with those 24 cells and nets
+renamed (variant ``t12n``), passes parasitics at every corner and measures
+the drop::
+
+    drop/VDD pass 1.6807 % (at most 1.75), 11.8 mV at g_polarization[1].u_record_memory/u_macro (270.348, 201.552)
+    drop/VSS fail 4.1457 % (at most 1.75), 29 mV at g_polarization[0].u_record_memory/u_macro (98.836, 201.552)
+
+The hook now names them without brackets (``4ac53ce``). The VSS drop at the
+record SRAM of polarization 0 is a new open item of the top's grid.
+
+Second, the top was placed, and so routed, on the partition's early abstract,
+which the flow wrote with M1 to M6 blocked over the core only. The routed
+partition's abstract blocks twelve layers (the implant layers and M1 to M6)
+over the whole die, margins too. P10's own wires to its pins run in the
+1.08 um margin above its core (2,106 wire points on M2 to M5), and T12's
+pin-access wires run there too (``net17548`` on M4 and M5 at y = 186.44 to
+186.54 um), where LVS finds the shorts that the top's router could not see.
+The early abstract is now written equal to the routed one, byte for byte
+(checked on P10's ``4_cts.odb``), and the top's tree step stops if the two
+differ (``0be7b62``); on T12's folders that guard fails, as it must.
+
+Third, the slew and hold misses are the repairs' leftovers after detailed
+routing; no repair runs on the routed top yet.
