@@ -18,9 +18,8 @@ rebalanced at 12 cycles (FR-3). On T9 every top edge from 6 to 12 has
 +78.9 ps or more after the tree and the repair at global routing, and on
 T12, timed with the tree's propagated clocks, +32.0 ps or more. For
 DR-11 the partition is rebuilt from P8's routed area on 657 rows and stands
-at 53.0% routed (run P9, S13, and its rebuild P10, S15). For DR-12 ``make check-targets`` on the routed
-top (run T7) finds the reserved M7 share at 33.46% and none of its 4,399 M7
-shapes in a corridor.
+at 53.0% routed (run P9, S13, and its rebuild P10, S15). For DR-12
+``make check-targets`` on the routed top (run T12) finds the at 33.46% and none of its 4,866 M7 shapes in a corridor.
 
 First review
 ------------
@@ -219,9 +218,10 @@ per 100 um of repeated wire at SS.
        about 700 to 800 ps at SS, against 730 ps in the base revision and
        694 ps in the ECO one, and the loop has no spare cycle (DR-10).
      - high
-     - Open. The estimator's loop stages are being rebalanced in the RTL
-       toward the edges with slack (10 to 12), at 12 cycles, with T6's
-       placed report as the reason.
+     - The estimator's loop stages were rebalanced in the RTL toward the
+       edges with slack (10 to 12), at 12 cycles (``73c5323``), with T8's
+       placed report as the reason. On T12 every top edge has +32.0 ps or
+       more after the repairs at global routing.
      - ``make loop-slack`` on the placed and routed top, and
        ``make loop-latency``.
    * - FR-4
