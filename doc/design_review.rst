@@ -19,7 +19,8 @@ rebalanced at 12 cycles (FR-3). On T9 every top edge from 6 to 12 has
 T12, timed with the tree's propagated clocks, +32.0 ps or more. For
 DR-11 the partition is rebuilt from P8's routed area on 657 rows and stands
 at 53.0% routed (run P9, S13, and its rebuild P10, S15). For DR-12
-``make check-targets`` on the routed top (run T12) finds the at 33.46% and none of its 4,866 M7 shapes in a corridor.
+``make check-targets`` on the routed top (run T12) finds the reserved M7
+share at 33.46% and none of its 4,866 M7 shapes in a corridor.
 
 First review
 ------------
