@@ -378,10 +378,55 @@ records below the table give cause and fix where a run changed the design.
      -
      - none (DRC, LVS, routing)
      - SIGNOFF PASS: 29 passed; 13 cells touched of a cap of 2,173; IR 0.703%; 37.1 mW
+   * - T10
+     - top, RTL ``73c5323``, T8's floorplan, P10's views (``b599549``)
+     - tree (stopped in global route)
+     - -143.7 (flow, after the tree; pilot clock-gate enable)
+     -
+     - 274 buffers, repair stopped
+     -
+     -
+     -
+   * - T11
+     - top, as T10 with the first band-stage hook
+     - tree (stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - T12
+     - top, band-stage hook (``87b5f84``)
+     - GDS
+     - -19.4 after the repairs at global routing; +17.0 final (flow)
+     -
+     - met (flow)
+     - none
+     - none after five passes
+     - 240,010 logic cells with P10 (``make check-targets``)
+   * - S16Q, S16
+     - top, T12's GDS, P10's views
+     - sign-off, quick and whole (``--record``)
+     - +17.0 (func, SS), met at every corner
+     -
+     - -14.5 (SS), -3.6 (TT); shift -17.8 (SS)
+     -
+     - routing clean; 17 LVS shorts
+     - fail: parasitics, power, macros; open: slack, electrical, lvs, ir
+   * - S16N
+     - top, copy of T12 with the tie cells renamed (diagnostic)
+     - sign-off ``parasitics,ir``
+     -
+     -
+     -
+     -
+     -
+     - parasitics pass; IR 1.68% VDD, 4.15% VSS
 
 Records: ``sizing.rst`` (Y0 and the arithmetic that followed),
 ``placement.rst`` (P0, P1, T1), ``function.rst`` (S2 to S5),
 ``partition_route.rst`` (P3, S6, S7, P4, S8, P5, P6, S10, S10b, X1, P7, P8, S12, P9, S13, P10, S15), ``clock_tree.rst`` (E1, F1, T4 and the tree
-trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11, T8, T8L, T9), ``checks.rst`` (the own checks), ``eco_trial.rst`` and ``eco_partition.rst`` (the ECO revision's trial and round R1). L1 is ``make loop-latency``, whose monitor
+trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11, T8, T8L, T9, T10, T11, T12, S16Q, S16, S16N), ``checks.rst`` (the own checks), ``eco_trial.rst`` and ``eco_partition.rst`` (the ECO revision's trial and round R1). L1 is ``make loop-latency``, whose monitor
 follows each interval from its last beat at the pins to the load of its
 threshold in all four partitions.
