@@ -11,86 +11,92 @@ register view `doc/interface.rst`.
 
 <img src="runs/partition_routed.png" alt="Routed sdm_partition" height="320">
 
-The picture is the routed partition of run P9 (signed off in S13), its cells before fill: lane
+The picture is the routed partition of run P10 (signed off in S15), its cells before fill: lane
 front ends (green) along the south edge under the symbol pins, lane back ends
 (blue) above them, the record bank (orange) beside the two delay-buffer SRAMs
 on the east edge, and clock, hold and repair buffers in red.
 
 <img src="runs/top_routed.png" alt="Routed kearney_sdm" height="320">
 
-The second picture is the routed top of run T7, its cells before fill: the
-four partitions in a row, and above them the band with the broadcast units
-(blue), estimators (green), demap unit (teal) and the record SRAMs (dark
-grey); the pilot unit (pink) and AXI registers (orange) in the west column,
-clock, hold and repair buffers in red.
+The second picture is the routed top of run T12, its cells before fill: the
+four partitions in a row, and above them the band with each polarization's
+broadcast unit (blue), estimator (green), demap unit (teal) and record SRAM
+(dark grey) over its own two partitions; the pilot unit (pink) and AXI
+registers (orange) in the west column, clock, hold and repair buffers in red.
 
 ## Status
 
-This is the end of the first full pass (clock trees, routing, GDS and whole
-sign-off runs at both levels in both modes): both levels reach GDS and have
-a whole sign-off run, and every class of violation is listed in
-`signoff/pending`. **`sdm_partition` is signed off**: its eighth run (P8, RTL
-`a79d529`, flow variant `p8`) ends SIGNOFF PASS in the whole run S12, 27
-checks passed. The top is not: its seventh run (T7) reaches GDS with its
-router stopped after two passes, and its whole run S11 ends SIGNOFF FAIL on
-the hardened-block check (it read P6's GDS, written again after P6's own run
-S10b), with size, electrical, slack, clocks, IR, routing, LVS and DRC open.
-The top still stands on P6's views; its next run takes P8's. The figures
-name their runs, which are recorded in `runs/`; the function figures come
-from commit `a79d529`, the partition's sign-off figures from S12 (P8), the
-top's routed figures from `219c3a3` (T7, S11) and T7's flow figures from
-`c95164f`.
+The base revision (927.5 ps) is being closed. **`sdm_partition` is signed
+off**: the partition was rebuilt from the committed flow on a new machine as
+P10 (flow of `b599549`, P9's layout exactly), and its whole run S15 ends
+SIGNOFF PASS with 28 checks passed. **The top is not signed off.** Its run T12
+(flow of `87b5f84`) routes with no fault and meets setup at every corner in
+sign-off, but its whole run S16 fails on items with known causes, listed in
+`signoff/pending`: the tie cells of constant partition pins have names that
+the parasitics cannot match (so power and IR drop could not run), the top
+was routed on an early partition abstract that left the partitions' edge
+margins open (17 LVS shorts and the macro check), 23 pins over the slew
+limit at SS, and small hold misses on scan paths. The flow after `0be7b62`
+fixes the first two at their cause; no top has been built with it yet. A
+diagnostic copy of T12 with the tie cells renamed (S16N) gives clean
+parasitics and an IR drop of 1.68% on VDD and 4.15% on VSS at the record
+SRAM of polarization 0, so the VSS grid around the record SRAMs is still
+open.
 
-RTL freeze is declared at commit `2d784a7`: the RTL and bench sources in
-`rtl/`, `tb/` and `tests/` as of that commit. Any later RTL change needs a
-reason from a report, a review or a failing test. One has been made since:
-`a79d529` makes state 0's used bit in the record bank a constant rather than
-a held register bit, for sign-off's RTL register check (S10b), where the
-register that synthesis removes had no partner. The function checks were run
-again on it (`--only design,bench,coverage,mutants` at both levels, the
-reset X-check and the loop latency, all pass); no layout has it yet. The
-outline recomputed from
-the routed partition at 53% utilization is in `doc/plan.rst` (floorplan);
-the build still uses the larger outline sized before routing.
+The ECO revision (888.9 ps) has its first round: R1 on P10 touches 13 cells
+and its whole run ends SIGNOFF PASS with 29 checks passed (setup +3.1 ps).
+The top's ECO rounds, the hand-off views of both revisions and release 1.0
+are not done. `make signoff` has not yet been run whole from a clean
+checkout; P10 and T12 were built with the targets that it runs.
+
+The figures below come from the runs they name, recorded in `runs/`; the
+runs of this status are P10, S15 and R1 (`cc42086`), T12 and S16 (flow of
+`87b5f84`, figures committed at the last commit of this README).
+
+RTL freeze is declared at commit `2d784a7`. Two changes have been made
+since, each with its report: `a79d529` makes state 0's used bit in the record
+bank a constant (sign-off's RTL register check, S10b), and `73c5323`
+rebalances the estimator loop at 12 cycles (edges 7 and 9 missed placed
+slack at the top by 40.5 and 58.1 ps in T8). The function checks were run
+again on each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 16 symbols a cycle | 16.000 | bench `workload`, S5, S8 |
-| Bench against the reference model | every run passes | 11 of 11 runs pass at both levels (`a79d529`); 22 of 22 gate-level items (S8, S11) | S5, S8, S11 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | top 28 / 20, partition 30 / 19 (`a79d529`) | S5, S8 |
-| Coverage, lines / branches | 90% / 90% | top 99.8% / 98.9%, partition 99.4% / 97.9% (`a79d529`; an unused state's three lines are unreachable at `SLIP_STATES` 1) | S4, S8 |
-| Estimator loop | at most 12 cycles | 12 cycles in all 215 intervals | L1 |
-| Partition loop stages, placed slack at SS | met | +10.5 ps or more (edge 3 the least) | P8 (`make loop-slack-partition` on its global placement) |
-| Top loop stages, placed slack at SS | met | edges 7 and 9 miss by 69.0 and 71.6 ps before repair, the others are met (T7 keeps T6's placement) | T6 |
-| Partition setup at SS, routed | met | +13.1 ps (func) | S12 |
-| Partition hold, routed | met | +7.5 ps | S12 |
-| Partition clock | slew at most 60 ps at TT | slew 51.8 ps at TT, port skew 14.2 ps at SS; P6: 260.3 to 288.1 ps insertion at SS, skew 27.8 ps (`make clock-report`) | S12, P6 |
-| Partition cells | about 24,000 (ceiling 48,000) | 48,525 synthesized, 45,367 buffers and ties aside | S12 |
-| Top cells | about 16,000 (ceiling 32,000, 48,000 synthesized) | 52,099 synthesized, buffers and ties aside (55,451 in all) | S11, T3 |
-| Total placed cells | about 112,000 | 282,745 (4 x 54,005 + 66,725) | P6, T7 |
-| Partition utilization | 53% routed | 50% (7,489 um2, the flow's report) | P8 |
-| Partition routing | no violation | none after six passes | P8, S12 |
-| Top setup at SS, routed | met | -150.4 ps on 186 endpoints (broadcast unit through the estimator), output setup -76.8 ps (`u_partition_2/scan_out[2]`); in the flow after the tree -97.4 ps on 71 (T7) | S11, T7 |
-| Top hold at FF, routed | met | -29.0 ps on 151 endpoints (scan-in paths of the broadcast unit); -61.3 ps at SS | S11 |
-| Flat timing, both levels | met | on P6 and T7: func SS setup -150.4 ps, hold -61.3 ps; func FF setup +49.8 ps, hold -39.4 ps (`axi_clk` registers into `u_partition_0`); shift SS setup +344.0 ps, FF +370.4 ps, hold as in func | `runs/checks.rst` |
-| Top clock tree | registers on port paths within 5% of the period (46 ps) of the mean | T7 routed: 502.9 to 788.8 ps, mean 700.2 ps; partition pins 464.4 to 519.1 ps (`make clock-report`); port skew 87.9 ps on 18 of 520 port registers (S11) | T7, S11 |
-| Die | near 1.5:1 | 355.2 um by 246.0 um, 1.44:1 (343.3 um by 239.0 um recomputed) | T2, S8 |
-| Top routing | no violation | 1,852 faults after two router passes (2,202 by the router's count, 1,985 of them in the band) | S11, T7 |
-| Top M7 corridors | a third reserved, no top shape inside | 33.46%; 0 of 4,399 M7 shapes inside (T7 routed) | `make check-targets` |
-| Partition DRC and LVS | no violation | none (DRC on the windows that sign-off draws) | S12 |
-| Partition IR drop | at most 0.75% | 0.602% (VDD), 0.640% (VSS) | S12 |
-| Top IR drop | at most 1.75% | 2.28% (VDD), 1.88% (VSS), at the record SRAMs | S11 |
-| Top DRC and LVS | no violation | 108 LVS shorts from the router's faults; 112 DRC markers in 7 rules on 180 of 900 windows | S11 |
-| Scan shift, every chain | flushed | 19 of 19 chains on T7 after its tree with P6 | `runs/checks.rst` |
-| Partition power | reported | 35.7 mW over the workload | S12 |
-| ECO revision at 888.9 ps | within 4% of cells | not started | |
+| Throughput | 16 symbols a cycle | 16.000 | bench `workload`, S15, S16 |
+| Bench against the reference model | every run passes | 15 of 15 items (partition), 16 of 16 (top); 24 of 24 gate-level items at both levels | S15, S16 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | see S15 and S16 (`runs/function.rst` for the survivors) | S15, S16 |
+| Estimator loop | at most 12 cycles | 12 cycles in all 215 intervals | `make loop-latency` on `73c5323` |
+| Top loop stages, slack at SS | met | +32.0 ps or more after the repairs at global routing (edge 6 the least, propagated clocks) | T12 |
+| Partition setup at SS, routed | met | +3.8 ps (func) | S15 |
+| Partition hold, routed | met | +9.5 ps (FF) | S15 |
+| Partition clock | slew at most 60 ps at TT | met (sign-off `clocks`); insertion 252.6 to 291.8 ps at SS, skew 39.2 ps (`make clock-report`) | S15, T12 |
+| Partition utilization | 53% routed | 53.0% (7,489 um2 of 14,120 um2 of core) | `make check-targets` on P10 |
+| Partition die | at most 14,700 um2 | 14,679 um2 | S15 |
+| Partition routing, DRC, LVS | no violation | none (DRC on the windows that sign-off draws) | S15 |
+| Partition IR drop | at most 0.75% | 0.673% | S15 |
+| Partition power | reported | 35.8 mW over the workload | S15 |
+| Total placed cells | about 112,000 (planned 244,000 after correction) | 240,010 logic cells (4 x 45,311 + 58,766), 293,572 placed in all | `make check-targets` on P10 and T12 |
+| SLVT share | at most 32% | 2.1% partition, 2.8% top | `make check-targets` |
+| Die | near 1.5:1, at most 86,000 um2 | 355.212 um by 241.92 um, 1.468:1, 85,933 um2 | `make check-targets`, S16 |
+| Top M7 corridors | a third reserved, no top shape inside | 33.46%; 0 of 4,866 M7 shapes inside | `make check-targets` on T12 |
+| Top setup at SS, routed | met | +17.0 ps, met at every corner | S16 |
+| Top hold, routed | met | -14.5 ps at SS on 8 endpoints, -3.6 ps at TT (a scan-in path of the pilot unit); shift -17.8 ps at SS (`scan_en` to AXI registers) | S16 |
+| Top clocks | port registers within 46 ps of the mean, slew at most 60 ps at TT | met (sign-off `clocks`, 16 of 16); `core_clk` registers 482.1 to 648.9 ps, partition pins 360.3 to 394.3 ps (`make clock-report`) | S16, T12 |
+| Top slew | at most 320 ps | 23 pins over at SS (417.7 ps the worst), 7 at FF (322.4 ps) | S16 |
+| Top routing | no violation | none after five router passes | T12, S16 |
+| Top LVS | no violation | 17 shorts at the partitions' north edge (early abstract) | S16 |
+| Top IR drop | at most 1.75% | not measured on T12 (parasitics); 1.68% VDD, 4.15% VSS on the renamed copy | S16, S16N |
+| Scan shift, every chain | flushed | 4 of 4 partition chains; top chains: see `runs/checks.rst` | P10, T12 |
+| Reset X-check | no unknown control output | 717 cycles, none | `make signoff-reset-xcheck` |
+| ECO revision, partition | 888.9 ps, at most 4% of cells touched | SIGNOFF PASS, setup +3.1 ps, 13 cells touched (cap 2,173) | R1 |
+| ECO revision, top | 888.9 ps | not started | |
 
-The measured cell counts are about 2.5 times the plan's. The level metrics of
-the lane back ends and the exact estimator and ring-scale arithmetic at the top
-are most of it (`runs/sizing.rst`). `SLIP_STATES` is 1, the accepted value
-nearest 112,000 cells.
+The measured cell counts are about 2.5 times the requirements' estimate. The
+level metrics of the lane back ends and the exact estimator and ring-scale
+arithmetic at the top are most of it (`runs/sizing.rst`). `SLIP_STATES` is 1,
+the accepted value nearest 112,000 cells.
 
-Open items are listed in `signoff/pending`, each with its figure.
+Open items are listed in `signoff/pending`, each with its figure and cause.
 
 ## Using the repository
 
@@ -120,7 +126,7 @@ minutes on eight cores, not yet measured whole.
 | `make partition-place`, `partition-final` | partition through placement, or to GDS |
 | `make partition-early-views`, `partition-abstract` | partition LEF and Liberty after its tree, or from the routed partition, one corner a session |
 | `make top-netlist` | the top's netlist, against a view of the partition's ports |
-| `make top-place`, `top-grt`, `top-final` | top placed on the partition's post-tree views, then its tree, global route and route to GDS on the routed partition's views |
+| `make top-place`, `top-grt`, `top-final` | top placed on the partition's post-tree views, then its tree, global route and route to GDS on the routed partition's views; `TOP_VARIANT=name` builds a trial top in a folder of its own |
 | `make check-floorplan`, `check-targets` | floorplan, scan and specification targets of the placed or routed levels |
 | `make loop-latency`, `loop-slack` | estimator loop in cycles, and the placed slack of each loop stage |
 | `make scan-shift-partition`, `scan-shift-top` | scan shift simulation through every chain |
