@@ -614,9 +614,20 @@ whole run with ``--record``, started. Their lines:
    * - lvs
      - 17 shorts, such as ``net17548`` to ``partition_llr_data[22]`` and
        ``[23]``
+   * - drc
+     - 1,006 markers in 6 rules on 180 windows, all at the partitions' north
+       edge
    * - macros
      - ``lef/sdm_partition: 12 differences from the LEF that the layout
        was made with: the obstructions on M1 ... M5 and 7 more``
+
+S16 took 31 minutes at ten jobs; the DRC of 180 windows found 1,006
+markers in six rules, every one at y = 185.6 to 186.4 um along the
+partitions' north edge (M4.S.1 554, M4.AUX.3 'M4 may not bend' 439,
+V4.S.1-2-3 6, V3.S.2 5, M3.S.6 and V3.S.1 one each). Its verdict, with the
+rows for macros and power added to ``signoff/pending`` after it had started::
+
+    SIGNOFF FAIL kearney_sdm (not signed off): 21 passed; failed: macros, power; open: ir, drc, lvs, parasitics, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 Three causes stand behind the failures. The tie cells that the hook before
 global routing gives each constant partition pin were named after the pin,
