@@ -193,3 +193,52 @@ the global router's guides are not counted)::
     TARGET m7_corridors PASS 33.46% >=33.3% (33 corridors, 118.85 um of 355.21 um; 4399 M7 shapes, 0 in corridors)
 
 T7's routed M7 wires and straps stay out of the corridors (DR-12).
+
+On P10 and T12
+--------------
+
+The own checks on the rebuilt partition (P10) and the routed top (T12), the
+base revision's present databases.
+
+``make check-targets`` on both ``6_final.odb``::
+
+    TARGET partition_utilization PASS 53.0% 50.0-56.0% (7488.6 um2 over 14119.5 um2 of core)
+    TARGET channel_width PASS 4.02um <=12.0um (partitions 4, channels 3)
+    TARGET aspect_ratio PASS 1.468 1.35-1.65 (355.212 um by 241.920 um)
+    TARGET slvt_share_partition PASS 2.1% <=32.0% (1162 of 54337 cells)
+    TARGET slvt_share_top PASS 2.8% <=32.0% (2171 of 76224 cells)
+    TARGET total_placed_cells PASS 240010 <=268400 (4 x 45311 + 58766, 0.98 of the planned 244000; 293572 placed in all)
+    TARGET m7_corridors PASS 33.46% >=33.3% (33 corridors, 118.85 um of 355.21 um; 4866 M7 shapes, 0 in corridors)
+    TARGETS PASSED
+
+The four-state reset check and the loop latency, on the RTL of ``73c5323``
+(``make signoff-reset-xcheck signoff-loop-latency``)::
+
+    RESET XCHECK PASS   (717 cycles checked, 0 with an unknown control output)
+    LOOP distribution cycles 12 intervals 215
+    LOOP PASS
+
+Scan shift on the final netlists: the partition's four chains pass in
+simulation (lengths 1,082 and 1,083). The top's netlist, with the partitions
+inside, traces all 19 chains (16 partition chains, two of 2,377 flops and
+the ``axi_clk`` chain of 201), with no inverter and the buffers counted; its
+simulation of 668,514 cells had not ended when this record was written, and
+is not judged here.
+
+Flat timing of both levels from S15's and S16's netlists and parasitics
+(``make flat-timing``)::
+
+    FLAT func SS setup -32.2 hold -14.5 FAIL
+    FLAT func FF setup 147.0 hold 0.5 PASS
+    FLAT shift SS setup 330.1 hold -14.5 FAIL
+    FLAT shift FF setup 364.4 hold 0.5 PASS
+
+The hold figure is S16's (``u_pilot_unit/held_y[11]`` to
+``input_lane_y[2]/SI``). The setup misses are flat only. The worst runs from
+the top's ``scan_in[15]`` into ``u_partition_3``, whose first hold buffer
+inside the partition takes 271.7 ps, to
+``g_back[3].u_lane/g_dimension[1].u_metrics/present_5[0]/SI``; the next
+(-6.0 ps) is the loop's edge 12, from
+``g_polarization[1].u_estimator/threshold_shift[1]`` to
+``u_partition_3/g_threshold[1].threshold_value[7]``, which meets setup with
+the partition's timing view (S16's worst setup is +17.0 ps) and misses flat.
