@@ -656,3 +656,24 @@ differ (``0be7b62``); on T12's folders that guard fails, as it must.
 
 Third, the slew and hold misses are the repairs' leftovers after detailed
 routing; no repair runs on the routed top yet.
+
+T13: the top on the corrected abstract
+--------------------------------------
+
+T13 is the top built from synthesis (flow variant ``t13``, ``e61bbe6``,
+8 threads to global route, 13 for the detailed route) on early views that
+now equal the routed partition's abstract byte for byte, with the tie cells
+of constant partition pins named without brackets. Its netlist and
+floorplan are T12's; the placement differs, since the partition's
+obstructions differ. After the tree, repair left setup at +1.1 ps and fixed
+hold with 4,535 buffers; global route ended with no overflow (15.63% of the
+tracks) and the repairs after it at +19.3 ps::
+
+    final |       0 |    2437 |      131 |      3 |   131 |    +0.0% |    1.139 |    -6162.0 |        0.0 |    184 | u_pilot_unit/metrics_y\[12\]$_DFFE_PP_/D
+    Total          4385049        685518           15.63%             0 /  0 /  0
+    final |       0 |    1258 |      128 |      3 |    52 |    +0.0% |   19.337 |    -6332.2 |        0.0 |     30 | g_polarization\[0\].u_estimator/u_reciprocal/base\[2\]$_DFF_P_/D
+
+Loop stages after that repair (propagated clocks, placement parasitics)::
+
+    LOOP_STAGE 6 53.7    LOOP_STAGE 7 68.3    LOOP_STAGE 8 78.4    LOOP_STAGE 9 64.2
+    LOOP_STAGE 10 60.9   LOOP_STAGE 11 94.2   LOOP_STAGE 12 88.6 (u_partition_3/thr_energy[1])
