@@ -37,11 +37,14 @@ the parasitics cannot match (so power and IR drop could not run), the top
 was routed on an early partition abstract that left the partitions' edge
 margins open (17 LVS shorts and the macro check), 23 pins over the slew
 limit at SS, and small hold misses on scan paths. The flow after `0be7b62`
-fixes the first two at their cause; no top has been built with it yet. A
-diagnostic copy of T12 with the tie cells renamed (S16N) gives clean
-parasitics and an IR drop of 1.68% on VDD and 4.15% on VSS at the record
-SRAM of polarization 0, so the VSS grid around the record SRAMs is still
-open.
+fixes the first two at their cause. A diagnostic copy of T12 with the tie
+cells renamed (S16N) gives clean parasitics and an IR drop of 1.68% on VDD
+and 4.15% on VSS at the record SRAM of polarization 0, so the VSS grid
+around the record SRAMs is still open. T13, the top built with both fixes
+(flow of `e61bbe6`, variant `t13`), reaches global route with no overflow,
+setup +19.3 ps and hold met after the repairs, and every loop edge at
++53.7 ps or more; its detailed route and any sign-off of it are recorded in
+`runs/top_route.rst` as far as they got.
 
 The ECO revision (888.9 ps) has its first round: R1 on P10 touches 13 cells
 and its whole run ends SIGNOFF PASS with 29 checks passed (setup +3.1 ps).
