@@ -67,7 +67,8 @@ again on each.
 |---|---|---|---|
 | Throughput | 16 symbols a cycle | 16.000 | bench `workload`, S15, S16 |
 | Bench against the reference model | every run passes | 15 of 15 items (partition), 16 of 16 (top); 24 of 24 gate-level items at both levels | S15, S16 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | see S15 and S16 (`runs/function.rst` for the survivors) | S15, S16 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | partition 30 / 19, top 28 / 19 | S15, S16 |
+| Coverage, lines / branches | 90% / 90% | partition 99.4% / 97.9%, top 99.7% / 98.7% | S15, S16 |
 | Estimator loop | at most 12 cycles | 12 cycles in all 215 intervals | `make loop-latency` on `73c5323` |
 | Top loop stages, slack at SS | met | +32.0 ps or more after the repairs at global routing (edge 6 the least, propagated clocks) | T12 |
 | Partition setup at SS, routed | met | +3.8 ps (func) | S15 |
