@@ -220,10 +220,14 @@ The four-state reset check and the loop latency, on the RTL of ``73c5323``
 
 Scan shift on the final netlists: the partition's four chains pass in
 simulation (lengths 1,082 and 1,083). The top's netlist, with the partitions
-inside, traces all 19 chains (16 partition chains, two of 2,377 flops and
-the ``axi_clk`` chain of 201), with no inverter and the buffers counted; its
-simulation of 668,514 cells had not ended when this record was written, and
-is not judged here.
+inside (668,514 cells), traces all 19 chains and shifts through every one in
+simulation (16 partition chains, two of 2,377 flops and the ``axi_clk``
+chain of 201; the simulation took about 100 minutes on one thread)::
+
+    CHAIN scan_in[16] length 2377 PASS
+    CHAIN scan_in[17] length 2377 PASS
+    CHAIN scan_in[18] length 201 PASS
+    scan shift: 19 passed, 0 failed
 
 Flat timing of both levels from S15's and S16's netlists and parasitics
 (``make flat-timing``)::

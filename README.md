@@ -91,7 +91,7 @@ again on each.
 | Top LVS | no violation | 17 shorts at the partitions' north edge (early abstract) | S16 |
 | Top IR drop | at most 1.75% | not measured on T12 (parasitics); 1.68% VDD, 4.15% VSS on the renamed copy | S16, S16N |
 | Flat timing, both levels | met | SS: func setup -32.2 ps (a scan-in path into `u_partition_3`) and -6.0 ps (loop edge 12), hold -14.5 ps in both modes; FF: met in both modes, hold +0.5 ps | `make flat-timing` on S15 and S16 |
-| Scan shift, every chain | flushed | partition 4 of 4 chains in simulation; top 19 of 19 chains traced, its simulation not finished | P10, T12 (`runs/checks.rst`) |
+| Scan shift, every chain | flushed | partition 4 of 4 chains, top 19 of 19 chains, in simulation of the final netlists | P10, T12 (`runs/checks.rst`) |
 | Reset X-check | no unknown control output | 717 cycles, none | `make signoff-reset-xcheck` |
 | ECO revision, partition | 888.9 ps, at most 4% of cells touched | SIGNOFF PASS, setup +3.1 ps, 13 cells touched (cap 2,173) | R1 |
 | ECO revision, top | 888.9 ps | not started | |
