@@ -222,7 +222,7 @@ Scan shift on the final netlists: the partition's four chains pass in
 simulation (lengths 1,082 and 1,083). The top's netlist, with the partitions
 inside (668,514 cells), traces all 19 chains and shifts through every one in
 simulation (16 partition chains, two of 2,377 flops and the ``axi_clk``
-chain of 201; the simulation took about 100 minutes on one thread)::
+chain of 201)::
 
     CHAIN scan_in[16] length 2377 PASS
     CHAIN scan_in[17] length 2377 PASS
