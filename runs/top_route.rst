@@ -677,3 +677,24 @@ Loop stages after that repair (propagated clocks, placement parasitics)::
 
     LOOP_STAGE 6 53.7    LOOP_STAGE 7 68.3    LOOP_STAGE 8 78.4    LOOP_STAGE 9 64.2
     LOOP_STAGE 10 60.9   LOOP_STAGE 11 94.2   LOOP_STAGE 12 88.6 (u_partition_3/thr_energy[1])
+
+The router cleared T13 in five passes (14,974 -> 1,858 -> 953 -> 23 -> 0,
+35 minutes at 13 threads), and the flow's final report reads setup +3.5 ps
+at SS. S17Q, a quick sign-off of T13 (``--only`` the layout and timing
+checks, variant ``t13``), was started on its GDS; what it reported before
+this record was committed is below.
+
+S17Q (``--only levels,placement,grid,size,macros,slack,electrical,clocks,corners,parasitics,routing,lvs,ir``,
+13 jobs, 12 minutes) confirms both fixes: the macro check, parasitics at
+every corner and LVS pass on T13 (each then fails only on its stale row in
+``signoff/pending``), and routing and levels pass. Still open::
+
+    fail slew/func/SS: 49 pins over; worst g_polarization[0].u_broadcast/_2910_/Y 0.428 ns (at most 0.32)
+    fail hold/func/SS: -0.01255 ns (at least 0), u_pilot_unit/square_x_quadrature[10]$_DFF_P_/QN to input_lane_x[0]$_DFF_P_/SI; 7 of 10861 endpoints miss
+    fail hold/func/FF: -0.003183 ns (at least 0), s_axi_wvalid to u_axi_regs/write_data_held$_SDFFE_PN0P_/D; 4 of 10861 endpoints miss
+    fail slew/func/TT: 62.614 ps (at most 60), closed_gate[7]$_DFFE_PP_/CLK; 8 of 4955 pins over   (clocks)
+    fail drop/VSS: 4.1447 % (at most 1.75), 29 mV at g_polarization[0].u_record_memory/u_macro (98.836, 201.552)
+
+Setup passes at every corner. T13 is a trial variant; the pending rows still
+describe T12, the base folder's top, and the next base build takes T13's
+flow.
