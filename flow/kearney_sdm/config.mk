@@ -90,3 +90,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 export SKIP_ANTENNA_REPAIR = 1
 # As in the partition, the router stops at its tenth pass.
 export DETAILED_ROUTE_END_ITERATION = 10
+# Repair on the routed wires, then routing of the changed nets only (see the script)
+export POST_DETAIL_ROUTE_TCL = flow/scripts/detail_route_post_top.tcl
+export ROUTE_REPAIR_HOLD_MARGIN = 8
+export ROUTE_REPAIR_SLEW_MARGIN = 10
+# Sign-off limits clock slew to 60 ps at the typical corner; the slow corner read 6% more (T13)
+export ROUTE_REPAIR_CLOCK_SLEW = 55
+export ROUTE_REPAIR_ITERATIONS = 10

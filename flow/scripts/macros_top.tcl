@@ -43,13 +43,22 @@ source flow/scripts/macro_tracks.tcl
 align_to_tracks sdm_partition M5
 
 # Record SRAMs: each in the band over the channel between its polarization's two
-# partitions, pin edge (west in R0) toward its estimator
+# partitions, pin edge (west in R0) toward its estimator, centred on the nearest free M7
+# gap between corridors, where a VDD and VSS pair of the grid's M7 straps runs (the gap
+# centres lie 9.0 um plus a multiple of 10.8 um from the die's west edge; see the corridor
+# and grid scripts). Centred on the channel alone, the SRAM of polarization 0 in T13 had
+# its VSS strap 0.03 um past its west edge: its own M6 straps met no VSS strap on M7, and
+# sign-off read 4.14% of drop on VSS there (S17Q).
 set srams [instances_of fakeregfile_64x64]
 set band [expr {$y + $partition_height + 4 * $row_height}]
+set die_x [[$block getDieArea] xMin]
+set gap_first [expr {$die_x + int(9.0 * $micron)}]
+set gap_period [expr {int(10.8 * $micron)}]
 foreach inst $srams pair {0 2} {
   set master [$inst getMaster]
   set middle [expr {([lindex $centers $pair] + [lindex $centers [expr {$pair + 1}]]) / 2}]
-  set sram_x [expr {$middle - [$master getWidth] / 2}]
+  set gap [expr {$gap_first + round(double($middle - $gap_first) / $gap_period) * $gap_period}]
+  set sram_x [expr {$gap - [$master getWidth] / 2}]
   $inst setOrient R0
   $inst setLocation $sram_x $band
   $inst setPlacementStatus FIRM

@@ -1,0 +1,165 @@
+# After the top's detailed route: repair on the routed database with extracted parasitics
+#
+# The repairs at global routing judge estimates. Routed, S17Q (on T13) read 49 pins over
+# the 320 ps slew limit at SS (g_polarization[0].u_broadcast/_2910_/Y at 428 ps), and hold
+# missed by 12.6 ps at SS on scan-in paths from the pilot unit's gated branch into the
+# column's input registers and by 3.2 ps at FF from s_axi_wvalid: the flow's margin of
+# 15 ps did not survive the routed wires. This step extracts the routed wires, repairs
+# slew, capacitance and hold at both corners on them, places the new and resized cells
+# with every other cell held, and routes again only the nets whose pins changed. Clock
+# leaves with too slow an edge at their registers get their buffer moved to them first.
+# Environment: CORNERS, RCX_RULES, RESULTS_DIR; ROUTE_REPAIR_HOLD_MARGIN (ps),
+# ROUTE_REPAIR_SLEW_MARGIN (percent), ROUTE_REPAIR_CLOCK_SLEW (ps), ROUTE_REPAIR_ITERATIONS
+# (router passes).
+
+foreach variable {CORNERS RCX_RULES RESULTS_DIR ROUTE_REPAIR_HOLD_MARGIN ROUTE_REPAIR_SLEW_MARGIN
+    ROUTE_REPAIR_CLOCK_SLEW ROUTE_REPAIR_ITERATIONS} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    utl::error FLW 970 "$variable is not set for the repair after detailed routing"
+  }
+}
+
+set block [ord::get_db_block]
+
+proc route_repair_extract {} {
+  set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
+  if {![info exists ::route_repair_rcx]} {
+    define_process_corner -ext_model_index 0 X
+    set ::route_repair_rcx 1
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
+}
+
+proc route_repair_summary {label} {
+  set parts {}
+  foreach name $::env(CORNERS) {
+    foreach {delay kind} {max setup min hold} {
+      set path [lindex [find_timing_paths -path_delay $delay -corner $name -sort_by_slack -group_path_count 1] 0]
+      set slack [expr {$path eq "" ? "-" : [format %.1f [get_property $path slack]]}]
+      lappend parts "$kind $name $slack ps"
+    }
+  }
+  utl::info FLW 971 "Routed repair, $label: [join $parts {, }];\
+    [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
+
+# Standard cells by name, with master and place
+proc route_repair_census {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match {FILLER*} [$master getName]]
+        && ![string match {DECAP*} [$master getName]] && ![string match {TAPCELL*} [$master getName]]} {
+      dict set cells [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+    }
+  }
+  return $cells
+}
+
+route_repair_extract
+route_repair_summary before
+set start [route_repair_census $block]
+
+# The clock network and macros stay as they are
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    set_dont_touch [get_nets -quiet [$net getName]]
+  }
+}
+
+# Edits open an incremental global route, so that every changed net is routed again
+remove_fillers
+global_route -start_incremental
+
+# Clock leaves whose registers see more than ROUTE_REPAIR_CLOCK_SLEW at the slow corner get
+# their buffer next to them (see clock_leaf_pull.tcl)
+source flow/scripts/clock_leaf_split.tcl
+source flow/scripts/clock_leaf_pull.tcl
+set pulled [pull_leaf_drivers $block $::env(ROUTE_REPAIR_CLOCK_SLEW)]
+utl::info FLW 975 "Routed repair: [llength $pulled] clock leaf buffers moved to their registers"
+set_dont_use [concat [get_lib_cells *x1p*_ASAP7*] [get_lib_cells *xp*_ASAP7*] [get_lib_cells SDF*] \
+  [get_lib_cells ICG*] [get_lib_cells DFFHQx4_ASAP7*]]
+repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose
+
+# Legal places for new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lrange [dict get $start $name] 0 2] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires and are routed again
+set final [route_repair_census $block]
+set nets [dict create]
+set added 0
+set changed 0
+dict for {name entry} $final {
+  if {[dict exists $start $name] && [lrange [dict get $start $name] 0 2] eq [lrange $entry 0 2]} {
+    continue
+  }
+  if {[dict exists $start $name]} {
+    incr changed
+  } else {
+    incr added
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set removed 0
+dict for {name entry} $start {
+  if {![dict exists $final $name]} {
+    incr removed
+  }
+}
+utl::info FLW 972 "Routed repair: $added cells added, $changed resized or moved, $removed removed;\
+  [dict size $nets] nets routed again"
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+# The router can stop on a pin without an access point (DRT-1231) on a net that was not
+# touched: that net loses its wires too, and the router runs again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt \
+      -droute_end_iter $::env(ROUTE_REPAIR_ITERATIONS) -verbose 1} message]} {
+    break
+  }
+  set stuck {}
+  foreach {match name} [regexp -all -inline {[Nn]et ([^ ,;:]+)} $message] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend stuck $name
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {$attempt == 3 || ![llength $stuck]} {
+    utl::error FLW 973 "Detailed route after the routed repair failed: $message"
+  }
+  utl::warn FLW 974 "Detailed route stopped ($message); wires removed from [join $stuck {, }]"
+}
+
+route_repair_extract
+route_repair_summary after
