@@ -12,9 +12,12 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # cells. Timing repair may still swap critical cells to SLVT.
 SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+# The flow's own make runs one job at a time: its stages write side files (2_1_floorplan.sdc)
+# that no rule makes, and under the jobs of make -j signoff it looked for one before the
+# stage that writes it had ended ("No rule to make target").
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
-ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+ORFS_SYNTH = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 
 PARTITION_SETTINGS = DESIGN_CONFIG=flow/sdm_partition/config.mk WORK_HOME=build/sdm_partition

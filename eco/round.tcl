@@ -127,7 +127,7 @@ if {$budget <= 0} {
 
 # Timing summary
 proc worst {delay corner} {
-  set path [lindex [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] 0]
+  set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1] 0]
   if {$path eq ""} {
     return "-"
   }

@@ -35,7 +35,7 @@ ECO_BUDGET ?=
 ECO_DRY ?=
 ECO_THREADS ?= 3
 ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
-ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+ECO_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS='$(DONT_USE)'
 
 ECO_PARTITION_ROUND ?= eco1
