@@ -83,6 +83,12 @@ eco-partition: $(ECO_PARTITION_SDC)
 	  status=$$?; grep '^ECO' $(ECO_PARTITION_LOGS)/eco_round.log; exit $$status
 	@if [ -z "$(ECO_DRY)" ]; then $(MAKE) --no-print-directory eco-partition-finish; fi
 
+# The partition's round and then its views, one after the other, for make signoff
+.PHONY: eco-partition-level
+eco-partition-level:
+	$(MAKE) --no-print-directory eco-partition
+	$(MAKE) --no-print-directory eco-partition-views
+
 # The flow's final report and GDS on the round's database, with the ECO constraints
 eco-partition-finish: $(ECO_PARTITION_SDC)
 	cp $(ECO_PARTITION_SDC) $(ECO_PARTITION_DIR)/6_1_fill.sdc

@@ -8,9 +8,8 @@ SIGNOFF_FLAGS ?=
 
 # Revisions
 # Each revision names the targets that build its two levels, its sign-off configurations
-# and their output folders, its result folders and its RTL checks. The ECO revision adds
-# the same rows for its own targets (eco-partition, eco-top, signoff/*_eco.toml) and joins
-# SIGNOFF_REVISIONS.
+# and their output folders, its result folders and its RTL checks. make signoff
+# SIGNOFF_REVISIONS="base eco" runs both.
 SIGNOFF_PARTITION_EARLY_base = partition-early-views
 SIGNOFF_PARTITION_BUILD_base = partition-abstract
 SIGNOFF_TOP_PLACE_base = top-place
@@ -23,6 +22,24 @@ SIGNOFF_PARTITION_RESULTS_base = $(PARTITION_RESULTS)
 SIGNOFF_TOP_RESULTS_base = $(TOP_RESULTS)
 SIGNOFF_RESET_CHECK_base = FLOW_HOME=$(FLOW_HOME) bash tests/reset_xcheck.sh
 SIGNOFF_LOOP_CHECK_base = $(SIGNOFF_MAKE) loop-latency
+
+# ECO revision: its rounds on the base revision's signed-off databases and sign-off
+# parasitics (flow/make/eco.mk), judged on configurations of their own with their own
+# output folders. It runs after the base revision, whose runs it reads.
+SIGNOFF_PARTITION_EARLY_eco = eco-sdc
+SIGNOFF_PARTITION_BUILD_eco = eco-partition-level ECO_THREADS=$(NUM_CORES)
+SIGNOFF_TOP_PLACE_eco = eco-sdc
+SIGNOFF_TOP_BUILD_eco = eco-top ECO_THREADS=$(NUM_CORES)
+SIGNOFF_PARTITION_OUT_eco = build/signoff/sdm_partition_$(ECO_PARTITION_ROUND)
+SIGNOFF_TOP_OUT_eco = build/signoff/kearney_sdm_$(ECO_TOP_ROUND)
+SIGNOFF_PARTITION_CONFIG_eco = signoff/sdm_partition_eco.toml -D variant=$(ECO_PARTITION_ROUND) \
+  -D frozen=$(ECO_PARTITION_BASE) --out $(SIGNOFF_PARTITION_OUT_eco)
+SIGNOFF_TOP_CONFIG_eco = signoff/kearney_sdm_eco.toml -D variant=$(ECO_TOP_ROUND) -D frozen=$(ECO_TOP_BASE) \
+  -D partition=$(ECO_PARTITION_ROUND) --out $(SIGNOFF_TOP_OUT_eco)
+SIGNOFF_PARTITION_RESULTS_eco = $(ECO_PARTITION_DIR)
+SIGNOFF_TOP_RESULTS_eco = $(ECO_TOP_DIR)
+SIGNOFF_RESET_CHECK_eco = $(SIGNOFF_RESET_CHECK_base)
+SIGNOFF_LOOP_CHECK_eco = $(SIGNOFF_LOOP_CHECK_base)
 
 revision = $(SIGNOFF_$(1)_$(REVISION))
 STEP_DIR = $(SIGNOFF_STEPS)/$(REVISION)

@@ -8,12 +8,12 @@
 # slew, capacitance and hold at both corners on them, places the new and resized cells
 # with every other cell held, and routes again only the nets whose pins changed. Clock
 # leaves with too slow an edge at their registers get their buffer moved to them first.
-# Environment: CORNERS, RCX_RULES, RESULTS_DIR; ROUTE_REPAIR_HOLD_MARGIN (ps),
+# Environment: CORNERS, RCX_RULES, RESULTS_DIR, the routing layers; ROUTE_REPAIR_HOLD_MARGIN (ps),
 # ROUTE_REPAIR_SLEW_MARGIN (percent), ROUTE_REPAIR_CLOCK_SLEW (ps), ROUTE_REPAIR_ITERATIONS
 # (router passes).
 
-foreach variable {CORNERS RCX_RULES RESULTS_DIR ROUTE_REPAIR_HOLD_MARGIN ROUTE_REPAIR_SLEW_MARGIN
-    ROUTE_REPAIR_CLOCK_SLEW ROUTE_REPAIR_ITERATIONS} {
+foreach variable {CORNERS NUM_CORES RCX_RULES RESULTS_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+    ROUTE_REPAIR_HOLD_MARGIN ROUTE_REPAIR_SLEW_MARGIN ROUTE_REPAIR_CLOCK_SLEW ROUTE_REPAIR_ITERATIONS} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     utl::error FLW 970 "$variable is not set for the repair after detailed routing"
   }
@@ -21,18 +21,28 @@ foreach variable {CORNERS RCX_RULES RESULTS_DIR ROUTE_REPAIR_HOLD_MARGIN ROUTE_R
 
 set block [ord::get_db_block]
 
+# Extraction runs in a session of its own on a copy of the database: extracted in this
+# session, the routed wires no longer counted as routes for the detailed router (a trial on
+# T13 ended its first pass with 560,892 violations, against none at that point in the
+# partition's ECO round R1, which reads parasitics from a file).
 proc route_repair_extract {} {
-  set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
-  if {![info exists ::route_repair_rcx]} {
-    define_process_corner -ext_model_index 0 X
-    set ::route_repair_rcx 1
+  set base $::env(RESULTS_DIR)/5_2_route_repair
+  write_db $base.odb
+  set script [open $base.tcl w]
+  puts $script "read_db $base.odb"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $script "write_spef $base.spef"
+  close $script
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  if {[catch {exec $openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $base.tcl > $base.log 2>@1} message]
+      || ![file exists $base.spef]} {
+    utl::error FLW 976 "Extraction for the routed repair failed ($message); see $base.log"
   }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $base.spef
   }
-  file delete $spef
+  file delete $base.odb $base.spef $base.tcl
 }
 
 proc route_repair_summary {label} {
@@ -61,6 +71,16 @@ proc route_repair_census {block} {
   return $cells
 }
 
+# The global router must hold routes of its own before any cell changes: with only the
+# guides stored in the database, the detailed router took every net as new (a trial on
+# T13's routed database ended its first pass with 1.49 million violations, against 14,974
+# on the first route). The partition's ECO rounds route globally first in the same way.
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
+global_route -congestion_iterations 10 -allow_congestion
+
 route_repair_extract
 route_repair_summary before
 set start [route_repair_census $block]
@@ -73,7 +93,6 @@ foreach net [$block getNets] {
 }
 
 # Edits open an incremental global route, so that every changed net is routed again
-remove_fillers
 global_route -start_incremental
 
 # Clock leaves whose registers see more than ROUTE_REPAIR_CLOCK_SLEW at the slow corner get
