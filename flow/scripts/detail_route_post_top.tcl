@@ -105,6 +105,9 @@ set_dont_use [concat [get_lib_cells *x1p*_ASAP7*] [get_lib_cells *xp*_ASAP7*] [g
   [get_lib_cells ICG*] [get_lib_cells DFFHQx4_ASAP7*]]
 repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose
+# Hold buffers take over loads and wire of their own; in the trial on T13, 3 of 49 slew
+# violations were left after one pass, so slew is repaired again after them.
+repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -verbose
 
 # Legal places for new and resized cells only
 set locked {}
