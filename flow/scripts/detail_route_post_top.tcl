@@ -5,7 +5,7 @@
 # missed by 12.6 ps at SS on scan-in paths from the pilot unit's gated branch into the
 # column's input registers and by 3.2 ps at FF from s_axi_wvalid: the flow's margin of
 # 15 ps did not survive the routed wires. This step extracts the routed wires, repairs
-# slew, capacitance and hold at both corners on them, places the new and resized cells
+# slew, capacitance, setup (sizing only) and hold at both corners on them, places the new and resized cells
 # with every other cell held, and routes again only the nets whose pins changed. Clock
 # leaves with too slow an edge at their registers get their buffer moved to them first.
 # Environment: CORNERS, RCX_RULES, RESULTS_DIR, the routing layers; ROUTE_REPAIR_HOLD_MARGIN (ps),
@@ -104,6 +104,18 @@ utl::info FLW 975 "Routed repair: [llength $pulled] clock leaf buffers moved to 
 set_dont_use [concat [get_lib_cells *x1p*_ASAP7*] [get_lib_cells *xp*_ASAP7*] [get_lib_cells SDF*] \
   [get_lib_cells ICG*] [get_lib_cells DFFHQx4_ASAP7*]]
 repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -verbose
+
+# Setup on the routed wires, before the hold buffers take their share (in T13R they cost
+# 3.1 ps on the worst path): Vt swaps and sizing only, as in the ECO rounds, registers held
+# so that their clock pins keep their load.
+set route_repair_setup_margin 5
+set held_registers [get_cells -quiet -of_objects [get_pins -quiet -of_objects [all_registers] \
+  -filter "is_clock == 1"]]
+set_dont_touch $held_registers
+repair_timing -setup -setup_margin $route_repair_setup_margin -sequence vt_swap,sizeup -skip_pin_swap \
+  -skip_gate_cloning -skip_buffer_removal -verbose
+unset_dont_touch $held_registers
+
 repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose
 # Hold buffers take over loads and wire of their own; in the trial on T13, 3 of 49 slew
 # violations were left after one pass, so slew is repaired again after them.
