@@ -144,7 +144,7 @@ top-stale:
 	$(call stale,$(TOP_RESULTS)/3_3_place_gp.odb,flow/scripts/scan_stitch.tcl flow/scripts/global_place_post.tcl flow/scripts/global_place_post_top.tcl)
 	$(call stale,$(TOP_RESULTS)/4_1_cts.odb,flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/cts_post_top.tcl flow/scripts/clock_leaf_split.tcl flow/scripts/wire_rc.tcl)
 	$(call stale,$(TOP_RESULTS)/5_1_grt.odb,flow/scripts/global_route_pre_top.tcl)
-	$(call stale,$(TOP_RESULTS)/5_route.odb,flow/scripts/detail_route_post_top.tcl flow/scripts/clock_leaf_pull.tcl flow/scripts/clock_leaf_split.tcl)
+	$(call stale,$(TOP_RESULTS)/5_route.odb,flow/scripts/detail_route_post_top.tcl flow/scripts/route_repair.tcl flow/scripts/clock_leaf_pull.tcl flow/scripts/clock_leaf_split.tcl)
 
 # Top stages
 # The top's netlist takes the partition as a black box from a view of its ports, written

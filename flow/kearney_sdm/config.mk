@@ -97,3 +97,5 @@ export ROUTE_REPAIR_SLEW_MARGIN = 10
 # Sign-off limits clock slew to 60 ps at the typical corner; the slow corner read 6% more (T13)
 export ROUTE_REPAIR_CLOCK_SLEW = 55
 export ROUTE_REPAIR_ITERATIONS = 10
+# A second pass when the first leaves setup, hold or slew missed (T14)
+export ROUTE_REPAIR_PASSES = 2

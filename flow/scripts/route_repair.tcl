@@ -1,0 +1,197 @@
+# Repair on the routed wires, for the top's route step (detail_route_post_top.tcl): its
+# procedures. A pass can also be run on its own on a routed database.
+
+# Extraction runs in a session of its own on a copy of the database: extracted in this
+# session, the routed wires no longer counted as routes for the detailed router (a trial on
+# T13 ended its first pass with 560,892 violations, against none at that point in the
+# partition's ECO round R1, which reads parasitics from a file).
+proc route_repair_extract {} {
+  set base $::env(RESULTS_DIR)/5_2_route_repair
+  write_db $base.odb
+  set script [open $base.tcl w]
+  puts $script "read_db $base.odb"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $script "write_spef $base.spef"
+  close $script
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  if {[catch {exec $openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $base.tcl > $base.log 2>@1} message]
+      || ![file exists $base.spef]} {
+    utl::error FLW 976 "Extraction for the routed repair failed ($message); see $base.log"
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $base.spef
+  }
+  file delete $base.odb $base.spef $base.tcl
+}
+
+proc route_repair_summary {label} {
+  set parts {}
+  foreach name $::env(CORNERS) {
+    foreach {delay kind} {max setup min hold} {
+      set path [lindex [find_timing_paths -path_delay $delay -corner $name -sort_by_slack -group_path_count 1] 0]
+      set slack [expr {$path eq "" ? "-" : [format %.1f [get_property $path slack]]}]
+      lappend parts "$kind $name $slack ps"
+    }
+  }
+  utl::info FLW 971 "Routed repair, $label: [join $parts {, }];\
+    [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
+
+# Standard cells by name, with master and place
+proc route_repair_census {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match {FILLER*} [$master getName]]
+        && ![string match {DECAP*} [$master getName]] && ![string match {TAPCELL*} [$master getName]]} {
+      dict set cells [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+    }
+  }
+  return $cells
+}
+
+# One pass: a global route of the routed design, extraction, the repairs, legal places for
+# the new and changed cells, and routing of their nets
+proc route_repair_pass {pass} {
+  set block [ord::get_db_block]
+  # The global router must hold routes of its own before any cell changes: with only the
+  # guides stored in the database, the detailed router took every net as new (a trial on
+  # T13's routed database ended its first pass with 1.49 million violations, against 14,974
+  # on the first route). The partition's ECO rounds route globally first in the same way.
+  remove_fillers
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
+  global_route -congestion_iterations 10 -allow_congestion
+
+  route_repair_extract
+  route_repair_summary "pass $pass, before"
+  set start [route_repair_census $block]
+
+  # The clock network stays as it is
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      set_dont_touch [get_nets -quiet [$net getName]]
+    }
+  }
+
+  # Edits open an incremental global route, so that every changed net is routed again
+  global_route -start_incremental
+
+  # Clock leaves whose registers see more than ROUTE_REPAIR_CLOCK_SLEW at the slow corner get
+  # their buffer next to them (see clock_leaf_pull.tcl)
+  source flow/scripts/clock_leaf_split.tcl
+  source flow/scripts/clock_leaf_pull.tcl
+  set pulled [pull_leaf_drivers $block $::env(ROUTE_REPAIR_CLOCK_SLEW)]
+  utl::info FLW 975 "Routed repair, pass $pass: [llength $pulled] clock leaf buffers moved to their registers"
+  set_dont_use [concat [get_lib_cells *x1p*_ASAP7*] [get_lib_cells *xp*_ASAP7*] [get_lib_cells SDF*] \
+    [get_lib_cells ICG*] [get_lib_cells DFFHQx4_ASAP7*]]
+  repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -verbose
+
+  # Setup on the routed wires, before the hold buffers take their share (in T13R they cost
+  # 3.1 ps on the worst path): Vt swaps and sizing only, as in the ECO rounds, registers held
+  # so that their clock pins keep their load.
+  set route_repair_setup_margin 5
+  set held_registers [get_cells -quiet -of_objects [get_pins -quiet -of_objects [all_registers] \
+    -filter "is_clock == 1"]]
+  set_dont_touch $held_registers
+  repair_timing -setup -setup_margin $route_repair_setup_margin -sequence vt_swap,sizeup -skip_pin_swap \
+    -skip_gate_cloning -skip_buffer_removal -verbose
+  unset_dont_touch $held_registers
+
+  # Hold to its margin in the first pass; later passes only mend misses, since each hold
+  # buffer costs the setup that the pass has just won
+  set hold_margin [expr {$pass == 1 ? $::env(ROUTE_REPAIR_HOLD_MARGIN) : 0}]
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  # Hold buffers take over loads and wire of their own; in the trial on T13, 3 of 49 slew
+  # violations were left after one pass, so slew is repaired again after them.
+  repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -verbose
+
+  # Legal places for new and resized cells only
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lrange [dict get $start $name] 0 2] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Nets whose pins changed or moved lose their wires and are routed again
+  set final [route_repair_census $block]
+  set nets [dict create]
+  set added 0
+  set changed 0
+  dict for {name entry} $final {
+    if {[dict exists $start $name] && [lrange [dict get $start $name] 0 2] eq [lrange $entry 0 2]} {
+      continue
+    }
+    if {[dict exists $start $name]} {
+      incr changed
+    } else {
+      incr added
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set removed 0
+  dict for {name entry} $start {
+    if {![dict exists $final $name]} {
+      incr removed
+    }
+  }
+  utl::info FLW 972 "Routed repair, pass $pass: $added cells added, $changed resized or moved, $removed removed;\
+    [dict size $nets] nets routed again"
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+
+  # The router can stop on a pin without an access point (DRT-1231) on a net that was not
+  # touched: that net loses its wires too, and the router runs again, at most three times.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt \
+        -droute_end_iter $::env(ROUTE_REPAIR_ITERATIONS) -verbose 1} message]} {
+      break
+    }
+    set stuck {}
+    foreach {match name} [regexp -all -inline {[Nn]et ([^ ,;:]+)} $message] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        lappend stuck $name
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    if {$attempt == 3 || ![llength $stuck]} {
+      utl::error FLW 973 "Detailed route after the routed repair failed: $message"
+    }
+    utl::warn FLW 974 "Detailed route stopped ($message); wires removed from [join $stuck {, }]"
+  }
+}
+
+# Whether the routed design still misses setup or hold at a corner, or the slew limit
+proc route_repair_needed {} {
+  foreach name $::env(CORNERS) {
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -path_delay $delay -corner $name -sort_by_slack -group_path_count 1] 0]
+      if {$path ne "" && [get_property $path slack] < 0} {
+        return 1
+      }
+    }
+  }
+  return [expr {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
+}
