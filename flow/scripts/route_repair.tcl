@@ -103,10 +103,18 @@ proc route_repair_pass {pass} {
   # Hold to its margin in the first pass; later passes only mend misses, since each hold
   # buffer costs the setup that the pass has just won
   set hold_margin [expr {$pass == 1 ? $::env(ROUTE_REPAIR_HOLD_MARGIN) : 0}]
+  set cells_before [llength [$block getInsts]]
   repair_timing -hold -hold_margin $hold_margin -verbose
   # Hold buffers take over loads and wire of their own; in the trial on T13, 3 of 49 slew
-  # violations were left after one pass, so slew is repaired again after them.
-  repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -verbose
+  # violations were left after one pass, so slew is repaired again after them. Without new
+  # buffers there is nothing to repair again: in T14's second pass, after Vt swaps alone,
+  # this call stopped on a net whose global route it could not rebuild (RSZ-0074), and a
+  # stop here is taken as a warning, the extraction after the pass judging the result.
+  if {[llength [$block getInsts]] > $cells_before} {
+    if {[catch {repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -verbose} message]} {
+      utl::warn FLW 977 "Routed repair, pass $pass: the slew repair after the hold buffers stopped ($message)"
+    }
+  }
 
   # Legal places for new and resized cells only
   set locked {}
