@@ -170,19 +170,36 @@ proc route_repair_pass {pass} {
   global_route -end_incremental
 
   # The router can stop on a pin without an access point (DRT-1231) on a net that was not
-  # touched: that net loses its wires too, and the router runs again, at most three times.
+  # touched: such nets lose their wires too, and the router runs again, at most three times.
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt \
         -droute_end_iter $::env(ROUTE_REPAIR_ITERATIONS) -verbose 1} message]} {
       break
     }
+    # The router names the pin in its log only, so the nets are found as those whose
+    # signal pins the router left without an access point (in T14's second pass,
+    # u_pilot_unit/difference_turn[0]$_DFF_P_/SI)
     set stuck {}
-    foreach {match name} [regexp -all -inline {[Nn]et ([^ ,;:]+)} $message] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        lappend stuck $name
-        odb::dbWire_destroy [$net getWire]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        continue
       }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+          continue
+        }
+        if {![llength [$iterm getPrefAccessPoints]] && [lsearch -exact $stuck [$net getName]] < 0} {
+          lappend stuck [$net getName]
+        }
+      }
+    }
+    if {[llength $stuck] > 200} {
+      utl::error FLW 978 "Detailed route after the routed repair failed ($message), and [llength $stuck]\
+        nets have a pin without an access point"
+    }
+    foreach name $stuck {
+      odb::dbWire_destroy [[$block findNet $name] getWire]
     }
     if {$attempt == 3 || ![llength $stuck]} {
       utl::error FLW 973 "Detailed route after the routed repair failed: $message"
