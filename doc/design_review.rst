@@ -16,11 +16,13 @@ first allocation missed at edges 7 and 9 by 69.0 and 71.6 ps placed (T6) and
 still by 40.5 and 58.1 ps on the new floorplan (T8), so the stages were
 rebalanced at 12 cycles (FR-3). On T9 every top edge from 6 to 12 has
 +78.9 ps or more after the tree and the repair at global routing, and on
-T12, timed with the tree's propagated clocks, +32.0 ps or more. For
+T12, timed with the tree's propagated clocks, +32.0 ps or more; on T14's
+routed database (S18) ``make loop-slack`` reads +79.1 ps or more, with
+placement estimates and ideal clocks. For
 DR-11 the partition is rebuilt from P8's routed area on 657 rows and stands
-at 53.0% routed (run P9, S13, and its rebuild P10, S15). For DR-12
-``make check-targets`` on the routed top (run T12) finds the reserved M7
-share at 33.46% and none of its 4,866 M7 shapes in a corridor.
+at 53.0% routed (run P9, S13, and its rebuilds P10, S15 and P11, S18). For
+DR-12 ``make check-targets`` on the routed top (run T14, S18) finds the
+reserved M7 share at 33.46% and none of its 4,846 M7 shapes in a corridor.
 
 First review
 ------------
@@ -232,8 +234,11 @@ per 100 um of repeated wire at SS.
      - medium
      - The plan's power section now states the top's grid: M5 and M6
        straps every 5.4 um, M7 between the corridors, the M8 and M9 mesh
-       every 10.8 um, and the record SRAMs' own M5 and M6 straps.
-     - Sign-off's ``ir`` on the routed top.
+       every 10.8 um, and the record SRAMs' own M5 and M6 straps. Each
+       record SRAM is centred on the M7 gap where a VDD and VSS strap pair
+       runs: centred on its channel instead, one SRAM's M6 straps met no
+       VSS strap on M7 (4.14% of drop on VSS in S17Q).
+     - Sign-off's ``ir`` on the routed top: 1.61% in S18.
    * - FR-5
      - With the corridors anchored at the east end of each 10.8 um period,
        33 corridors would reserve 1,837 of the die's 5,550 M7 tracks,

@@ -801,7 +801,8 @@ band above it.
    * - Unit
      - Place
    * - Estimator, broadcast and record SRAM of polarization X
-     - Over partitions 0 and 1, the SRAM over their channel
+     - Over partitions 0 and 1, the SRAM over their channel, centred on the
+       nearest M7 gap between corridors (see the power grid)
    * - The same of polarization Y
      - Over partitions 2 and 3
    * - Pilot unit, demap-scale unit
@@ -913,7 +914,10 @@ between the reserved corridors and meet the partitions' M6 pins. The M8 and
 M9 mesh has a pair of 1.6 um straps every 10.8 um. A record SRAM adds M6
 straps every 2.7 um over itself, so that its current reaches the M7 straps
 on more than the top's few narrow M6 straps (S11 read 5 to 7 mV more at each
-SRAM than around it). The chip feeds the block from a bump array of 40 um
+SRAM than around it). Each record SRAM is centred on the free M7 gap between
+two corridors, so that a VDD and a VSS strap of the pair there both cross
+its own M6 straps; centred on its channel, one SRAM met no VSS strap (4.14%
+of drop on VSS in S17Q, 1.61% in all once moved, S18). The chip feeds the block from a bump array of 40 um
 pitch per rail, each bump a 16 um pad over the M9 straps, and these are the
 sources for the IR analysis.
 

@@ -425,17 +425,71 @@ records below the table give cause and fix where a run changed the design.
      - parasitics pass; IR 1.68% VDD, 4.15% VSS
    * - T13
      - top, corrected early abstract and tie-cell names (``e61bbe6``), variant ``t13``
-     - global route, then detailed route
-     - +19.3 (flow, after the repairs at global routing)
+     - GDS
+     - +19.3 after the repairs at global routing; +3.5 final (flow)
      -
      - met (flow)
      - none
+     - none after five passes
+     -
+   * - S17Q
+     - top, T13's GDS, P10's views
+     - sign-off, quick (layout and timing checks)
+     - +3.5 (func, SS), met at every corner
+     -
+     - -12.6 (SS), -3.9 (TT), -3.2 (FF)
+     -
+     - routing and LVS clean
+     - macros, parasitics, LVS pass; open: slack, electrical, clock slew 62.6 ps at TT, IR 4.14% VSS
+   * - T13R
+     - top, repair after detailed routing on T13's ``5_2_route.odb`` (trial)
+     - detailed route of the repaired nets
+     - +3.5 before (flow extraction)
+     -
+     - -12.6 before (SS)
+     -
+     - 831 after the first pass (in-session extraction: 1.49 million)
+     - 44 cells added, 42 changed, 3 clock leaf buffers moved
+   * - E2
+     - top, dry ECO round on T13 at 888.9 ps (variant ``trial13``)
+     - ECO round, stopped before routing
+     - -33.9 before, -5.6 after 71 cells (extracted parasitics, sizing and Vt only)
+     -
+     - -12.6 (SS) before; the round stops, since hold needs buffers
      -
      -
+     - cap 3,032 of 75,802 standard cells
+   * - P11
+     - partition, rebuilt in S18 from a fresh clone (``23119c0``)
+     - GDS
+     - as P10
+     -
+     - as P10
+     - none
+     - none
+     - P10's netlist, abstract and views byte for byte
+   * - T14
+     - top, SRAMs on an M7 strap pair and the repair on the routed wires (S18, flow at ``0020df1``)
+     - GDS
+     - -19.9 after the tree, -6.0 after the repairs at global routing; -4.6 routed, -8.3 after the repair (flow, on a scan-enable pin that sign-off holds still)
+     - -50.9 (global route)
+     - met after the repair (+12.2 SS, +5.1 FF, flow)
+     - none
+     - none after five passes, and after six for the repaired nets
+     - 104 cells added and 37 changed by the repair
+   * - S18
+     - both levels, ``make signoff`` from a fresh clone (summary at ``4acfbb8``)
+     - sign-off, whole, and the own checks
+     - partition +3.8; top +1.6 (func, SS), met at every corner
+     -
+     - partition +9.5; top +5.1
+     -
+     - routing, DRC, LVS clean at both levels
+     - partition SIGNOFF PASS (29); top SIGNOFF FAIL (27 passed; failed clocks, electrical, record); flat timing, scan, targets pass
 
 Records: ``sizing.rst`` (Y0 and the arithmetic that followed),
 ``placement.rst`` (P0, P1, T1), ``function.rst`` (S2 to S5),
 ``partition_route.rst`` (P3, S6, S7, P4, S8, P5, P6, S10, S10b, X1, P7, P8, S12, P9, S13, P10, S15), ``clock_tree.rst`` (E1, F1, T4 and the tree
-trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11, T8, T8L, T9, T10, T11, T12, S16Q, S16, S16N, T13), ``checks.rst`` (the own checks), ``eco_trial.rst`` and ``eco_partition.rst`` (the ECO revision's trial and round R1). L1 is ``make loop-latency``, whose monitor
+trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11, T8, T8L, T9, T10, T11, T12, S16Q, S16, S16N, T13, S17Q, T13R, E2, S18 with P11 and T14), ``checks.rst`` (the own checks), ``eco_trial.rst`` and ``eco_partition.rst`` (the ECO revision's trial and round R1). L1 is ``make loop-latency``, whose monitor
 follows each interval from its last beat at the pins to the load of its
 threshold in all four partitions.

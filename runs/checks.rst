@@ -246,3 +246,60 @@ inside the partition takes 271.7 ps, to
 ``g_polarization[1].u_estimator/threshold_shift[1]`` to
 ``u_partition_3/g_threshold[1].threshold_value[7]``, which meets setup with
 the partition's timing view (S16's worst setup is +17.0 ps) and misses flat.
+
+In S18 (P11 and T14)
+--------------------
+
+The own checks as steps of ``make signoff`` from a fresh clone (S18, see
+``runs/top_route.rst``), on P11 and T14. ``make check-targets`` on both
+``6_final.odb``::
+
+    TARGET partition_utilization PASS 53.0% 50.0-56.0% (7488.6 um2 over 14119.5 um2 of core)
+    TARGET channel_width PASS 4.02um <=12.0um (partitions 4, channels 3)
+    TARGET aspect_ratio PASS 1.468 1.35-1.65 (355.212 um by 241.920 um)
+    TARGET slvt_share_partition PASS 2.1% <=32.0% (1162 of 54337 cells)
+    TARGET slvt_share_top PASS 4.2% <=32.0% (3176 of 76095 cells)
+    TARGET total_placed_cells PASS 239999 <=268400 (4 x 45311 + 58755, 0.98 of the planned 244000; 293443 placed in all)
+    TARGET m7_corridors PASS 33.46% >=33.3% (33 corridors, 118.85 um of 355.21 um; 4846 M7 shapes, 0 in corridors)
+    TARGETS PASSED
+
+Flat timing from S18's netlists and parasitics (``make flat-timing``)::
+
+    FLAT func SS setup 0.2 hold 12.2 PASS
+    FLAT func FF setup 209.5 hold 5.1 PASS
+    FLAT shift SS setup 336.3 hold 12.2 PASS
+    FLAT shift FF setup 366.9 hold 5.1 PASS
+
+Flat setup at SS is +0.2 ps, against sign-off's +1.6 ps on the partition's
+views; hold is +5.1 ps at FF both ways. The scan-in path into
+``u_partition_3`` that missed by 32.2 ps flat on T12 no longer binds; T13's
+flat setup at SS was already +2.1 ps (hold -12.6 ps), read on S17Q's
+parasitics.
+
+Scan shift: the partition's four chains and the top's 19 pass in
+simulation of the final netlists (``scan shift: 4 passed, 0 failed`` and
+``scan shift: 19 passed, 0 failed``, chain lengths as on T12). The reset
+X-check and the loop latency pass as before (``LOOP max 12 limit 12``).
+
+``make clock-report`` (a report, no verdict)::
+
+    CLOCK core_clk registers 4330 insertion min 252.6 mean 268.9 max 291.8 skew 39.2 ps
+    CLOCK core_clk registers 4754 insertion min 528.7 mean 631.4 max 696.8 skew 168.1 ps
+    CLOCK axi_clk registers 201 insertion min 673.9 mean 679.4 max 686.7 skew 12.8 ps
+    BLOCK u_partition_0 core_clk pin arrival 432.6 ps
+    BLOCK u_partition_1 core_clk pin arrival 398.7 ps
+    BLOCK u_partition_2 core_clk pin arrival 381.4 ps
+    BLOCK u_partition_3 core_clk pin arrival 397.2 ps
+
+``make loop-slack`` with the top's routed ``6_final.odb`` (the partition's
+stages on its placed database, as before; the script times any database
+with placement estimates of its wires and ideal clocks)::
+
+    LOOP_STAGE 6 95.7 g_polarization[0].u_estimator/window_energy[25]$_SDFFE_PN0P_/D
+    LOOP_STAGE 7 96.0 g_polarization[1].u_estimator/u_reciprocal/base[8]$_DFF_P_/D
+    LOOP_STAGE 8 131.2 g_polarization[0].u_estimator/u_reciprocal/quotient_generate[1]$_DFF_P_/D
+    LOOP_STAGE 9 96.5 g_polarization[1].u_estimator/gate_mantissa[9]$_DFF_P_/D
+    LOOP_STAGE 10 79.1 g_polarization[1].u_estimator/threshold_rows[50]$_DFF_P_/D
+    LOOP_STAGE 11 81.6 g_polarization[1].u_estimator/threshold_product[28]$_DFFE_PP_/D
+    LOOP_STAGE 12 148.8 u_partition_0/thr_energy[1]
+    LOOP SLACK: worst 79.1 ps at edge 10

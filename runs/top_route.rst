@@ -698,3 +698,162 @@ every corner and LVS pass on T13 (each then fails only on its stale row in
 Setup passes at every corner. T13 is a trial variant; the pending rows still
 describe T12, the base folder's top, and the next base build takes T13's
 flow.
+
+T13 read again: causes of its open items
+----------------------------------------
+
+Each open item of S17Q was traced on T13's own databases before the next
+build.
+
+The VSS drop is one SRAM's. In S17Q's drop map the record SRAM of
+polarization 0 reads 29.0 mV on VSS, the SRAM of polarization 1 7.8 mV and
+the worst other instance 11.2 mV, while both SRAMs read about 11 mV on VDD.
+Counting the supply vias over each SRAM (``6_final.odb``) shows why: over
+polarization 0 the M6 to M7 vias number 12 on VDD but one, and one partial
+array, on VSS; over polarization 1, 11 and 12. The SRAMs were centred on the
+channel between their two partitions, which puts polarization 0's on
+x = 94.656 to 103.016 um; the grid's VSS strap on M7 runs at x = 94.084 to
+94.628 um, 0.03 um west of the SRAM, and the SRAM grid's own M6 straps
+start at 94.996 um, so they never cross it. The macro script now centres
+each record SRAM on the free M7 gap between corridors nearest that middle,
+where one VDD and one VSS strap of the grid run (91.22 and 264.02 um for the
+two SRAMs); on the new floorplan (trial ``t14f``) each SRAM has 12 full
+M6 to M7 via arrays on VDD and 12 on VSS.
+
+The clock slew at TT is one leaf's. Read at TT on S17Q's parasitics, the
+leaf ``clknet_3_2_0_close_clk`` reaches its eight ``closed_gate`` registers
+at 62.6 ps; its buffer stands at (106, 200), east of the same SRAM, and its
+registers at x = 87 to 89 um, west of it, 20.2 um from the buffer. The
+``axi_clk`` leaf ``clknet_3_7__leaf_axi_clk_regs`` reads 59.7 ps, its buffer
+61.0 um from its registers; no other leaf passes 47 ps. 27 leaves stand more
+than 12 um from their registers; the other 25 read 8.8 to 31.4 ps, so
+distance alone does not make the slew, and moving all of them would
+unbalance the tree.
+At SS the two slow leaves read 66.1 and 63.8 ps, the next 52.2 ps.
+
+The slew and hold misses are left by the repairs at global routing, as
+said under T12. Read with the flow's own extraction of T13's routed wires,
+setup is +3.5 ps and hold -12.6 ps at the slow corner, the same as
+sign-off's figures, and 49 pins are over the slew limit.
+
+A repair after the detailed route (``flow/scripts/detail_route_post_top.tcl``,
+the route step's POST_DETAIL_ROUTE_TCL) now works on the routed wires: it
+moves the buffer of each clock leaf over 55 ps at the slow corner to its
+registers' centroid, repairs slew and hold at both corners (8 ps margin),
+places only new and changed cells, and routes their nets again. Two trials
+on T13's ``5_2_route.odb`` set its order. With the extraction run in the
+same session, the detailed router took every net as new: its first pass
+stood at 560,892 violations at 20% (1.49 million at 90% in the first trial,
+against 2,341 and 8,398 on T13's own first route). With the extraction in a
+session of its own on a copy of the database, and a global route of its
+own before any change, as the partition's ECO round does, the first pass
+stood at 231 violations at 20%.
+
+T13R, the second trial, found 56 slew violations at both corners and 31
+hold endpoints, resized 39 cells and added 10 slew and 34 hold buffers,
+moved the buffers of three clock leaves (``close_clk`` 20.2 um and
+``axi_clk_regs`` 61.0 um as above, and a ``fetch_clk`` leaf of the broadcast
+unit at 55.1 ps, 53.1 um), and routed 171 nets again. The router ended its
+passes at 831, 294, 289, 1 and 0 violations (38 minutes at six threads,
+beside another build). Extracted again, the flow reads::
+
+    Routed repair, before: setup slow 3.5 ps, hold slow -12.6 ps, setup fast 232.5 ps, hold fast -2.9 ps; 49 slew and 0 capacitance violations
+    Routed repair, after: setup slow 0.4 ps, hold slow 8.1 ps, setup fast 232.4 ps, hold fast 7.9 ps; 3 slew and 0 capacitance violations
+
+The hold buffers cost 3.1 ps of setup on the worst path. Three slew
+violations were left after the one pass, so the step repairs slew a second
+time after the hold buffers (``d63dbff``). The trial's database was not
+signed off; the base top built with the step is T14 (S18 below).
+
+E2: a dry ECO round on T13 at 888.9 ps
+--------------------------------------
+
+``make eco-top ECO_DRY=1`` on T13 with S17Q's parasitics, three threads,
+stops before routing and writes nothing. At 888.9 ps T13 misses setup on 10
+endpoints, the worst ``u_axi_regs/cfg_grid[4]`` into ``u_partition_3``
+(-33.9 ps), then the pilot unit's ``turn[0]`` to ``difference_y_quadrature``
+(-31.4 ps). The round raised 11 long wires to M4 and up and then, with
+sizing and Vt swaps only (extracted parasitics), reached -5.6 ps with 71
+cells touched before it made no further progress; it stopped there, since
+hold (-12.6 ps at SS on T13) needs buffers, which those parasitics do not
+allow. The first dry run read +349.9 ps for the same database: the round
+took the first path group's worst path, not the worst of all groups, which
+the partition's single clock had hidden (fixed in ``23119c0``).
+
+S18: make signoff from a fresh clone (P11 and T14)
+--------------------------------------------------
+
+S18 is ``make -j3 --output-sync=target signoff NUM_CORES=10`` in a fresh clone
+with ``build/`` linked to an empty folder. It was started at ``23119c0``; the
+clone was brought forward to ``0020df1`` before the top's route step read its
+repair script (the commits between changed that script, its settings and
+``signoff/pending`` only), and its summary names ``4acfbb8``, the clone's
+commit when it ended, whose later changes touch only the repair's second
+pass. A first start at ``59d8483`` stopped in the partition's floorplan::
+
+    make[5]: *** No rule to make target 'build/sdm_partition/results/asap7/sdm_partition/base/2_1_floorplan.sdc', needed by 'build/sdm_partition/results/asap7/sdm_partition/base/2_floorplan.sdc'.  Stop.
+
+The flow's own make shared the jobs of ``make -j3`` and looked for a side
+file of the floorplan step before that step had ended; its calls now pass
+``-j1`` (``23119c0``).
+
+The partition, P11, came out with P10's netlist, abstract and slow view
+byte for byte (the GDS differs in its time stamps), and its whole run gives
+``SIGNOFF PASS sdm_partition: 29 passed`` with S15's figures (setup +3.8 ps,
+hold +9.5 ps, 35.76 mW).
+
+T14, the top, on the new floorplan (record SRAMs at x = 91.22 and
+264.02 um): after its tree, setup -19.9 ps (``u_pilot_unit/metrics_y``) with
+262 hold buffers; global route with no overflow (15.58% of the tracks), and
+after the repairs there -6.0 ps on 98 endpoints with 674 hold buffers. The
+detailed route took 25.8 minutes (14,586, 1,755, 1,020, 18 and 0
+violations), then the repair on the routed wires 22.0 minutes::
+
+    Routed repair, before: setup slow -4.6 ps, hold slow -12.2 ps, setup fast 238.6 ps, hold fast -7.1 ps; 56 slew and 0 capacitance violations
+    clknet_2_0_0_strip_clock: clock slew 59.6 ps; clkbuf_2_0_0_strip_clock moved 32.0 um to its 6 registers
+    clknet_3_2_0_close_clk: clock slew 56.9 ps; clkbuf_3_2_0_close_clk moved 11.6 um to its 9 registers
+    Resized 32 instances. Inserted 7 buffers in 30 nets.            (slew)
+    Resized 3 instances: 0 up, 0 up match, 0 down, 3 VT              (setup, -4.6 to +1.3 ps)
+    Inserted 97 hold buffers.
+    Routed repair: 104 cells added, 37 resized or moved, 0 removed; 284 nets routed again
+    Routed repair, after: setup slow -8.3 ps, hold slow 12.2 ps, setup fast 238.6 ps, hold fast 5.1 ps; 1 slew and 0 capacitance violations
+
+The router cleared the repaired nets in six passes (1,585, 71, 28, 2, 2 and
+0). The flow's -8.3 ps is on ``band_pilot``'s scan-enable pin, a path that
+the flow times because it leaves ``scan_en`` free and that sign-off holds
+still in functional mode; sign-off's worst functional path is +1.6 ps.
+
+S18's whole run on T14::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst place13687/Y 0.3277 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed
+    FAIL  clocks       13 of 16 items passed
+            fail port_skew/func/SS/core_clk: 0.076187 ns (at most 0.046375), u_pilot_unit/square_y_quadrature[14]$_DFF_P_/CLK at 0.5552, mean 0.6314; 34 of 520 port registers over
+            fail port_skew/func/TT/core_clk: 0.061981 ns (at most 0.046375), input_lane_x[13]$_DFF_P_/CLK at 0.5452, mean 0.4832; 16 of 520 port registers over
+            fail port_skew/func/FF/core_clk: 0.06397 ns (at most 0.046375), input_lane_x[13]$_DFF_P_/CLK at 0.4628, mean 0.3989; 16 of 520 port registers over
+    PASS  macros       11 of 11 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  power        4 of 4 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  record       15 of 17 items passed
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): power_mw
+            fail hold_slack_ns: 0.005057, recorded as -0.017829 (within 0.0186)
+    figures: bench_symbols_per_cycle=16 bench_steady_from_ns=224.58 bench_steady_to_ns=973.47 synth_cells=62328 die_area_um2=85933 core_area_um2=84648 cell_area_um2=9542.4 wire_length_um=3.9298e+05 power_mw=175.38 period_ns=0.9275 setup_slack_ns=0.001565 hold_slack_ns=0.005057 timed_endpoints=27774 exceptions=9 excepted_endpoints=8 max_delays_ns=0.4
+    SIGNOFF FAIL kearney_sdm (not signed off): 27 passed; failed: clocks, electrical, record
+
+The drop is 1.61% on VDD (at the record SRAM of polarization 1) and 1.60% on
+VSS (at ``u_partition_0``), against 4.14% on VSS in S17Q. The clock slew at
+TT now passes. The port-register skew in functional mode is new: T12 and
+T13 met it. At SS the pilot unit's gated registers arrive 76 ps before the
+port registers' mean; the tree step had left them 2.3 ps before its mean
+(two delay buffers ahead of the pilot unit's clock gate). At TT and FF the
+column's input registers, behind a chain of twelve BUFx12 delay buffers
+that the tree builder put in to balance the column against the band, arrive
+62 to 64 ps after the mean, and 19 ps after it at SS. Shift mode passes at
+every corner. What moved the pilot registers after the tree is not yet
+traced; the repair's two moved leaves are the strip's and ``close_clk``, not
+the pilot unit's.
