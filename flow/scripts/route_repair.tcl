@@ -1,6 +1,28 @@
 # Repair on the routed wires, for the top's route step (detail_route_post_top.tcl): its
 # procedures. A pass can also be run on its own on a routed database.
 
+# Pins that the detailed router reported without an access point (DRT-1231) in the logs
+# written since this file was read
+set ::route_repair_started [clock seconds]
+proc route_repair_stuck_pins {} {
+  set pins {}
+  if {![info exists ::env(LOG_DIR)]} {
+    return $pins
+  }
+  foreach log [glob -nocomplain $::env(LOG_DIR)/*.log] {
+    if {[file mtime $log] < $::route_repair_started} {
+      continue
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
 # Extraction runs in a session of its own on a copy of the database: extracted in this
 # session, the routed wires no longer counted as routes for the detailed router (a trial on
 # T13 ended its first pass with 560,892 violations, against none at that point in the
@@ -176,10 +198,22 @@ proc route_repair_pass {pass} {
         -droute_end_iter $::env(ROUTE_REPAIR_ITERATIONS) -verbose 1} message]} {
       break
     }
-    # The router names the pin in its log only, so the nets are found as those whose
-    # signal pins the router left without an access point (in T14's second pass,
-    # u_pilot_unit/difference_turn[0]$_DFF_P_/SI)
+    # The router names the pin in its log only: the nets are those of the pins that this
+    # session's logs name (in T14's second pass u_pilot_unit/difference_turn[0]$_DFF_P_/SI,
+    # whose pin the database still gave access points), and of any signal pin left with
+    # no access point
     set stuck {}
+    foreach pin [route_repair_stuck_pins] {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [lsearch -exact $stuck [[$iterm getNet] getName]] < 0} {
+        lappend stuck [[$iterm getNet] getName]
+      }
+    }
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] isBlock]} {
         continue
@@ -199,7 +233,10 @@ proc route_repair_pass {pass} {
         nets have a pin without an access point"
     }
     foreach name $stuck {
-      odb::dbWire_destroy [[$block findNet $name] getWire]
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
     if {$attempt == 3 || ![llength $stuck]} {
       utl::error FLW 973 "Detailed route after the routed repair failed: $message"
