@@ -786,8 +786,8 @@ S18: make signoff from a fresh clone (P11 and T14)
 S18 is ``make -j3 --output-sync=target signoff NUM_CORES=10`` in a fresh clone
 with ``build/`` linked to an empty folder. It was started at ``23119c0``; the
 clone was brought forward to ``0020df1`` before the top's route step read its
-repair script (the commits between changed that script, its settings and
-``signoff/pending`` only), and its summary names ``4acfbb8``, the clone's
+repair script (the commits between changed that script, the ECO
+revision's make rows and ``signoff/pending`` only), and its summary names ``4acfbb8``, the clone's
 commit when it ended, whose later changes touch only the repair's second
 pass. A first start at ``59d8483`` stopped in the partition's floorplan::
 
@@ -854,6 +854,22 @@ port registers' mean; the tree step had left them 2.3 ps before its mean
 column's input registers, behind a chain of twelve BUFx12 delay buffers
 that the tree builder put in to balance the column against the band, arrive
 62 to 64 ps after the mean, and 19 ps after it at SS. Shift mode passes at
-every corner. What moved the pilot registers after the tree is not yet
-traced; the repair's two moved leaves are the strip's and ``close_clk``, not
-the pilot unit's.
+every corner. The repair's two moved leaves are the strip's and
+``close_clk``, not the pilot unit's. Read with the flow's STA at SS on
+T14's ``4_cts.odb`` (placement estimates) and on S18's final database and
+parasitics, the clock arrives at ``u_pilot_unit/square_y_quadrature[14]``
+at 689.7 and 504.6 ps, at ``input_lane_x[13]`` at 790.3 and 732.1 ps, and at
+the band register ``g_polarization[0].u_broadcast/framing_word[5]`` at
+727.8 and 637.0 ps: the pilot branch lost 185 ps between the tree's
+estimate and the routed wires, the others 58 and 91. Two causes show in
+the pilot's clock path. The tree's estimate put 38.7 fF on the pilot
+tree's first net (``clkbuf_0_u_pilot_unit/unit_clk``, 56.3 ps) where the
+routed net holds 2.3 fF (34.7 ps), and 12.8 fF on the next (102.1 ps)
+where it holds 5.8 fF (27.0 ps). And the repairs at global routing, which
+resized 2,075 cells, 1,949 of them to a faster threshold, swapped
+``clkbuf_0_core_clk``, ``clkbuf_1_0_0_core_clk``, ``column_clock_root``,
+``clkbuf_0_column_clock``, ``clkbuf_1_0__f_column_clock`` and the pilot
+branch's delay buffers from LVT to SLVT (``4_cts.odb`` against
+``5_1_grt.odb``), after the tree step had balanced the branch with them at
+LVT. The next top holds the clock network out of those repairs and balances
+the gated branches on better parasitics.

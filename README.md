@@ -37,8 +37,10 @@ IR drop (1.61%), power and parasitics among them, but fails three:
 - `clocks`: the port registers' clock skew in functional mode is 76.2 ps at
   SS and 62.0 to 64.0 ps at TT and FF against a window of 46.4 ps (the pilot
   unit's gated registers early at SS, the column's input registers late at
-  TT and FF); T12 and T13 met it, and the cause of T14's drift after its
-  tree is not yet traced.
+  TT and FF); T12 and T13 met it. Traced so far: the repairs at global
+  routing swapped the clock trunk toward the column and the pilot branch's
+  buffers from LVT to SLVT after the tree step had balanced that branch, on
+  placement estimates that overstate the pilot tree's first net 17 times.
 - `electrical`: one pin at 327.7 ps against the slew limit of 320 ps at SS,
   left by the first pass of the repair on the routed wires. The flow now
   runs a second pass (`cd0c7d4` to `05f7c93`), recorded as T14b in
@@ -72,8 +74,8 @@ both revisions and release 1.0 are not done.
 The figures below come from the runs they name, recorded in `runs/`. S18 is
 `make -j3 signoff NUM_CORES=10` in a fresh clone, started at `23119c0`; the
 clone was brought forward to `0020df1` before the top's route step read
-its repair script (those commits changed that script, its settings and
-`signoff/pending` only), and its summary names `4acfbb8`, the clone's
+its repair script (those commits changed that script, the ECO revision's
+make rows and `signoff/pending` only), and its summary names `4acfbb8`, the clone's
 commit when it ended, whose later changes touch only the repair's second
 pass. P10, S15 and R1 are at `cc42086`.
 
