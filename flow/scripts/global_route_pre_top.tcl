@@ -72,3 +72,24 @@ if {$split > 0} {
 # overflowing edges at the channel mouths under the record SRAMs (17.9% of the tracks
 # used in all).
 set_global_routing_layer_adjustment M2-M7 0.10
+
+# The clock network as the tree step built and balanced it
+# In T14 the repairs after global routing swapped 1,949 cells to a faster threshold, among
+# them the trunk toward the column and the pilot unit's clock buffers (LVT to SLVT), after
+# the tree step had balanced the pilot unit's gated branch with them: routed, its registers
+# came 76 ps before the port registers' mean at SS (S18). Every cell that drives a clock
+# net is held out of those repairs.
+set held_clock_cells 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      incr held_clock_cells
+    }
+  }
+}
+utl::info FLW 963 "Clock network: $held_clock_cells cells held out of the repairs after global routing"
