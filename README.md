@@ -41,6 +41,8 @@ IR drop (1.61%), power and parasitics among them, but fails three:
   routing swapped the clock trunk toward the column and the pilot branch's
   buffers from LVT to SLVT after the tree step had balanced that branch, on
   placement estimates that overstate the pilot tree's first net 17 times.
+  The flow now holds the clock network out of those repairs (`3d99cab`),
+  not yet run through a build.
 - `electrical`: one pin at 327.7 ps against the slew limit of 320 ps at SS,
   left by the first pass of the repair on the routed wires. The flow now
   runs a second pass (`cd0c7d4` to `05f7c93`), recorded as T14b in
