@@ -97,5 +97,7 @@ export ROUTE_REPAIR_SLEW_MARGIN = 10
 # Sign-off limits clock slew to 60 ps at the typical corner; the slow corner read 6% more (T13)
 export ROUTE_REPAIR_CLOCK_SLEW = 55
 export ROUTE_REPAIR_ITERATIONS = 10
-# A second pass when the first leaves setup, hold or slew missed (T14)
-export ROUTE_REPAIR_PASSES = 2
+# One pass. A second pass, run on its own on T14's routed database (T14b), fixed setup by
+# Vt swaps but left the one slew pin, and its router ended on 290 spacing faults beside clock
+# nets, so the hook's loop stops after the first pass until that is understood.
+export ROUTE_REPAIR_PASSES = 1

@@ -24,8 +24,10 @@ source flow/scripts/route_repair.tcl
 
 # Passes until the extracted design meets setup, hold and slew, at most
 # ROUTE_REPAIR_PASSES. On the base top T14 one pass took setup at SS from -4.6 to +1.3 ps
-# by Vt swaps and fixed hold with 97 buffers, after which, routed again, setup stood at
-# -8.3 ps and one pin over the slew limit.
+# by Vt swaps and fixed hold with 97 buffers, after which, routed again, the flow read
+# -8.3 ps (on a scan-enable pin that sign-off holds still; sign-off read +1.6 ps) and one
+# pin over the slew limit. A second pass run on its own on that database (T14b) ended with
+# 290 router faults beside clock nets; the setting is 1 until that is understood.
 for {set pass 1} {$pass <= $::env(ROUTE_REPAIR_PASSES)} {incr pass} {
   route_repair_pass $pass
   route_repair_extract
