@@ -873,3 +873,42 @@ branch's delay buffers from LVT to SLVT (``4_cts.odb`` against
 ``5_1_grt.odb``), after the tree step had balanced the branch with them at
 LVT. The next top holds the clock network out of those repairs and balances
 the gated branches on better parasitics.
+
+T14b: a second repair pass on T14
+---------------------------------
+
+T14b runs the repair's pass alone a second time on T14's ``5_2_route.odb``
+(S18's clean build), through the flow's ``run`` target with a driver that
+loads the database, sources ``flow/scripts/route_repair.tcl`` and calls its
+pass. Three attempts, each on the same database:
+
+- At ``cd0c7d4`` the slew repair after the hold step stopped the pass::
+
+      [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_axi_regs/_1429_/Y' and net 'cfg_pilot_shift\[2\]' at grid (4845, 146205): found route to 1 pins, expected 2
+
+  Hold had needed no buffer, so that repair now runs only after new hold
+  buffers, and a stop there is a warning (``4acfbb8``).
+- At ``05f7c93`` the pass took setup from -8.3 to +1.6 ps in the flow's
+  view with nine Vt swaps, resized one cell for slew, and routed 12 nets
+  again; the router stopped in its second pass on a pin of a net that was
+  not touched::
+
+      [ERROR DRT-1231] Pin u_pilot_unit/difference_turn\[0\]$_DFF_P_/SI does not have access point
+
+  The database still gave that pin an access point, so the retry found no
+  net; it now reads the pins from the step's logs (``a632123``).
+- At ``a632123`` the retry removed ``net17993``'s wires and routed again,
+  but the router stayed at 290 faults through its last passes (287 metal
+  spacing, 3 cut spacing), nearly all between clock nets
+  (``clknet_0_g_polarization[0].u_estimator/leaving_clk``,
+  ``delaynet_18_core_clk``, ``band_clock``) and their neighbours or the
+  rails::
+
+      Routed repair, pass 2, after: setup slow 2.6 ps, hold slow 12.5 ps, setup fast 239.1 ps, hold fast 5.2 ps; 1 slew and 0 capacitance violations
+
+The slew pin stayed, and a layout with 290 router faults is not signed off,
+so T14b was stopped in its final report and not judged. The pass's first
+run, inside the route step, routed clean; why the second pass's router
+breaks clock-net spacing is not yet known. The flow keeps one pass
+(``7578d80``), and the loop stays for when it is.
+

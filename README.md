@@ -44,9 +44,10 @@ IR drop (1.61%), power and parasitics among them, but fails three:
   The flow now holds the clock network out of those repairs (`3d99cab`),
   not yet run through a build.
 - `electrical`: one pin at 327.7 ps against the slew limit of 320 ps at SS,
-  left by the first pass of the repair on the routed wires. The flow now
-  runs a second pass (`cd0c7d4` to `05f7c93`), recorded as T14b in
-  `runs/top_route.rst`.
+  left by the first pass of the repair on the routed wires. A second pass,
+  run on its own on T14's database (T14b in `runs/top_route.rst`), left
+  that pin and ended with 290 router faults beside clock nets, so the flow
+  keeps one pass (`7578d80`) and the pin stays open.
 - `record`: `runs/signoff.csv` still holds the last recorded run's figures
   (S16); it is written by the next whole run with `--record`.
 
