@@ -54,11 +54,12 @@ IR drop (1.61%), power and parasitics among them, but fails three:
 The project's own checks in S18 pass: flat timing across the hierarchy in
 both modes at SS and FF (func setup +0.2 ps, hold +5.1 ps at FF), scan shift
 through all 4 partition chains and all 19 top chains, the target scripts,
-the reset X-check and the loop latency. So the issue's aim, one clean
-`make signoff` with SIGNOFF PASS at both levels, is met for the partition
-and missed for the top on the three items above, each in `signoff/pending`.
+the reset X-check and the loop latency. So the base revision's closure
+target, one clean `make signoff` with SIGNOFF PASS at both levels and the
+own checks passing, is met for the partition and missed for the top on the
+three items above, each in `signoff/pending`.
 
-This session's fixes, each traced on T13 first (`runs/top_route.rst`): the
+The fixes since S17Q, each traced on T13 first (`runs/top_route.rst`): the
 record SRAMs now sit on an M7 strap pair (T13 read 4.14% of drop on VSS at
 one SRAM, T14 1.61% in all); a repair on the routed wires after the
 detailed route fixes slew, setup and hold and moves slow clock leaves'
