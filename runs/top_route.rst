@@ -912,3 +912,29 @@ run, inside the route step, routed clean; why the second pass's router
 breaks clock-net spacing is not yet known. The flow keeps one pass
 (``7578d80``), and the loop stays for when it is.
 
+T15G: the clock network held out of the repairs at global routing
+------------------------------------------------------------------
+
+T15G is T14's database after its tree (S18's clean build, copied into
+variant ``t15g``) taken through global routing and its repairs at
+``a2f7c0d``, whose hook marks the 679 cells that drive clock nets
+do-not-touch first (``3d99cab``). Global route as T14's (no overflow,
+15.58%); the repairs::
+
+    [INFO FLW-0963] Clock network: 679 cells held out of the repairs after global routing
+        final |       0 |    2068 |      131 |      2 |   109 |    +0.0% |   -6.012 |    -6386.6 |      -50.7 |     59 | u_pilot_unit/metrics_y\[11\]$_DFFE_PP_/D
+    [INFO RSZ-0051] Resized 2068 instances: 126 up, 0 up match, 0 down, 1942 VT
+    [INFO RSZ-0032] Inserted 698 hold buffers.
+
+Setup is as T14's (-6.0 ps, 59 endpoints against 98), with 698 hold buffers
+against 674. The trunk and the pilot branch's buffers stay LVT, and the
+clock arrivals read at SS with placement estimates on ``5_1_grt.odb`` stay
+at their values after the tree (pilot register 689.7 ps, ``input_lane_x[13]``
+790.3 ps, band register 727.8 ps), where T14's were 640.3, 755.6 and
+720.3 ps. The swap thus made 49 ps of the pilot registers' 185 ps fall, 35
+of the column's 58 and 7.5 of the band's 91; the rest, from the tree's
+estimates to the routed wires (136, 23 and 83.5 ps), still separates the
+pilot registers from the band's by about 52 ps and the column's by about
+60 ps, over the 46.4 ps window. The gated branches need balancing on
+parasitics nearer the routed ones; T15G was not routed.
+

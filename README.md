@@ -41,8 +41,10 @@ IR drop (1.61%), power and parasitics among them, but fails three:
   routing swapped the clock trunk toward the column and the pilot branch's
   buffers from LVT to SLVT after the tree step had balanced that branch, on
   placement estimates that overstate the pilot tree's first net 17 times.
-  The flow now holds the clock network out of those repairs (`3d99cab`),
-  not yet run through a build.
+  The flow now holds the clock network out of those repairs (`3d99cab`);
+  at global route (T15G) that keeps the trunk at LVT and takes back about a
+  quarter of the pilot registers' drift, and the gated branches still need
+  balancing on parasitics nearer the routed ones.
 - `electrical`: one pin at 327.7 ps against the slew limit of 320 ps at SS,
   left by the first pass of the repair on the routed wires. A second pass,
   run on its own on T14's database (T14b in `runs/top_route.rst`), left
