@@ -101,3 +101,9 @@ export ROUTE_REPAIR_ITERATIONS = 10
 # Vt swaps but left the one slew pin, and its router ended on 290 spacing faults beside clock
 # nets, so the hook's loop stops after the first pass until that is understood.
 export ROUTE_REPAIR_PASSES = 1
+# Port registers within 25 ps of their clock's mean at both corners, against sign-off's
+# 46.4 ps, by at most 80 threshold steps of clock cells (clock_balance.tcl). S18 read the
+# column's input registers 64.0 ps late at FF and a pilot-unit scan-out register 76.2 ps
+# early at SS, after a tree balanced on placement estimates.
+export CLOCK_BALANCE_TARGET = 25
+export CLOCK_BALANCE_STEPS = 80

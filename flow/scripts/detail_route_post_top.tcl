@@ -10,11 +10,12 @@
 # leaves with too slow an edge at their registers get their buffer moved to them first.
 # Environment: CORNERS, RCX_RULES, RESULTS_DIR, the routing layers; ROUTE_REPAIR_HOLD_MARGIN (ps),
 # ROUTE_REPAIR_SLEW_MARGIN (percent), ROUTE_REPAIR_CLOCK_SLEW (ps), ROUTE_REPAIR_ITERATIONS
-# (router passes), ROUTE_REPAIR_PASSES. The procedures are in route_repair.tcl.
+# (router passes), ROUTE_REPAIR_PASSES; CLOCK_BALANCE_TARGET (ps) and CLOCK_BALANCE_STEPS for the
+# port registers' clock balance (clock_balance.tcl). The procedures are in route_repair.tcl.
 
 foreach variable {CORNERS NUM_CORES RCX_RULES RESULTS_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
     ROUTE_REPAIR_HOLD_MARGIN ROUTE_REPAIR_SLEW_MARGIN ROUTE_REPAIR_CLOCK_SLEW ROUTE_REPAIR_ITERATIONS
-    ROUTE_REPAIR_PASSES} {
+    ROUTE_REPAIR_PASSES CLOCK_BALANCE_TARGET CLOCK_BALANCE_STEPS} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     utl::error FLW 970 "$variable is not set for the repair after detailed routing"
   }

@@ -93,3 +93,26 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 963 "Clock network: $held_clock_cells cells held out of the repairs after global routing"
+
+# Port registers' clock arrivals to their clock's mean, on the wires of a first global
+# route (clock_balance.tcl): the tree step balanced on placement estimates, and routed, S18
+# read the column's input registers 64.0 ps late at FF and a pilot-unit register 76.2 ps
+# early at SS. The repairs after the flow's own global route then time the balanced tree.
+# The routed repair after detailed routing finishes with threshold steps only.
+if {$::env(CLOCK_BALANCE_STEPS) > 0} {
+  source flow/scripts/clock_balance.tcl
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -congestion_iterations 10 -allow_congestion
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  clock_balance_ports $::env(CLOCK_BALANCE_TARGET) $::env(CLOCK_BALANCE_STEPS) 1 \
+    clock_balance_global_route_update
+  global_route -end_incremental
+  if {$::clock_balance_added > 0} {
+    detailed_placement
+    check_placement
+  }
+}

@@ -60,6 +60,12 @@ proc route_repair_summary {label} {
     [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
 
+# A master's name without its threshold suffix (ASAP7: _L, _R, _SL)
+proc route_repair_vt_stem {master} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master {_ASAP7_75t} stem
+  return $stem
+}
+
 # Standard cells by name, with master and place
 proc route_repair_census {block} {
   set cells [dict create]
@@ -90,6 +96,14 @@ proc route_repair_pass {pass} {
   route_repair_extract
   route_repair_summary "pass $pass, before"
   set start [route_repair_census $block]
+
+  # Port registers' clock arrivals to the mean on the routed wires, by threshold swaps of clock
+  # cells in place (see clock_balance.tcl), in the first pass, before the repairs read timing
+  if {$pass == 1 && $::env(CLOCK_BALANCE_STEPS) > 0} {
+    source flow/scripts/clock_balance.tcl
+    clock_balance_ports $::env(CLOCK_BALANCE_TARGET) $::env(CLOCK_BALANCE_STEPS) 0
+    route_repair_summary "pass $pass, after the clock balance"
+  }
 
   # The clock network stays as it is
   foreach net [$block getNets] {
@@ -159,6 +173,7 @@ proc route_repair_pass {pass} {
   set nets [dict create]
   set added 0
   set changed 0
+  set swapped 0
   dict for {name entry} $final {
     if {[dict exists $start $name] && [lrange [dict get $start $name] 0 2] eq [lrange $entry 0 2]} {
       continue
@@ -167,6 +182,14 @@ proc route_repair_pass {pass} {
       incr changed
     } else {
       incr added
+    }
+    # A threshold swap in place keeps its wires: the variants differ only in their implant
+    # layer. In T14 every changed cell's nets were routed again, and a Vt-swapped buffer's
+    # net to three partitions (net13686) came back 7.8 ps over the slew limit at SS (S18).
+    if {[dict exists $start $name] && [lrange [dict get $start $name] 1 2] eq [lrange $entry 1 2]
+        && [route_repair_vt_stem [lindex [dict get $start $name] 0]] eq [route_repair_vt_stem [lindex $entry 0]]} {
+      incr swapped
+      continue
     }
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
@@ -181,8 +204,8 @@ proc route_repair_pass {pass} {
       incr removed
     }
   }
-  utl::info FLW 972 "Routed repair, pass $pass: $added cells added, $changed resized or moved, $removed removed;\
-    [dict size $nets] nets routed again"
+  utl::info FLW 972 "Routed repair, pass $pass: $added cells added, $changed resized or moved ($swapped of them\
+    threshold swaps in place, their wires kept), $removed removed; [dict size $nets] nets routed again"
   dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
