@@ -111,6 +111,10 @@ if {$::env(CLOCK_BALANCE_STEPS) > 0} {
   clock_balance_ports $::env(CLOCK_BALANCE_TARGET) $::env(CLOCK_BALANCE_STEPS) 1 \
     clock_balance_global_route_update
   global_route -end_incremental
+  # The estimates go back to placement, so that the flow's global route starts from a clean
+  # state: left on the incremental global route, its repair_design stopped (EST-0104,
+  # inconsistent parasitics state) on T14's tree.
+  estimate_parasitics -placement
   if {$::clock_balance_added > 0} {
     detailed_placement
     check_placement
