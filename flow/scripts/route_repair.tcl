@@ -66,6 +66,50 @@ proc route_repair_vt_stem {master} {
   return $stem
 }
 
+# Buffers and inverters whose output edge comes within margin percent of the slew limit
+# (320 ps, the kit's limit at SS) at any corner get the smallest drive of the same family
+# and threshold with at least twice theirs. repair_design in this session, which times
+# the extracted wires but estimates its own edits without them (EST-0027), left T16 with
+# 19 such drivers over 288 ps, two of them over the limit (INVx1 and BUFx2 driving 20 to
+# 48 fF of wire to three partitions' pins).
+proc route_repair_upsize_drivers {block margin} {
+  set threshold [expr {320.0 * (1.0 - $margin / 100.0)}]
+  set db [ord::get_db]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(SL|L|R)$} $master -> kind drive flavour vt]
+        || [$inst isDoNotTouch]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {\\ {}} [$inst getName]]/Y]
+    if {$pin eq "" || [get_property $pin slew_max] <= $threshold} {
+      continue
+    }
+    set choice ""
+    foreach size {2 3 4 5 6 8 10 11 12 13 16 24} {
+      if {$size < 2 * $drive} {
+        continue
+      }
+      foreach suffix {"" f} {
+        set name ${kind}x${size}${suffix}_ASAP7_75t_$vt
+        if {$choice eq "" && [$db findMaster $name] ne "NULL" && [get_lib_cells -quiet */$name] ne ""} {
+          set choice $name
+        }
+      }
+    }
+    if {$choice ne ""} {
+      $inst swapMaster [$db findMaster $choice]
+      incr count
+    }
+  }
+  return $count
+}
+
 # Standard cells by name, with master and place
 proc route_repair_census {block} {
   set cells [dict create]
@@ -151,6 +195,10 @@ proc route_repair_pass {pass} {
       utl::warn FLW 977 "Routed repair, pass $pass: the slew repair after the hold buffers stopped ($message)"
     }
   }
+
+  # Weak buffers and inverters still near the slew limit get a stronger drive
+  set upsized [route_repair_upsize_drivers $block $::env(ROUTE_REPAIR_SLEW_MARGIN)]
+  utl::info FLW 979 "Routed repair, pass $pass: $upsized buffers and inverters near the slew limit given twice their drive"
 
   # Legal places for new and resized cells only
   set locked {}
