@@ -42,13 +42,17 @@ all: partition-place top-synth
 # Stale stages
 # ORFS tracks its own inputs by date, but not our hooks or outlines. Each stage's
 # database keeps a stamp of its hooks' content; when the content changes, the database
-# is removed and ORFS reruns from there.
+# is removed and ORFS reruns from there. The stamp is renewed only when it differs, and by
+# a rename: under make -j signoff two steps check the same stage at once, and in S19 one
+# read the stamp while the other rewrote it, took it for changed, and removed the
+# partition's synthesis under the other's feet.
 define stale
 	@stamp=$(1).inputs; sum=$$(cat $(2) | sha1sum | cut -c1-40); \
 	if [ -e $(1) ] && [ -e $$stamp ] && [ "$$(cat $$stamp)" != "$$sum" ]; then \
 	  echo "inputs of $(notdir $(1)) changed: rerun from there"; rm -f $(1); \
 	fi; \
-	mkdir -p $(dir $(1)); echo $$sum > $$stamp
+	mkdir -p $(dir $(1)); \
+	if [ "$$(cat $$stamp 2>/dev/null)" != "$$sum" ]; then echo $$sum > $$stamp.$$$$; mv $$stamp.$$$$ $$stamp; fi
 endef
 
 # RTL snapshot

@@ -116,6 +116,8 @@ if {$::env(CLOCK_BALANCE_STEPS) > 0} {
   # inconsistent parasitics state) on T14's tree.
   estimate_parasitics -placement
   if {$::clock_balance_added > 0} {
+    # The added buffers' supply pins: in T16 sign-off's grid check found them on no net
+    global_connect
     detailed_placement
     check_placement
   }
