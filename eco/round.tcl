@@ -310,10 +310,10 @@ while {1} {
 set touched [llength [changes $start [census $block]]]
 set left [expr {$budget - $touched}]
 if {[worst min fast] < $::env(ECO_HOLD_MARGIN) || [worst min slow] < $::env(ECO_HOLD_MARGIN)} {
-  # Hold buffers go in on either parasitics. The top's repair on the routed wires inserts
-  # them on extracted parasitics read from a file after a global route, as here (T14: 97
-  # hold buffers, routed clean); a dry top round on T13 (E2) stopped here when this took
-  # global-route parasitics only.
+  if {"buffer" ni $moves} {
+    puts "ECO ERROR hold needs buffers, which these parasitics do not allow: run with ECO_PARASITICS=global_route"
+    exit 1
+  }
   set percent [expr {100.0 * $left / [llength [$block getInsts]]}]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $percent
 }
