@@ -504,10 +504,46 @@ records below the table give cause and fix where a run changed the design.
      - none
      - not routed
      - clock trunk stays LVT; 698 hold buffers
+   * - T14V
+     - top, threshold steps of clock cells alone on T14's routed database, S18's parasitics (``e6edc3c``, a session of its own)
+     - clock balance, nothing written
+     -
+     -
+     -
+     -
+     -
+     - 39 steps; port registers from -76.2 to 50.7 ps of the mean (FF), 16 left without a move
+   * - T16G
+     - top, T14 after its tree with the port registers' clock balance before global routing (``e6edc3c``, variant ``t16``)
+     - global route; stopped in the flow's ``repair_design`` (EST-0104)
+     -
+     -
+     -
+     - none
+     - not routed
+     - 7 moves (3 delay buffers removed, 3 BUFx2 added, 1 Vt step): port registers from -65.7 to 16.5 ps of the mean
+   * - T16
+     - top, T14's tree, clock balance before global routing and on the routed wires (``3491d6d``, S18's clean tree)
+     - GDS, whole sign-off run
+     - +9.4 after the repairs at global routing; -8.2 routed, +4.4 after the repair (flow); +4.4 (sign-off, func SS)
+     -
+     - +2.3 (FF), met at every corner
+     - none
+     - none after seven passes, and after four for the repaired nets
+     - SIGNOFF FAIL (26 passed; failed grid, ir, electrical, record); port registers within 31.2 ps of the mean (FF)
+   * - E3
+     - top, dry ECO round on T16 at 888.9 ps (round ``e3dry``)
+     - ECO round, stopped in hold repair (RSZ-3009)
+     - -33.1 before, -30.3 after 399 cells (extracted parasitics, sizing and Vt only)
+     -
+     - +11.2 (SS), +0.4 (FF) before
+     -
+     -
+     - cap 3,045 of 76,139 standard cells
 
 Records: ``sizing.rst`` (Y0 and the arithmetic that followed),
 ``placement.rst`` (P0, P1, T1), ``function.rst`` (S2 to S5),
 ``partition_route.rst`` (P3, S6, S7, P4, S8, P5, P6, S10, S10b, X1, P7, P8, S12, P9, S13, P10, S15), ``clock_tree.rst`` (E1, F1, T4 and the tree
-trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11, T8, T8L, T9, T10, T11, T12, S16Q, S16, S16N, T13, S17Q, T13R, E2, S18 with P11 and T14, T14b, T15G), ``checks.rst`` (the own checks), ``eco_trial.rst`` and ``eco_partition.rst`` (the ECO revision's trial and round R1). L1 is ``make loop-latency``, whose monitor
+trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11, T8, T8L, T9, T10, T11, T12, S16Q, S16, S16N, T13, S17Q, T13R, E2, S18 with P11 and T14, T14b, T15G, T14V, T16G, T16, E3), ``checks.rst`` (the own checks), ``eco_trial.rst`` and ``eco_partition.rst`` (the ECO revision's trial and round R1). L1 is ``make loop-latency``, whose monitor
 follows each interval from its last beat at the pins to the load of its
 threshold in all four partitions.
