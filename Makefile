@@ -149,6 +149,7 @@ top-stale:
 	$(call stale,$(TOP_RESULTS)/4_1_cts.odb,flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/cts_post_top.tcl flow/scripts/clock_leaf_split.tcl flow/scripts/wire_rc.tcl)
 	$(call stale,$(TOP_RESULTS)/5_1_grt.odb,flow/scripts/global_route_pre_top.tcl flow/scripts/clock_balance.tcl flow/kearney_sdm/config.mk)
 	$(call stale,$(TOP_RESULTS)/5_route.odb,flow/scripts/detail_route_post_top.tcl flow/scripts/route_repair.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_leaf_pull.tcl flow/scripts/clock_leaf_split.tcl flow/kearney_sdm/config.mk)
+	$(call stale,$(TOP_RESULTS)/6_final.gds,flow/scripts/final_pre_top.tcl)
 
 # Top stages
 # The top's netlist takes the partition as a black box from a view of its ports, written
