@@ -26,64 +26,63 @@ registers (orange) in the west column, clock, hold and repair buffers in red.
 
 ## Status
 
-The base revision (927.5 ps) is being closed. **`sdm_partition` is signed
-off**: S18, one `make signoff` from a fresh clone, rebuilt it as P11 (the
-same netlist, abstract and timing views as P10) and its whole run ends
-SIGNOFF PASS with 29 checks passed. **The top is not signed off.** In the
-same run the top T14 reaches GDS with no router fault and its whole run
-passes 27 checks, setup (+1.6 ps at SS), hold (+5.1 ps), routing, DRC, LVS,
-IR drop (1.61%), power and parasitics among them, but fails three:
+The base revision (927.5 ps) is being closed. **S21**, one `make signoff`
+at `fa6a557` in S18's clean tree, judges the partition P11 and the top T17:
+`sdm_partition` ends SIGNOFF PASS with 28 checks passed (its record check
+is not applicable in a run that records), and **`kearney_sdm` ends SIGNOFF PASS** with 29 checks passed (setup +4.1 ps
+at SS, hold +2.3 ps at FF, IR drop 1.61%, no slew violation, port-register
+skew met at every corner). Both levels of the base revision are signed off.
+T17 is the top built again from T14's tree (the tree step's scripts are
+unchanged) with three fixes, each traced on T16 first (`runs/top_route.rst`):
 
-- `clocks`: the port registers' clock skew in functional mode is 76.2 ps at
-  SS and 62.0 to 64.0 ps at TT and FF against a window of 46.4 ps (the pilot
-  unit's gated registers early at SS, the column's input registers late at
-  TT and FF); T12 and T13 met it. Traced so far: the repairs at global
-  routing swapped the clock trunk toward the column and the pilot branch's
-  buffers from LVT to SLVT after the tree step had balanced that branch, on
-  placement estimates that overstate the pilot tree's first net 17 times.
-  The flow now holds the clock network out of those repairs (`3d99cab`);
-  at global route (T15G) that keeps the trunk at LVT and takes back about a
-  quarter of the pilot registers' drift, and the gated branches still need
-  balancing on parasitics nearer the routed ones.
-- `electrical`: one pin at 327.7 ps against the slew limit of 320 ps at SS,
-  left by the first pass of the repair on the routed wires. A second pass,
-  run on its own on T14's database (T14b in `runs/top_route.rst`), left
-  that pin and ended with 290 router faults beside clock nets, so the flow
-  keeps one pass (`7578d80`) and the pin stays open.
-- `record`: `runs/signoff.csv` still holds the last recorded run's figures
-  (S16); it is written by the next whole run with `--record`.
+- Port-register clock skew. S18 read the column's input registers 64.0 ps
+  late at FF and a pilot-unit scan-out register 76.2 ps early at SS, against
+  a window of 46.4 ps. The column's clock runs through two unbuffered nets of
+  about 200 um that the tree step's estimates priced far low, and a wire's
+  lateness does not shrink at the fast corner. The flow now balances the
+  port registers to within 25 ps of the mean before global routing, on a
+  first global route's parasitics (removing the tree chains' delay buffers,
+  adding BUFx2, threshold steps), and again after detailed routing by
+  threshold steps, which keep every wire (`clock_balance.tcl`). In S21 T17's
+  port registers stand at most 22.5 ps (SS), 21.4 ps (TT) and 31.2 ps (FF)
+  from the mean.
+- Slew. The routed repair gives weak buffers and inverters within 10% of
+  the 320 ps limit twice their drive (24 in T17); T16 had two pins over.
+- Supplies. The balance's three BUFx2 are marked do-not-touch, which
+  `global_connect` skips; the final stage now joins any supply pin left on
+  no net (T16's grid and drop checks failed on them).
 
-The project's own checks in S18 pass: flat timing across the hierarchy in
-both modes at SS and FF (func setup +0.2 ps, hold +5.1 ps at FF), scan shift
-through all 4 partition chains and all 19 top chains, the target scripts,
-the reset X-check and the loop latency. So the base revision's closure
-target, one clean `make signoff` with SIGNOFF PASS at both levels and the
-own checks passing, is met for the partition and missed for the top on the
-three items above, each in `signoff/pending`.
+The project's own checks in S21 pass but one: scan shift through all 4
+partition chains and all 19 top chains, the target scripts, the reset
+X-check and the loop latency pass, and flat timing across the hierarchy
+passes in shift mode and at FF but **misses setup by 3.8 ps at SS in
+functional mode**, on `u_axi_regs/cfg_grid[1]` into
+`u_partition_3/grid_slice[5]` through a BUFx2 that takes 159.8 ps on the
+long configuration net (S18 read +0.2 ps on the same kind of path); the
+partition's and the top's own runs, which time the top on the partition's
+views, read setup met. It is open in `signoff/pending`, so S21's summary
+ends SIGNOFF SUMMARY FAIL (1 of 13 steps). The base revision's closure
+target names one `make signoff` from a clean checkout of one commit: S21
+ran in the clean tree of S18 at one commit, with the partition P11 and T14's
+tree taken from S18's fresh clone (the scripts of those stages unchanged
+since), and the top's stages from global routing on built again. A run from
+a fresh clone at `b9ea137` (S19) stopped when the machine ran out of memory
+with three flows at once and was not repeated, so that run is still open.
 
-The fixes since S17Q, each traced on T13 first (`runs/top_route.rst`): the
-record SRAMs now sit on an M7 strap pair (T13 read 4.14% of drop on VSS at
-one SRAM, T14 1.61% in all); a repair on the routed wires after the
-detailed route fixes slew, setup and hold and moves slow clock leaves'
-buffers to their registers (T13: 49 slew pins, hold -12.6 ps; T14: 1 pin,
-hold met); and the flow's own make runs one job at a time, since make
--j signoff from a fresh clone stopped in the partition's floorplan.
+The ECO revision (888.9 ps) has its partition round: R1 on P10 touches 13
+cells and its whole run ends SIGNOFF PASS with 29 checks passed (setup
++3.1 ps). The top's ECO round is not done: a dry round on T16 (E3) gains
+3 ps of its 33.1 ps miss by sizing and Vt swaps with 399 cells, and its hold
+repair needs global-route parasitics; the top needs moves of another kind.
+The hand-off views of both revisions and release 1.0 are not done.
 
-The ECO revision (888.9 ps) has its first round: R1 on P10 touches 13 cells
-and its whole run ends SIGNOFF PASS with 29 checks passed (setup +3.1 ps).
-`make signoff SIGNOFF_REVISIONS="base eco"` now adds the ECO revision's
-rounds and runs; it has not been run. The top's ECO rounds wait for a
-signed-off base top: a dry round on T13 (E2) reached -5.6 ps at 888.9 ps
-from -33.9 ps with 71 cells before hold stopped it. The hand-off views of
-both revisions and release 1.0 are not done.
-
-The figures below come from the runs they name, recorded in `runs/`. S18 is
-`make -j3 signoff NUM_CORES=10` in a fresh clone, started at `23119c0`; the
-clone was brought forward to `0020df1` before the top's route step read
-its repair script (those commits changed that script, the ECO revision's
-make rows and `signoff/pending` only), and its summary names `4acfbb8`, the clone's
-commit when it ended, whose later changes touch only the repair's second
-pass. P10, S15 and R1 are at `cc42086`.
+The figures below come from the runs they name, recorded in `runs/`. S21 is
+`make -j3 --output-sync=target signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`
+at `fa6a557` in S18's clean tree (its summary names `fa6a557-dirty`: the
+record option rewrote `runs/signoff.csv`, committed after it). S18 is
+`make -j3 signoff NUM_CORES=10` in a fresh clone, started at `23119c0`
+(summary at `4acfbb8`); P11, the partition that S21 judges again, is its
+build. P10, S15 and R1 are at `cc42086`.
 
 RTL freeze is declared at commit `2d784a7`. Two changes have been made
 since, each with its report: `a79d529` makes state 0's used bit in the record
@@ -94,37 +93,37 @@ again on each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 16 symbols a cycle | 16.000 | bench `workload`, S18 (both levels) |
-| Bench against the reference model | every run passes | 15 of 15 items (partition), 16 of 16 (top); 24 of 24 gate-level items at both levels | S18 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | partition 30 / 19, top 28 / 19 | S18 |
-| Coverage, lines / branches | 90% / 90% | partition 99.4% / 97.9%, top 99.7% / 98.7% | S18 |
-| Estimator loop | at most 12 cycles | 12 cycles in all 215 intervals | `make loop-latency` in S18 |
-| Top loop stages, slack at SS | met | +79.1 ps or more (edge 10 the least; placement estimates, ideal clocks) | `make loop-slack` on T14's final database |
-| Partition setup at SS, routed | met | +3.8 ps (func) | S18 (as S15) |
-| Partition hold, routed | met | +9.5 ps (FF) | S18 (as S15) |
-| Partition clock | slew at most 60 ps at TT | met (sign-off `clocks`); insertion 252.6 to 291.8 ps at SS, skew 39.2 ps (`make clock-report`) | S18 |
-| Partition utilization | 53% routed | 53.0% (7,489 um2 of 14,120 um2 of core) | `make check-targets` in S18 |
+| Throughput | 16 symbols a cycle | 16.000 | bench `workload`, S21 (both levels) |
+| Bench against the reference model | every run passes | 15 of 15 items (partition), 16 of 16 (top); 24 of 24 gate-level items at both levels | S21 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | partition 30 / 19, top 28 / 19 | S21 |
+| Coverage, lines / branches | 90% / 90% | partition 99.4% / 97.9%, top 99.7% / 98.7% | S21 |
+| Estimator loop | at most 12 cycles | 12 cycles in all 215 intervals | `make loop-latency` in S21 |
+| Top loop stages, slack at SS | met | +79.2 ps or more (edge 10 the least; placement estimates, ideal clocks) | `make loop-slack` on T17's final database |
+| Partition setup at SS, routed | met | +3.8 ps (func) | S21 (as S15, S18) |
+| Partition hold, routed | met | +9.5 ps (FF) | S21 (as S15, S18) |
+| Partition clock | slew at most 60 ps at TT | met (sign-off `clocks`); insertion 252.6 to 291.8 ps at SS, skew 39.2 ps (`make clock-report`) | S21 |
+| Partition utilization | 53% routed | 53.0% (7,489 um2 of 14,120 um2 of core) | `make check-targets` in S21 |
 | Partition die | at most 14,700 um2 | 14,679 um2 | S18 |
 | Partition routing, DRC, LVS | no violation | none (DRC on the windows that sign-off draws) | S18 |
-| Partition IR drop | at most 0.75% | 0.673% | S18 (as S15) |
-| Partition power | reported | 35.8 mW over the workload | S18 |
-| Total placed cells | about 112,000 (planned 244,000 after correction) | 239,999 logic cells (4 x 45,311 + 58,755), 293,443 placed in all | `make check-targets` in S18 |
-| SLVT share | at most 32% | 2.1% partition, 4.2% top | `make check-targets` in S18 |
-| Die | near 1.5:1, at most 86,000 um2 | 355.212 um by 241.92 um, 1.468:1, 85,933 um2 | `make check-targets`, S18 |
-| Top M7 corridors | a third reserved, no top shape inside | 33.46%; 0 of 4,846 M7 shapes inside | `make check-targets` in S18 |
-| Top setup at SS, routed | met | +1.6 ps, met at every corner | S18 |
-| Top hold, routed | met | +5.1 ps, met at every corner in both modes | S18 |
-| Top clocks | port registers within 46 ps of the mean, slew at most 60 ps at TT | **not met**: clock slew met, port-register skew 76.2 ps at SS, 62.0 at TT, 64.0 at FF in functional mode (13 of 16 items); `core_clk` registers 528.7 to 696.8 ps, partition pins 381.4 to 432.6 ps (`make clock-report`) | S18 |
-| Top slew | at most 320 ps | **not met**: 1 pin over at SS (327.7 ps) | S18 |
-| Top routing, DRC | no violation | none after five router passes and the repair's six; DRC clean | T14, S18 |
-| Top LVS | no violation | none | S18 |
-| Top IR drop | at most 1.75% | 1.61% (VDD, at the record SRAM of polarization 1), 1.60% (VSS) | S18 |
-| Top power | reported | 175.4 mW over the workload, each partition at its own run's 35.8 mW | S18 |
-| Flat timing, both levels | met | func SS setup +0.2 ps, hold +12.2 ps; func FF hold +5.1 ps; shift met at SS and FF | `make flat-timing` in S18 |
-| Scan shift, every chain | flushed | partition 4 of 4 chains, top 19 of 19 chains, in simulation of the final netlists | S18 (`runs/checks.rst`) |
-| Reset X-check | no unknown control output | 717 cycles, none | `make signoff-reset-xcheck` in S18 |
+| Partition IR drop | at most 0.75% | 0.669% (VDD), 0.673% (VSS) | S21 (as S15) |
+| Partition power | reported | 35.8 mW over the workload | S21 |
+| Total placed cells | about 112,000 (planned 244,000 after correction) | 239,999 logic cells (4 x 45,311 + 58,755), 293,487 placed in all | `make check-targets` in S21 |
+| SLVT share | at most 32% | 2.1% partition, 3.9% top | `make check-targets` in S21 |
+| Die | near 1.5:1, at most 86,000 um2 | 355.212 um by 241.92 um, 1.468:1, 85,933 um2 | `make check-targets`, S21 |
+| Top M7 corridors | a third reserved, no top shape inside | 33.46%; 0 of 4,816 M7 shapes inside | `make check-targets` in S21 |
+| Top setup at SS, routed | met | +4.1 ps, met at every corner | S21 |
+| Top hold, routed | met | +2.3 ps (FF), met at every corner in both modes | S21 |
+| Top clocks | port registers within 46 ps of the mean, slew at most 60 ps at TT | met: port registers at most 22.5 ps (SS), 21.4 ps (TT), 31.2 ps (FF) from the mean in functional mode, clock slew 53.1 ps; `core_clk` registers 593.6 to 699.2 ps at SS, partition pins 384.4 to 434.4 ps (`make clock-report`) | S21 |
+| Top slew | at most 320 ps | met, no pin over at any corner | S21 |
+| Top routing, DRC | no violation | none after seven router passes and the repair's six; DRC clean | T17, S21 |
+| Top LVS | no violation | none | S21 |
+| Top IR drop | at most 1.75% | 1.61% (VDD, at the record SRAM of polarization 1), 1.60% (VSS) | S21 |
+| Top power | reported | 175.4 mW over the workload, each partition at its own run's 35.8 mW | S21 |
+| Flat timing, both levels | met | **not met**: func SS setup -3.8 ps (`cfg_grid[1]` into `u_partition_3`), hold +11.0 ps; func FF hold +2.3 ps; shift met at SS and FF (setup +336.3 ps) | `make flat-timing` in S21 |
+| Scan shift, every chain | flushed | partition 4 of 4 chains, top 19 of 19 chains, in simulation of the final netlists | S21 (`runs/checks.rst`) |
+| Reset X-check | no unknown control output | 717 cycles, none | `make signoff-reset-xcheck` in S21 |
 | ECO revision, partition | 888.9 ps, at most 4% of cells touched | SIGNOFF PASS, setup +3.1 ps, 13 cells touched (cap 2,173) | R1 |
-| ECO revision, top | 888.9 ps | not started; a dry round on T13 reached -5.6 ps from -33.9 ps with 71 cells | E2 |
+| ECO revision, top | 888.9 ps | not done; a dry round on T16 gains 3 ps of a 33.1 ps miss by sizing and Vt with 399 cells | E3 |
 
 The measured cell counts are about 2.5 times the requirements' estimate. The
 level metrics of the lane back ends and the exact estimator and ring-scale
