@@ -540,10 +540,28 @@ records below the table give cause and fix where a run changed the design.
      -
      -
      - cap 3,045 of 76,139 standard cells
+   * - T17
+     - top, T16 again with the balance's buffers joined in the final stage and weak drivers upsized (``b9ea137``, final stage at ``fa6a557``)
+     - GDS
+     - +9.4 after the repairs at global routing; -8.2 routed, +4.1 after the repair (flow)
+     -
+     - +2.3 (FF), met (flow)
+     - none
+     - none after seven passes, and after six for the repaired nets
+     - 24 drivers upsized; 0 slew violations (flow)
+   * - S21
+     - both levels, ``make signoff`` at ``fa6a557`` in S18's clean tree, ``--record`` (P11, T17)
+     - sign-off, whole, and the own checks
+     - partition +3.8; top +4.1 (func, SS), met at every corner; flat func SS -3.8
+     -
+     - partition +9.5; top +2.3
+     -
+     - routing, DRC, LVS clean at both levels
+     - partition SIGNOFF PASS (28); top SIGNOFF PASS (29); flat timing fails (func SS setup); scan, targets, reset, loop pass
 
 Records: ``sizing.rst`` (Y0 and the arithmetic that followed),
 ``placement.rst`` (P0, P1, T1), ``function.rst`` (S2 to S5),
 ``partition_route.rst`` (P3, S6, S7, P4, S8, P5, P6, S10, S10b, X1, P7, P8, S12, P9, S13, P10, S15), ``clock_tree.rst`` (E1, F1, T4 and the tree
-trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11, T8, T8L, T9, T10, T11, T12, S16Q, S16, S16N, T13, S17Q, T13R, E2, S18 with P11 and T14, T14b, T15G, T14V, T16G, T16, E3), ``checks.rst`` (the own checks), ``eco_trial.rst`` and ``eco_partition.rst`` (the ECO revision's trial and round R1). L1 is ``make loop-latency``, whose monitor
+trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11, T8, T8L, T9, T10, T11, T12, S16Q, S16, S16N, T13, S17Q, T13R, E2, S18 with P11 and T14, T14b, T15G, T14V, T16G, T16, E3, T17, S21), ``checks.rst`` (the own checks), ``eco_trial.rst`` and ``eco_partition.rst`` (the ECO revision's trial and round R1). L1 is ``make loop-latency``, whose monitor
 follows each interval from its last beat at the pins to the load of its
 threshold in all four partitions.

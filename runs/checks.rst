@@ -303,3 +303,40 @@ with placement estimates of its wires and ideal clocks)::
     LOOP_STAGE 11 81.6 g_polarization[1].u_estimator/threshold_product[28]$_DFFE_PP_/D
     LOOP_STAGE 12 148.8 u_partition_0/thr_energy[1]
     LOOP SLACK: worst 79.1 ps at edge 10
+
+In S21 (P11 and T17)
+--------------------
+
+The own checks as steps of ``make signoff`` at ``fa6a557`` in S18's clean tree (S21, see
+``top_route.rst``). Summary, ``build/signoff/summary.txt``::
+
+    make signoff at fa6a557-dirty, 2026-12-22 05:56 UTC
+    PASS base partition-early: exit 0, 0 s
+    PASS base partition-build: exit 0, 152 s
+    PASS base partition-run: exit 0, 582 s
+    PASS base top-place: exit 0, 28 s
+    PASS base top-build: exit 0, 408 s
+    PASS base top-run: exit 0, 1832 s
+    FAIL base flat-timing: exit 2, 645 s
+    PASS base scan-partition: exit 0, 135 s
+    PASS base scan-top: exit 0, 1504 s
+    PASS base targets: exit 0, 20 s
+    REPORT base clock-report: exit 0, 96 s
+    PASS base reset-xcheck: exit 0, 40 s
+    PASS base loop-latency: exit 0, 0 s
+    SIGNOFF SUMMARY FAIL: 1 of 13 steps failed or did not run
+
+Flat timing from S21's netlists and parasitics (``make flat-timing``)::
+
+    FLAT func SS setup -3.8 hold 11.0 FAIL
+    FLAT func FF setup 205.9 hold 2.3 PASS
+    FLAT shift SS setup 336.3 hold 11.0 PASS
+    FLAT shift FF setup 366.9 hold 2.3 PASS
+
+The functional miss at SS is one path from the AXI registers' configuration
+word into partition 3: ``u_axi_regs/cfg_grid[1]`` (``axi_clk``, clocked at
+729.9 ps) through ``place13633`` to ``place13630`` on the top (``place13632``,
+a BUFx2, takes 159.8 ps) and the partition's input buffers to
+``u_partition_3/grid_slice[5]`` (``core_clk``, 586.8 ps), -3.8 ps. The top's
+own sign-off run, which times the partition by its slow view, reads setup
+met (+4.1 ps). It is open in ``signoff/pending``.

@@ -18,7 +18,7 @@ on the east edge, and clock, hold and repair buffers in red.
 
 <img src="runs/top_routed.png" alt="Routed kearney_sdm" height="320">
 
-The second picture is the routed top of run T14 (S18), its cells before fill: the
+The second picture is the routed top of run T17 (S21), its cells before fill: the
 four partitions in a row, and above them the band with each polarization's
 broadcast unit (blue), estimator (green), demap unit (teal) and record SRAM
 (dark grey) over its own two partitions; the pilot unit (pink) and AXI
