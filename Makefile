@@ -147,8 +147,8 @@ top-stale:
 	$(call stale,$(TOP_RESULTS)/2_1_floorplan.odb,flow/kearney_sdm/outline.mk flow/kearney_sdm/func.sdc flow/scripts/pins_top.tcl flow/scripts/scan_swap.tcl flow/scripts/corridors_top.tcl flow/scripts/floorplan_post_top.tcl flow/scripts/macros_top.tcl flow/scripts/macro_tracks.tcl flow/scripts/pdn_top.tcl)
 	$(call stale,$(TOP_RESULTS)/3_3_place_gp.odb,flow/scripts/scan_stitch.tcl flow/scripts/global_place_post.tcl flow/scripts/global_place_post_top.tcl)
 	$(call stale,$(TOP_RESULTS)/4_1_cts.odb,flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/cts_post_top.tcl flow/scripts/clock_leaf_split.tcl flow/scripts/wire_rc.tcl)
-	$(call stale,$(TOP_RESULTS)/5_1_grt.odb,flow/scripts/global_route_pre_top.tcl flow/scripts/clock_balance.tcl flow/kearney_sdm/config.mk)
-	$(call stale,$(TOP_RESULTS)/5_route.odb,flow/scripts/detail_route_post_top.tcl flow/scripts/route_repair.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_leaf_pull.tcl flow/scripts/clock_leaf_split.tcl flow/kearney_sdm/config.mk)
+	$(call stale,$(TOP_RESULTS)/5_1_grt.odb,flow/scripts/global_route_pre_top.tcl flow/scripts/clock_balance.tcl flow/scripts/boundary_top.tcl flow/kearney_sdm/boundary.sdc flow/kearney_sdm/config.mk)
+	$(call stale,$(TOP_RESULTS)/5_route.odb,flow/scripts/detail_route_post_top.tcl flow/scripts/route_repair.tcl flow/scripts/boundary_top.tcl flow/kearney_sdm/boundary.sdc flow/scripts/clock_balance.tcl flow/scripts/clock_leaf_pull.tcl flow/scripts/clock_leaf_split.tcl flow/kearney_sdm/config.mk)
 	$(call stale,$(TOP_RESULTS)/6_final.gds,flow/scripts/final_pre_top.tcl)
 
 # Top stages
@@ -354,11 +354,13 @@ flat-timing:
 
 flat-timing-bad:
 	@mkdir -p build/flat_timing; \
-	FLAT_BAD=1 FLAT_MODE=func FLAT_CORNER=SS LIB_FILES="$(call corner_libs,SS)" $(FLAT) \
-	  flow/scripts/flat_timing.tcl > build/flat_timing/bad.log 2>&1; status=$$?; \
-	grep -h '^FLAT' build/flat_timing/bad.log; \
-	if [ $$status -ne 1 ]; then echo "flat-timing-bad: expected exit 1, got $$status"; exit 1; fi; \
-	echo "flat-timing-bad: the check failed as it must"
+	for bad in setup slew; do \
+	  FLAT_BAD=$$bad FLAT_MODE=func FLAT_CORNER=SS LIB_FILES="$(call corner_libs,SS)" $(FLAT) \
+	    flow/scripts/flat_timing.tcl > build/flat_timing/bad_$$bad.log 2>&1; status=$$?; \
+	  grep -h '^FLAT' build/flat_timing/bad_$$bad.log; \
+	  if [ $$status -ne 1 ]; then echo "flat-timing-bad ($$bad): expected exit 1, got $$status"; exit 1; fi; \
+	  echo "flat-timing-bad ($$bad): the check failed as it must"; \
+	done
 
 # Clock insertion delay and skew of each level at SS, from its final database
 .PHONY: clock-report

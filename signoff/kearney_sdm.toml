@@ -12,11 +12,11 @@ gds = "build/kearney_sdm/results/asap7/kearney_sdm/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["flow/kearney_sdm/func.sdc"]
+sdc = ["flow/kearney_sdm/func.sdc", "flow/kearney_sdm/boundary.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/kearney_sdm/shift.sdc"]
+sdc = ["flow/kearney_sdm/shift.sdc", "flow/kearney_sdm/boundary.sdc"]
 
 [[macro]]
 name = "sdm_partition"

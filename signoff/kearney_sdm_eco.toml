@@ -18,11 +18,11 @@ gds = "build/kearney_sdm/results/asap7/kearney_sdm/$variant/6_final.gds"
 # The functional constraints at 888.9 ps are made from the base file by make eco-sdc
 [[mode]]
 name = "func"
-sdc = ["build/eco/sdc/kearney_sdm/func.sdc"]
+sdc = ["build/eco/sdc/kearney_sdm/func.sdc", "flow/kearney_sdm/boundary.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/kearney_sdm/shift.sdc"]
+sdc = ["flow/kearney_sdm/shift.sdc", "flow/kearney_sdm/boundary.sdc"]
 
 # Rounds size, swap Vt, buffer and move cells; everything else stays as signed off
 [frozen]

@@ -82,6 +82,10 @@ export PRE_FINAL_REPORT_TCL = flow/scripts/final_pre_top.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/global_route_pre_top.tcl
+# Setup margin on the paths that a partition's view captures, for the flow's repairs from
+# global routing on (boundary_top.tcl): the view read 7.9 ps better than flat timing on
+# T17 (S21)
+export PARTITION_SETUP_MARGIN = 12
 # In T5 global routing left 30 to 50 overflowing edges after its tenth pass and no fewer
 # after thirty, at the mouth of the channel under a record SRAM. It stops at ten, and the
 # flow's repairs after it (which stop on any overflow) tell whether the route is clean.
@@ -93,6 +97,11 @@ export DETAILED_ROUTE_END_ITERATION = 10
 # Repair on the routed wires, then routing of the changed nets only (see the script)
 export POST_DETAIL_ROUTE_TCL = flow/scripts/detail_route_post_top.tcl
 export ROUTE_REPAIR_HOLD_MARGIN = 8
+# Setup margin of the routed repair's sizing. Flat timing (S21) read the symbol inputs'
+# budget 5.9 ps tighter than the top on the partitions' views (sym_data[12] into
+# input_lane_x[12]: +5.2 ps on the views, -0.7 ps flat), since there the mean clock
+# arrival that the port budgets follow takes in the partitions' registers too.
+export ROUTE_REPAIR_SETUP_MARGIN = 10
 export ROUTE_REPAIR_SLEW_MARGIN = 10
 # Sign-off limits clock slew to 60 ps at the typical corner; the slow corner read 6% more (T13)
 export ROUTE_REPAIR_CLOCK_SLEW = 55

@@ -15,13 +15,15 @@
 
 foreach variable {CORNERS NUM_CORES RCX_RULES RESULTS_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
     ROUTE_REPAIR_HOLD_MARGIN ROUTE_REPAIR_SLEW_MARGIN ROUTE_REPAIR_CLOCK_SLEW ROUTE_REPAIR_ITERATIONS
-    ROUTE_REPAIR_PASSES CLOCK_BALANCE_TARGET CLOCK_BALANCE_STEPS} {
+    ROUTE_REPAIR_PASSES ROUTE_REPAIR_SETUP_MARGIN CLOCK_BALANCE_TARGET CLOCK_BALANCE_STEPS} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     utl::error FLW 970 "$variable is not set for the repair after detailed routing"
   }
 }
 
 source flow/scripts/route_repair.tcl
+# The partitions' boundary, as global routing set it (5_1_grt.sdc carries it too)
+source flow/scripts/boundary_top.tcl
 
 # Passes until the extracted design meets setup, hold and slew, at most
 # ROUTE_REPAIR_PASSES. On the base top T14 one pass took setup at SS from -4.6 to +1.3 ps

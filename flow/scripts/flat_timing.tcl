@@ -2,7 +2,8 @@
 # netlist linked into its four instances, each level with its own extracted parasitics.
 # Environment: FLAT_TOP and FLAT_PARTITION (the sign-off output folders of the two levels),
 # FLAT_CORNER (the SPEF's corner name), FLAT_MODE (func or shift), LIB_FILES, and
-# FLAT_BAD for the bad case, which adds 2 ns of setup uncertainty.
+# FLAT_BAD for a bad case: 'slew' sets a 10 ps transition limit, any other value adds 2 ns
+# of setup uncertainty.
 
 foreach variable {FLAT_TOP FLAT_PARTITION FLAT_CORNER FLAT_MODE LIB_FILES} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
@@ -38,9 +39,13 @@ foreach instance {u_partition_0 u_partition_1 u_partition_2 u_partition_3} {
 
 set ::clock_tree_built 1
 read_sdc flow/kearney_sdm/$mode.sdc
+read_sdc flow/kearney_sdm/boundary.sdc
 set_propagated_clock [all_clocks]
 if {[info exists ::env(FLAT_BAD)]} {
-  set_clock_uncertainty -setup 2000 [all_clocks]
+  switch $::env(FLAT_BAD) {
+    slew {set_max_transition 10 [current_design]}
+    default {set_clock_uncertainty -setup 2000 [all_clocks]}
+  }
 }
 
 # Summary, then the worst paths
@@ -50,6 +55,11 @@ report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 report_tns
 report_check_types -max_slew -max_capacitance -violators
-set verdict [expr {$setup >= 0 && $hold >= 0 ? "PASS" : "FAIL"}]
-puts [format "FLAT %s %s setup %.1f hold %.1f %s" $mode $corner $setup $hold $verdict]
+# Slew and capacitance across the boundary: the top's sign-off on the partitions' views
+# sees no limit at their pins' far side
+set slew_pins [sta::max_slew_violation_count]
+set cap_pins [sta::max_capacitance_violation_count]
+set verdict [expr {$setup >= 0 && $hold >= 0 && $slew_pins == 0 && $cap_pins == 0 ? "PASS" : "FAIL"}]
+puts [format "FLAT %s %s setup %.1f hold %.1f slew %d cap %d %s" $mode $corner $setup $hold \
+  $slew_pins $cap_pins $verdict]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

@@ -172,7 +172,7 @@ proc route_repair_pass {pass} {
   # Setup on the routed wires, before the hold buffers take their share (in T13R they cost
   # 3.1 ps on the worst path): Vt swaps and sizing only, as in the ECO rounds, registers held
   # so that their clock pins keep their load.
-  set route_repair_setup_margin 5
+  set route_repair_setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN)
   set held_registers [get_cells -quiet -of_objects [get_pins -quiet -of_objects [all_registers] \
     -filter "is_clock == 1"]]
   set_dont_touch $held_registers

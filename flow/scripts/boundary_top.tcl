@@ -1,0 +1,30 @@
+# The top's constraints at the partitions' boundary, for the flow's repairs from global
+# routing on (sourced by global_route_pre_top.tcl and detail_route_post_top.tcl).
+# Environment: PARTITION_SETUP_MARGIN (ps).
+#
+# 1. The transition limit of boundary.sdc, which sign-off and flat timing read too.
+# 2. A setup margin of PARTITION_SETUP_MARGIN on the paths that a partition's timing view
+#    captures, for the flow only. The view's setup arcs are single values, written at the
+#    partition's own pin slews, so the delay that a slower edge adds inside the partition
+#    is not in them: on T17, flat timing (S21) read u_axi_regs/cfg_grid[1] into
+#    u_partition_3/grid_slice[5] at -3.8 ps at SS where the top on the views read +4.1,
+#    7.9 ps apart. OpenSTA takes a clock pin's own uncertainty in place of the clock's, so
+#    the pin's value is the clock's (3% of the period, as in func.sdc) plus the margin.
+#    Sign-off keeps the specification's uncertainty; flat timing judges the result.
+
+foreach variable {PARTITION_SETUP_MARGIN} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    utl::error FLW 956 "$variable is not set for the partitions' boundary"
+  }
+}
+read_sdc flow/kearney_sdm/boundary.sdc
+set partition_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == sdm_partition"] \
+  -filter "is_clock == 1"]
+if {[llength $partition_clock_pins] != 4} {
+  utl::error FLW 957 "[llength $partition_clock_pins] partition clock pins found, 4 expected"
+}
+set partition_setup_uncertainty [expr {0.03 * [get_property [get_clocks core_clk] period] \
+  + $::env(PARTITION_SETUP_MARGIN)}]
+set_clock_uncertainty -setup $partition_setup_uncertainty $partition_clock_pins
+utl::info FLW 958 "Partitions' boundary: transition limit 320 ps, setup uncertainty\
+  [format %.1f $partition_setup_uncertainty] ps at [llength $partition_clock_pins] partition clock pins"
