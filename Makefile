@@ -147,7 +147,7 @@ top-stale:
 	$(call stale,$(TOP_RESULTS)/2_1_floorplan.odb,flow/kearney_sdm/outline.mk flow/kearney_sdm/func.sdc flow/scripts/pins_top.tcl flow/scripts/scan_swap.tcl flow/scripts/corridors_top.tcl flow/scripts/floorplan_post_top.tcl flow/scripts/macros_top.tcl flow/scripts/macro_tracks.tcl flow/scripts/pdn_top.tcl)
 	$(call stale,$(TOP_RESULTS)/3_3_place_gp.odb,flow/scripts/scan_stitch.tcl flow/scripts/global_place_post.tcl flow/scripts/global_place_post_top.tcl)
 	$(call stale,$(TOP_RESULTS)/4_1_cts.odb,flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/cts_post_top.tcl flow/scripts/clock_leaf_split.tcl flow/scripts/wire_rc.tcl)
-	$(call stale,$(TOP_RESULTS)/5_1_grt.odb,flow/scripts/global_route_pre_top.tcl flow/scripts/clock_balance.tcl flow/scripts/boundary_top.tcl flow/kearney_sdm/boundary.sdc flow/kearney_sdm/config.mk)
+	$(call stale,$(TOP_RESULTS)/5_1_grt.odb,flow/scripts/global_route_pre_top.tcl flow/scripts/clock_balance.tcl flow/kearney_sdm/config.mk)
 	$(call stale,$(TOP_RESULTS)/5_route.odb,flow/scripts/detail_route_post_top.tcl flow/scripts/route_repair.tcl flow/scripts/boundary_top.tcl flow/kearney_sdm/boundary.sdc flow/scripts/clock_balance.tcl flow/scripts/clock_leaf_pull.tcl flow/scripts/clock_leaf_split.tcl flow/kearney_sdm/config.mk)
 	$(call stale,$(TOP_RESULTS)/6_final.gds,flow/scripts/final_pre_top.tcl)
 

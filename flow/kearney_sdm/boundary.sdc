@@ -1,5 +1,5 @@
 # kearney_sdm: the transition limit at the partitions' pins (ps), read after func.sdc or
-# shift.sdc by the flow from global routing on, by sign-off and by flat timing.
+# shift.sdc by the routed repair of the top's flow, by sign-off and by flat timing.
 #
 # The partitions' timing views carry no transition limit on their pins (write_timing_model
 # writes none), so at the top a net into a partition was judged by nothing: flat timing of

@@ -82,9 +82,8 @@ export PRE_FINAL_REPORT_TCL = flow/scripts/final_pre_top.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/global_route_pre_top.tcl
-# Setup margin on the paths that a partition's view captures, for the flow's repairs from
-# global routing on (boundary_top.tcl): the view read 7.9 ps better than flat timing on
-# T17 (S21)
+# Setup margin on the paths that a partition's view captures, for the routed repair
+# (boundary_top.tcl): the view read 7.9 ps better than flat timing on T17 (S21)
 export PARTITION_SETUP_MARGIN = 12
 # In T5 global routing left 30 to 50 overflowing edges after its tenth pass and no fewer
 # after thirty, at the mouth of the channel under a record SRAM. It stops at ten, and the

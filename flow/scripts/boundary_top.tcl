@@ -1,6 +1,10 @@
-# The top's constraints at the partitions' boundary, for the flow's repairs from global
-# routing on (sourced by global_route_pre_top.tcl and detail_route_post_top.tcl).
-# Environment: PARTITION_SETUP_MARGIN (ps).
+# The top's constraints at the partitions' boundary, for the routed repair (sourced by
+# detail_route_post_top.tcl). Environment: PARTITION_SETUP_MARGIN (ps).
+#
+# Read at global routing as well in T18, they took the repairs there from +9.4 ps (T17)
+# to -15.9 ps, on g_polarization[1].u_estimator/window_phase[34] from
+# u_partition_3/stat_phase[13], and routed the sizing ended at -17.0 ps. They are read
+# from the routed repair on, whose global routing stage is T17's.
 #
 # 1. The transition limit of boundary.sdc, which sign-off and flat timing read too.
 # 2. A setup margin of PARTITION_SETUP_MARGIN on the paths that a partition's timing view

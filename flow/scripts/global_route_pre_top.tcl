@@ -122,7 +122,3 @@ if {$::env(CLOCK_BALANCE_STEPS) > 0} {
     check_placement
   }
 }
-
-# The transition limit and the setup margin at the partitions' boundary, for the flow's
-# repairs after global routing and for the stages after it (boundary_top.tcl)
-source flow/scripts/boundary_top.tcl
