@@ -558,10 +558,37 @@ records below the table give cause and fix where a run changed the design.
      -
      - routing, DRC, LVS clean at both levels
      - partition SIGNOFF PASS (28); top SIGNOFF PASS (29); flat timing fails (func SS setup); scan, targets, reset, loop pass
+   * - R3
+     - partition, ECO round ``eco1`` again on P11 at 888.9 ps (``2f4a73f``)
+     - ECO round, GDS, views, sign-off whole
+     - -11.5 before; +3.1 (ECO sign-off, func, SS)
+     -
+     - +9.1 (ECO sign-off, FF)
+     -
+     - clean
+     - ``sdm_partition_eco`` SIGNOFF PASS (30 passed); the same 13 cells as R1
+   * - T18
+     - top, T14's tree with the partition boundary read from global routing (``2f4a73f``)
+     - routed repair, stopped in its detailed route
+     - -15.9 after the repairs at global routing; -29.8 routed, -17.0 after the repair's sizing
+     -
+     -
+     - none
+     - not finished
+     - 51 slew violations fixed at global routing; 76 before the routed repair
+   * - T19
+     - top, T17's global route with the boundary read by the routed repair only (``8702f22``)
+     - first detailed route; results lost when the machine was shut down
+     -
+     -
+     -
+     - none
+     - not finished
+     -
 
 Records: ``sizing.rst`` (Y0 and the arithmetic that followed),
 ``placement.rst`` (P0, P1, T1), ``function.rst`` (S2 to S5),
 ``partition_route.rst`` (P3, S6, S7, P4, S8, P5, P6, S10, S10b, X1, P7, P8, S12, P9, S13, P10, S15), ``clock_tree.rst`` (E1, F1, T4 and the tree
-trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11, T8, T8L, T9, T10, T11, T12, S16Q, S16, S16N, T13, S17Q, T13R, E2, S18 with P11 and T14, T14b, T15G, T14V, T16G, T16, E3, T17, S21), ``checks.rst`` (the own checks), ``eco_trial.rst`` and ``eco_partition.rst`` (the ECO revision's trial and round R1). L1 is ``make loop-latency``, whose monitor
+trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11, T8, T8L, T9, T10, T11, T12, S16Q, S16, S16N, T13, S17Q, T13R, E2, S18 with P11 and T14, T14b, T15G, T14V, T16G, T16, E3, T17, S21, T18, T19), ``checks.rst`` (the own checks), ``eco_trial.rst`` and ``eco_partition.rst`` (the ECO revision's trial and rounds R1 and R3). L1 is ``make loop-latency``, whose monitor
 follows each interval from its last beat at the pins to the load of its
 threshold in all four partitions.

@@ -253,3 +253,35 @@ Figures come from the base slack run (``build/signoff/eco_base_slack``),
 S15 (``build/signoff/sdm_partition``), R1's round log (``eco_round.log`` in
 the ``eco1`` log folder) and R1's sign-off run
 (``build/signoff/sdm_partition_eco1``).
+
+R3: the round again on P11
+--------------------------
+
+P11 is the base partition that S18 built in a fresh clone and S21 signed off
+again, from P10's RTL and scripts. R3 ran the same round on it in S18's
+clean tree at ``2f4a73f``, as ``make eco-partition-level ECO_THREADS=4`` (the
+round, the flow's final report and GDS, and the round's views) followed by
+``make eco-signoff-partition ECO_THREADS=4``. R2, an earlier start of the
+same commands, was stopped by the machine's out-of-memory killer during the
+round's routing, with two top flows running beside it, and left nothing.
+
+The round's log reads P11 as R1 read P10 (before: -11.5 ps at SS on 49
+endpoints, hold +11.4 ps at FF), and it touched the same 13 cells: its
+touched-cell list ``eco/sdm_partition/eco1.tsv`` and the running total came
+out byte for byte as R1 wrote them. The sign-off run::
+
+    SIGNOFF PASS sdm_partition_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    setup_slack_func_SS_ns 0.003052   (sym_valid to back_grid[12]$_DFFE_PP_/D)
+    hold_slack_func_FF_ns  0.009136
+    ir_drop_pct 0.7033, power_mw 37.09, port_skew_ns 0.0232, clock_slew_ps 48.05
+    cells_resized 9, cells_moved 8, nets_rerouted 82; goals: die_area_um2, eco_touched_pct pass
+    frozen: ports, logic, pins, pin_order, outline, clock_tree pass
+
+These equal R1's. The record check passed this time (18 of 18 items): the
+ECO configuration now has its row in ``runs/signoff.csv``. The round's views
+(``eco-partition-views``) were written into the ``eco1`` variant, for the
+top's rounds.
+
+Figures: R3's round log (``eco_round.log`` in the ``eco1`` log folder) and its
+sign-off run (``build/signoff/sdm_partition_eco1``), in S18's clean tree.
