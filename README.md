@@ -69,9 +69,24 @@ since), and the top's stages from global routing on built again. A run from
 a fresh clone at `b9ea137` (S19) stopped when the machine ran out of memory
 with three flows at once and was not repeated, so that run is still open.
 
+Since S21, two commits (`2f4a73f`, `8702f22`) give the top a transition
+limit at the partitions' pins and a setup margin on the paths that the
+partitions' views capture (`flow/kearney_sdm/boundary.sdc`, read by the
+routed repair, both sign-off modes and flat timing), because S21's flat
+timing found 22 partition input pins over 320 ps at SS (worst 513.8 ps at
+`u_partition_3/cfg_prior[7]`) that the views, which carry no limit, hid
+from the top's sign-off; flat timing now also fails on slew and capacitance.
+No finished run has judged these commits yet: T18 (boundary read from global
+routing) ended that stage at -15.9 ps and was stopped, and T19 (boundary in
+the routed repair only) was lost with every build result when the machine
+was shut down. S22, `make signoff` from a clean checkout of `8702f22`, is
+the run that judges them; until it ends, S21's figures below are the
+signed-off ones, at `fa6a557`.
+
 The ECO revision (888.9 ps) has its partition round: R1 on P10 touches 13
 cells and its whole run ends SIGNOFF PASS with 29 checks passed (setup
-+3.1 ps). The top's ECO round is not done: a dry round on T16 (E3) gains
++3.1 ps); R3, the same round on P11 at `2f4a73f`, touches the same 13 cells
+and ends SIGNOFF PASS with 30 checks passed (setup +3.1 ps, hold +9.1 ps). The top's ECO round is not done: a dry round on T16 (E3) gains
 3 ps of its 33.1 ps miss by sizing and Vt swaps with 399 cells, and its hold
 repair needs global-route parasitics; the top needs moves of another kind.
 The hand-off views of both revisions and release 1.0 are not done.
