@@ -19,8 +19,8 @@ Outline and pins
 The outlines are those of the plan's floorplan section, derived from the
 routed partition of run P8 and the routed top of run T7, and they keep
 within the specification's die areas (14,700 um² and 86,000 um²). The
-partition of run P10 (signed off in S15) and the top of run T12 are built on
-them.
+partition of run P10 (signed off in S15), its rebuild P11 and the top of
+run T17 (both signed off in S21) are built on them.
 
 .. list-table::
    :header-rows: 1
@@ -90,9 +90,9 @@ the block from north to south. The block keeps them as 33 corridors, 3.6 um
 of every 10.8 um across the die, the first from 1.8 um east of the west
 edge, each running the full height of the die. A corridor's edges fall
 midway between M7 tracks (pitch 0.064 um), so each holds 56 or 57 whole
-tracks (in T7 the first spanned 1.776 um to 5.424 um). Run T7 reserved
-33.46% of the M7 tracks and had none of its 4,399 M7 shapes inside a
-corridor (``make check-targets``).
+tracks (in T7 the first spanned 1.776 um to 5.424 um). Run T17 reserved
+33.46% of the M7 tracks and had none of its 4,816 M7 shapes inside a
+corridor (``make check-targets`` in S21).
 
 .. list-table::
    :header-rows: 1
@@ -141,11 +141,12 @@ comes on top of the block's share.
      - Shared out as below, since the two levels' drops add
    * - Top, from the bumps
      - 1.75% (11.0 mV)
-     - 2.28% on ``VDD``, 1.88% on ``VSS``, at the record SRAMs (S11 on
-       T7), open. The next run's mesh has twice T7's straps.
+     - 1.61% on ``VDD``, at the record SRAM of polarization 1, and 1.60%
+       on ``VSS`` (S21 on T17). T7 read 2.28% and 1.88% (S11); the mesh
+       now has twice T7's straps.
    * - Partition, from its M6 pins
      - 0.75% (4.7 mV)
-     - 0.602% on ``VDD``, 0.640% on ``VSS`` (S12 on P8)
+     - 0.669% on ``VDD``, 0.673% on ``VSS`` (S21 on P11)
 
 The drop analyses take each ``fakeregfile_128x64`` at 3.0 mW and each
 ``fakeregfile_64x64`` at 1.5 mW, 27 mW for the block's ten SRAMs.
@@ -183,8 +184,11 @@ Setup uncertainty is 3% of each period (27.8 ps and 55.7 ps in the base
 revision, 26.7 ps and 53.3 ps in the ECO one, 300 ps in shift mode), and
 hold uncertainty is 8 ps. The core tree runs east along the band and drives
 each partition's clock pin at the middle of its north edge. On the routed
-top of run T7 the ``core_clk`` registers were clocked 502.9 ps to 788.8 ps
-after the pin at SS, 700.2 ps on the mean (``make clock-report``). The
+top of run T17 the top's ``core_clk`` registers were clocked 593.6 ps to
+699.2 ps after the pin at SS and the partitions' clock pins 384.4 ps to
+434.4 ps (``make clock-report`` in S21); the port registers stood at most
+22.5 ps (SS), 21.4 ps (TT) and 31.2 ps (FF) from their mean (sign-off's
+``clocks`` in S21). The
 timing models carry each level's own insertion delay, with no source
 latency, so the chip adds only its own tree to the pin.
 
@@ -420,8 +424,15 @@ partition that was S12's setup +13.1 ps and hold +18.05 ps in the functional
 mode and setup +4,071.9 ps in shift mode, and for the top S11's setup
 -150.4 ps and hold -61.3 ps. The fast models' clock-to-output is their own
 (203 ps at the partition's ``llr_valid`` against 347 ps at SS), and the top's
-LEF leaves M7 open in all 33 corridors. The ECO revision has not been built,
-since no ECO round has a final database yet.
+LEF leaves M7 open in all 33 corridors. On 22 December 2026 (run V1) the
+partition's part of the target, ``make views-partition REVISION=base
+NUM_CORES=2``, ran on the signed-off partition P11 in 3 minutes: its SPEF
+equals ``6_final.spef`` apart from the date, its netlist equals
+``6_final.v``, and ``llr_valid``'s clock-to-output at 1.44 fF is 345.5 ps in
+the slow model and 201.8 ps in the fast one. The top's part was not run on
+T17. The ECO revision's views have not been built by this target: the
+partition's ECO round writes its own views (R3), and the top has no ECO
+round with a final database yet.
 
 Revisions
 ---------
@@ -473,4 +484,4 @@ them are estimates:
    * - Any arc of the timing models whose path passes an SRAM
      - ``make views``
    * - Static IR drop near the SRAMs
-     - S11, S12
+     - S21
