@@ -585,10 +585,30 @@ records below the table give cause and fix where a run changed the design.
      - none
      - not finished
      -
+   * - S22
+     - both levels, ``make -j3 --output-sync=target signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` from a clean checkout of ``8702f22``
+     - partition: GDS and sign-off whole; top: first detailed route when the session ended
+     - partition +3.8 (func, SS); top +9.4 after the repairs at global routing (flow)
+     -
+     - partition +9.5 (FF)
+     - none (top)
+     - partition clean; top not finished (2,603 router violations after the first pass)
+     - ``sdm_partition`` SIGNOFF PASS (28 passed), figures equal to S21's; scan 4 of 4 chains, reset X-check and loop latency pass
+   * - C1
+     - ``.ci/run`` in a fresh clone of ``a7700e1`` with an empty ``HOME``
+     - CI
+     -
+     -
+     -
+     -
+     -
+     - exit 0 in 581 s
 
 Records: ``sizing.rst`` (Y0 and the arithmetic that followed),
 ``placement.rst`` (P0, P1, T1), ``function.rst`` (S2 to S5),
 ``partition_route.rst`` (P3, S6, S7, P4, S8, P5, P6, S10, S10b, X1, P7, P8, S12, P9, S13, P10, S15), ``clock_tree.rst`` (E1, F1, T4 and the tree
-trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11, T8, T8L, T9, T10, T11, T12, S16Q, S16, S16N, T13, S17Q, T13R, E2, S18 with P11 and T14, T14b, T15G, T14V, T16G, T16, E3, T17, S21, T18, T19), ``checks.rst`` (the own checks), ``eco_trial.rst`` and ``eco_partition.rst`` (the ECO revision's trial and rounds R1 and R3). L1 is ``make loop-latency``, whose monitor
+trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11, T8, T8L, T9, T10, T11, T12, S16Q, S16, S16N, T13, S17Q, T13R, E2, S18 with P11 and T14, T14b, T15G, T14V, T16G, T16, E3, T17, S21, T18, T19, S22), ``checks.rst`` (the own checks), ``eco_trial.rst`` and ``eco_partition.rst`` (the ECO revision's trial and rounds R1 and R3). L1 is ``make loop-latency``, whose monitor
 follows each interval from its last beat at the pins to the load of its
-threshold in all four partitions.
+threshold in all four partitions. C1 is the README's test command as ``.ci/run`` gives it, in a fresh clone
+with an empty ``HOME``, timed by the shell around it; no other job ran
+beside it but S22's first step (the partition to its tree and early views).
