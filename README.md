@@ -79,9 +79,14 @@ from the top's sign-off; flat timing now also fails on slew and capacitance.
 No finished run has judged these commits yet: T18 (boundary read from global
 routing) ended that stage at -15.9 ps and was stopped, and T19 (boundary in
 the routed repair only) was lost with every build result when the machine
-was shut down. S22, `make signoff` from a clean checkout of `8702f22`, is
-the run that judges them; until it ends, S21's figures below are the
-signed-off ones, at `fa6a557`.
+was shut down. S22, `make signoff` from a clean checkout of `8702f22` on a
+new machine, rebuilt the partition from synthesis and signed it off again
+(SIGNOFF PASS, 28 passed, every figure equal to S21's), and its scan shift
+passed 4 of 4 chains; its top build ended the repairs at global routing at
++9.4 ps with no overflow, as T17 did, and was in its first detailed route
+when the session had to end. **So the top at `8702f22` has no routed
+figure and no sign-off run**: the top's figures below are S21's on T17, at
+`fa6a557`, before the boundary change.
 
 The ECO revision (888.9 ps) has its partition round: R1 on P10 touches 13
 cells and its whole run ends SIGNOFF PASS with 29 checks passed (setup
@@ -89,7 +94,13 @@ cells and its whole run ends SIGNOFF PASS with 29 checks passed (setup
 and ends SIGNOFF PASS with 30 checks passed (setup +3.1 ps, hold +9.1 ps). The top's ECO round is not done: a dry round on T16 (E3) gains
 3 ps of its 33.1 ps miss by sizing and Vt swaps with 399 cells, and its hold
 repair needs global-route parasitics; the top needs moves of another kind.
-The hand-off views of both revisions and release 1.0 are not done.
+A second dry round on T17 (E4), with the round's buffering on global-route
+parasitics, raised 92 nets to M4 and above and then read setup at
+-58.5 ps on those parasitics before any sizing (E3 read -33.1 ps on
+extracted ones); it was lost with the machine before it finished, so its
+outcome is not known. The partition's hand-off views of the base revision
+were built once (V1); the top's views, the ECO revision's views and
+release 1.0 are not done.
 
 The figures below come from the runs they name, recorded in `runs/`. S21 is
 `make -j3 --output-sync=target signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`
@@ -114,13 +125,13 @@ again on each.
 | Coverage, lines / branches | 90% / 90% | partition 99.4% / 97.9%, top 99.7% / 98.7% | S21 |
 | Estimator loop | at most 12 cycles | 12 cycles in all 215 intervals | `make loop-latency` in S21 |
 | Top loop stages, slack at SS | met | +79.2 ps or more (edge 10 the least; placement estimates, ideal clocks) | `make loop-slack` on T17's final database |
-| Partition setup at SS, routed | met | +3.8 ps (func) | S21 (as S15, S18) |
-| Partition hold, routed | met | +9.5 ps (FF) | S21 (as S15, S18) |
+| Partition setup at SS, routed | met | +3.8 ps (func) | S21, S22 at `8702f22` (as S15, S18) |
+| Partition hold, routed | met | +9.5 ps (FF) | S21, S22 (as S15, S18) |
 | Partition clock | slew at most 60 ps at TT | met (sign-off `clocks`); insertion 252.6 to 291.8 ps at SS, skew 39.2 ps (`make clock-report`) | S21 |
 | Partition utilization | 53% routed | 53.0% (7,489 um2 of 14,120 um2 of core) | `make check-targets` in S21 |
 | Partition die | at most 14,700 um2 | 14,679 um2 | S18 |
 | Partition routing, DRC, LVS | no violation | none (DRC on the windows that sign-off draws) | S18 |
-| Partition IR drop | at most 0.75% | 0.669% (VDD), 0.673% (VSS) | S21 (as S15) |
+| Partition IR drop | at most 0.75% | 0.669% (VDD), 0.673% (VSS) | S21 (as S15); S22 0.673% |
 | Partition power | reported | 35.8 mW over the workload | S21 |
 | Total placed cells | about 112,000 (planned 244,000 after correction) | 239,999 logic cells (4 x 45,311 + 58,755), 293,487 placed in all | `make check-targets` in S21 |
 | SLVT share | at most 32% | 2.1% partition, 3.9% top | `make check-targets` in S21 |
@@ -137,7 +148,7 @@ again on each.
 | Flat timing, both levels | met | **not met**: func SS setup -3.8 ps (`cfg_grid[1]` into `u_partition_3`), hold +11.0 ps; func FF hold +2.3 ps; shift met at SS and FF (setup +336.3 ps) | `make flat-timing` in S21 |
 | Scan shift, every chain | flushed | partition 4 of 4 chains, top 19 of 19 chains, in simulation of the final netlists | S21 (`runs/checks.rst`) |
 | Reset X-check | no unknown control output | 717 cycles, none | `make signoff-reset-xcheck` in S21 |
-| ECO revision, partition | 888.9 ps, at most 4% of cells touched | SIGNOFF PASS, setup +3.1 ps, 13 cells touched (cap 2,173) | R1 |
+| ECO revision, partition | 888.9 ps, at most 4% of cells touched | SIGNOFF PASS, setup +3.1 ps, hold +9.1 ps, 13 cells touched (cap 2,173) | R1 on P10, R3 on P11 |
 | ECO revision, top | 888.9 ps | not done; a dry round on T16 gains 3 ps of a 33.1 ps miss by sizing and Vt with 399 cells | E3 |
 
 The measured cell counts are about 2.5 times the requirements' estimate. The
@@ -167,8 +178,9 @@ a damaged input and must fail there. CI took 54 minutes on commit `586bb1e`
 from a fresh clone, one job at a time. It now runs the levels and the function
 checks side by side at pinned thread counts, synthesizes the partition once in
 its own variant and builds the top's netlist beside the partition's placement:
-CI's record of its run on `4081907` gives 705 s (11.8 minutes), within the
-aim of 20 minutes.
+CI's record of its run on `4081907` gives 705 s (11.8 minutes), and
+`.ci/run` in a fresh clone of `a7700e1` with an empty `HOME` took 581 s
+(9.7 minutes, run C1), within the aim of 20 minutes.
 
 | Target | What it builds |
 |---|---|
