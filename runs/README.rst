@@ -585,15 +585,24 @@ records below the table give cause and fix where a run changed the design.
      - none
      - not finished
      -
-   * - S22
-     - both levels, ``make -j3 --output-sync=target signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` from a clean checkout of ``8702f22``
-     - partition: GDS and sign-off whole; top: first detailed route when the session ended
-     - partition +3.8 (func, SS); top +9.4 after the repairs at global routing (flow)
+   * - T20
+     - top, built in S22 from synthesis on S22's partition, the boundary read by the routed repair (``8702f22``)
+     - GDS
+     - +9.4 after the repairs at global routing; -20.2 routed, +5.9 after the repair (flow, with the boundary's margin)
      -
-     - partition +9.5 (FF)
-     - none (top)
-     - partition clean; top not finished (2,603 router violations after the first pass)
-     - ``sdm_partition`` SIGNOFF PASS (28 passed), figures equal to S21's; scan 4 of 4 chains, reset X-check and loop latency pass
+     - +2.3 (FF), met (flow)
+     - none
+     - none after seven passes, and after six for the repaired nets
+     - 120 slew violations before the routed repair, 0 after
+   * - S22
+     - both levels, ``make -j3 --output-sync=target signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` from a clean checkout of ``8702f22`` (P11 again, T20)
+     - sign-off, whole, and the own checks
+     - partition +3.8; top +4.0 (func, SS), met at every corner; flat func SS -26.0
+     -
+     - partition +9.5; top +2.3
+     -
+     - routing, DRC, LVS clean at both levels
+     - partition SIGNOFF PASS (28); top SIGNOFF PASS (29); flat timing fails (func SS setup, one pin at 336.2 ps); scan, targets, reset, loop pass
    * - C1
      - ``.ci/run`` in a fresh clone of ``a7700e1`` with an empty ``HOME``
      - CI
@@ -607,7 +616,7 @@ records below the table give cause and fix where a run changed the design.
 Records: ``sizing.rst`` (Y0 and the arithmetic that followed),
 ``placement.rst`` (P0, P1, T1), ``function.rst`` (S2 to S5),
 ``partition_route.rst`` (P3, S6, S7, P4, S8, P5, P6, S10, S10b, X1, P7, P8, S12, P9, S13, P10, S15), ``clock_tree.rst`` (E1, F1, T4 and the tree
-trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11, T8, T8L, T9, T10, T11, T12, S16Q, S16, S16N, T13, S17Q, T13R, E2, S18 with P11 and T14, T14b, T15G, T14V, T16G, T16, E3, T17, S21, T18, T19, S22), ``checks.rst`` (the own checks), ``eco_trial.rst`` and ``eco_partition.rst`` (the ECO revision's trial and rounds R1 and R3). L1 is ``make loop-latency``, whose monitor
+trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11, T8, T8L, T9, T10, T11, T12, S16Q, S16, S16N, T13, S17Q, T13R, E2, S18 with P11 and T14, T14b, T15G, T14V, T16G, T16, E3, T17, S21, T18, T19, S22 with T20), ``checks.rst`` (the own checks), ``eco_trial.rst`` and ``eco_partition.rst`` (the ECO revision's trial and rounds R1 and R3). L1 is ``make loop-latency``, whose monitor
 follows each interval from its last beat at the pins to the load of its
 threshold in all four partitions. C1 is the README's test command as ``.ci/run`` gives it, in a fresh clone
 with an empty ``HOME``, timed by the shell around it; no other job ran

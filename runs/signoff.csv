@@ -2,19 +2,19 @@ name,figure,value
 kearney_sdm,bench_steady_from_ns,224.576
 kearney_sdm,bench_steady_to_ns,973.472
 kearney_sdm,bench_symbols_per_cycle,16
-kearney_sdm,cell_area_um2,9545.91
+kearney_sdm,cell_area_um2,9552.04
 kearney_sdm,core_area_um2,84647.7
 kearney_sdm,die_area_um2,85932.9
 kearney_sdm,excepted_endpoints,8
 kearney_sdm,exceptions,9
-kearney_sdm,hold_slack_ns,0.002297
+kearney_sdm,hold_slack_ns,0.002271
 kearney_sdm,max_delays_ns,0.4
 kearney_sdm,period_ns,0.9275
-kearney_sdm,power_mw,175.446
-kearney_sdm,setup_slack_ns,0.00407
+kearney_sdm,power_mw,175.455
+kearney_sdm,setup_slack_ns,0.004018
 kearney_sdm,synth_cells,62328
 kearney_sdm,timed_endpoints,27774
-kearney_sdm,wire_length_um,393118
+kearney_sdm,wire_length_um,394582
 sdm_partition,bench_steady_from_ns,224.576
 sdm_partition,bench_steady_to_ns,973.472
 sdm_partition,bench_symbols_per_cycle,16
