@@ -309,11 +309,11 @@ clock gate.
    * - Bit 16, bit 17
      - core
      - Band from east to west, west column, strip from west to east
-     - 2,229 each (T7 after its tree, ``make scan-shift-top``)
+     - 2,377 each (T20, ``make scan-shift-top`` in S22)
    * - Bit 18
      - axi
      - West column
-     - 201 (T7)
+     - 201 (T20, S22)
 
 .. list-table::
    :header-rows: 1

@@ -18,7 +18,7 @@ on the east edge, and clock, hold and repair buffers in red.
 
 <img src="runs/top_routed.png" alt="Routed kearney_sdm" height="320">
 
-The second picture is the routed top of run T17 (S21), its cells before fill: the
+The second picture is the routed top of run T20 (S22), its cells before fill: the
 four partitions in a row, and above them the band with each polarization's
 broadcast unit (blue), estimator (green), demap unit (teal) and record SRAM
 (dark grey) over its own two partitions; the pilot unit (pink) and AXI
@@ -79,14 +79,19 @@ from the top's sign-off; flat timing now also fails on slew and capacitance.
 No finished run has judged these commits yet: T18 (boundary read from global
 routing) ended that stage at -15.9 ps and was stopped, and T19 (boundary in
 the routed repair only) was lost with every build result when the machine
-was shut down. S22, `make signoff` from a clean checkout of `8702f22` on a
-new machine, rebuilt the partition from synthesis and signed it off again
-(SIGNOFF PASS, 28 passed, every figure equal to S21's), and its scan shift
-passed 4 of 4 chains; its top build ended the repairs at global routing at
-+9.4 ps with no overflow, as T17 did, and was in its first detailed route
-when the session had to end. **So the top at `8702f22` has no routed
-figure and no sign-off run**: the top's figures below are S21's on T17, at
-`fa6a557`, before the boundary change.
+was shut down. **S22, `make signoff` from a clean checkout of `8702f22`** on
+a new machine, rebuilt both levels from synthesis in 3 h 24 min: the
+partition ends SIGNOFF PASS (28 passed, every figure equal to S21's) and
+**the top, T20, ends SIGNOFF PASS** (29 passed, reading the boundary's
+limit: setup +4.0 ps at SS, hold +2.3 ps at FF, met at every corner, no
+slew violation). Scan shift, the targets, the reset X-check and the loop
+latency pass. **Flat timing fails**: setup -26.0 ps at SS in functional
+mode on another configuration path into a partition
+(`u_axi_regs/prior_7[3]` into `u_partition_3`, through four top buffers
+that the routed repair placed and the partition's input hold buffers), and
+one partition pin at 336.2 ps against 320 ps, so S22's summary ends
+SIGNOFF SUMMARY FAIL (1 of 13 steps). The figures below are S22's at
+`8702f22` where they name S22, and S21's at `fa6a557` otherwise.
 
 The ECO revision (888.9 ps) has its partition round: R1 on P10 touches 13
 cells and its whole run ends SIGNOFF PASS with 29 checks passed (setup
@@ -137,16 +142,16 @@ again on each.
 | SLVT share | at most 32% | 2.1% partition, 3.9% top | `make check-targets` in S21 |
 | Die | near 1.5:1, at most 86,000 um2 | 355.212 um by 241.92 um, 1.468:1, 85,933 um2 | `make check-targets`, S21 |
 | Top M7 corridors | a third reserved, no top shape inside | 33.46%; 0 of 4,816 M7 shapes inside | `make check-targets` in S21 |
-| Top setup at SS, routed | met | +4.1 ps, met at every corner | S21 |
-| Top hold, routed | met | +2.3 ps (FF), met at every corner in both modes | S21 |
-| Top clocks | port registers within 46 ps of the mean, slew at most 60 ps at TT | met: port registers at most 22.5 ps (SS), 21.4 ps (TT), 31.2 ps (FF) from the mean in functional mode, clock slew 53.1 ps; `core_clk` registers 593.6 to 699.2 ps at SS, partition pins 384.4 to 434.4 ps (`make clock-report`) | S21 |
-| Top slew | at most 320 ps | met, no pin over at any corner | S21 |
-| Top routing, DRC | no violation | none after seven router passes and the repair's six; DRC clean | T17, S21 |
-| Top LVS | no violation | none | S21 |
-| Top IR drop | at most 1.75% | 1.61% (VDD, at the record SRAM of polarization 1), 1.60% (VSS) | S21 |
-| Top power | reported | 175.4 mW over the workload, each partition at its own run's 35.8 mW | S21 |
-| Flat timing, both levels | met | **not met**: func SS setup -3.8 ps (`cfg_grid[1]` into `u_partition_3`), hold +11.0 ps; func FF hold +2.3 ps; shift met at SS and FF (setup +336.3 ps) | `make flat-timing` in S21 |
-| Scan shift, every chain | flushed | partition 4 of 4 chains, top 19 of 19 chains, in simulation of the final netlists | S21 (`runs/checks.rst`) |
+| Top setup at SS, routed | met | +4.0 ps, met at every corner, with the partitions' pins at 320 ps | S22 on T20 (S21: +4.1 ps) |
+| Top hold, routed | met | +2.3 ps (FF), met at every corner in both modes | S22 on T20 |
+| Top clocks | port registers within 46 ps of the mean, slew at most 60 ps at TT | met: port registers at most 22.8 ps (SS), 21.6 ps (TT), 31.5 ps (FF) from the mean in functional mode, clock slew 56.4 ps; `core_clk` registers 593.6 to 699.2 ps at SS, partition pins 384.5 to 434.7 ps (`make clock-report`) | S22 on T20 |
+| Top slew | at most 320 ps | met, no pin over at any corner, the partitions' pins included | S22 on T20 |
+| Top routing, DRC | no violation | none after seven router passes and the repair's six; DRC clean | T20, S22 |
+| Top LVS | no violation | none | S22 |
+| Top IR drop | at most 1.75% | 1.61% (VDD, at the record SRAM of polarization 1), 1.60% (VSS) | S21; S22 1.61% |
+| Top power | reported | 175.5 mW over the workload, each partition at its own run's 35.8 mW | S22 |
+| Flat timing, both levels | met | **not met**: func SS setup -26.0 ps (`prior_7[3]` into `u_partition_3`) and one pin at 336.2 ps (`u_partition_1/input2205/A`), hold +11.2 ps; func FF setup +206.4, hold +2.3 ps; shift SS fails on the same pin, shift FF met. S21 had read -3.8 ps | `make flat-timing` in S22 |
+| Scan shift, every chain | flushed | partition 4 of 4 chains, top 19 of 19 chains (top chains 2,377, 2,377, 201 flops), in simulation of the final netlists | S22 (`runs/checks.rst`) |
 | Reset X-check | no unknown control output | 717 cycles, none | `make signoff-reset-xcheck` in S21 |
 | ECO revision, partition | 888.9 ps, at most 4% of cells touched | SIGNOFF PASS, setup +3.1 ps, hold +9.1 ps, 13 cells touched (cap 2,173) | R1 on P10, R3 on P11 |
 | ECO revision, top | 888.9 ps | not done; a dry round on T16 gains 3 ps of a 33.1 ps miss by sizing and Vt with 399 cells | E3 |
