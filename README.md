@@ -76,7 +76,7 @@ routed repair, both sign-off modes and flat timing), because S21's flat
 timing found 22 partition input pins over 320 ps at SS (worst 513.8 ps at
 `u_partition_3/cfg_prior[7]`) that the views, which carry no limit, hid
 from the top's sign-off; flat timing now also fails on slew and capacitance.
-No finished run has judged these commits yet: T18 (boundary read from global
+Before S22 no finished run had judged these commits: T18 (boundary read from global
 routing) ended that stage at -15.9 ps and was stopped, and T19 (boundary in
 the routed repair only) was lost with every build result when the machine
 was shut down. **S22, `make signoff` from a clean checkout of `8702f22`** on
