@@ -110,6 +110,55 @@ proc route_repair_upsize_drivers {block margin} {
   return $count
 }
 
+# Nets into the partitions' data inputs repaired to the tighter transition limit of
+# PARTITION_PIN_SLEW (ps), every other net held for the call. The partitions' timing views
+# are written with an ideal edge at their inputs, and a slow edge into the first cell behind
+# a pin (an input hold buffer, mostly BUFx2) adds delay that they do not carry: flat timing
+# of S22 read u_axi_regs/prior_7[3] into u_partition_3 at -26.0 ps where the top on the
+# views read it met, the partition's first hold buffer taking 137.4 ps on the edge that a
+# BUFx2 of the repair gave it, and u_partition_1/input2205/A at 336.2 ps against 320 behind
+# a pin that the top held at 288. In the kit's SS tables a BUFx2 at 2.9 fF takes 29.7 ps on a
+# 10 ps edge, 56 ps on 100 ps and 86 ps on 320 ps. OpenSTA takes a transition limit on a
+# design, port or clock but not on a pin, so the limit is the design's for this call only.
+proc route_repair_partition_inputs {block limit margin} {
+  set held {}
+  set targets 0
+  set inputs [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "sdm_partition"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set inputs [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[dict exists $inputs [$net getName]]} {
+      incr targets
+    } elseif {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  set_max_transition $limit [current_design]
+  set before [sta::max_slew_violation_count]
+  set status [catch {repair_design -slew_margin $margin -verbose} message]
+  set after [sta::max_slew_violation_count]
+  # The design's limit again, as boundary.sdc gives it
+  set_max_transition 320 [current_design]
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  if {$status} {
+    utl::error FLW 983 "Repair of the nets into the partitions' inputs stopped: $message"
+  }
+  utl::info FLW 984 "Routed repair: $targets nets into partition inputs repaired to $limit ps\
+    (slew violations at that limit: $before before, $after after)"
+}
+
 # Standard cells by name, with master and place
 proc route_repair_census {block} {
   set cells [dict create]
@@ -168,6 +217,7 @@ proc route_repair_pass {pass} {
   set_dont_use [concat [get_lib_cells *x1p*_ASAP7*] [get_lib_cells *xp*_ASAP7*] [get_lib_cells SDF*] \
     [get_lib_cells ICG*] [get_lib_cells DFFHQx4_ASAP7*]]
   repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -verbose
+  route_repair_partition_inputs $block $::env(PARTITION_PIN_SLEW) $::env(ROUTE_REPAIR_SLEW_MARGIN)
 
   # Setup on the routed wires, before the hold buffers take their share (in T13R they cost
   # 3.1 ps on the worst path): Vt swaps and sizing only, as in the ECO rounds, registers held
@@ -194,6 +244,8 @@ proc route_repair_pass {pass} {
     if {[catch {repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -verbose} message]} {
       utl::warn FLW 977 "Routed repair, pass $pass: the slew repair after the hold buffers stopped ($message)"
     }
+    # Hold buffers in front of a partition's pin drive it with a slow edge
+    route_repair_partition_inputs $block $::env(PARTITION_PIN_SLEW) $::env(ROUTE_REPAIR_SLEW_MARGIN)
   }
 
   # Weak buffers and inverters still near the slew limit get a stronger drive
