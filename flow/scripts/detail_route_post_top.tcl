@@ -10,8 +10,8 @@
 # leaves with too slow an edge at their registers get their buffer moved to them first.
 # Environment: CORNERS, RCX_RULES, RESULTS_DIR, the routing layers; ROUTE_REPAIR_HOLD_MARGIN (ps),
 # ROUTE_REPAIR_SLEW_MARGIN (percent), ROUTE_REPAIR_CLOCK_SLEW (ps), ROUTE_REPAIR_ITERATIONS
-# (router passes), ROUTE_REPAIR_PASSES; PARTITION_PIN_SLEW (ps), the transition limit at the
-# partitions' data inputs (route_repair_partition_inputs); CLOCK_BALANCE_TARGET (ps) and CLOCK_BALANCE_STEPS for the
+# (router passes), ROUTE_REPAIR_PASSES; PARTITION_PIN_SLEW (ps), the edge to which the
+# drivers of the partitions' data inputs are sized (route_repair_partition_inputs); CLOCK_BALANCE_TARGET (ps) and CLOCK_BALANCE_STEPS for the
 # port registers' clock balance (clock_balance.tcl). The procedures are in route_repair.tcl.
 
 foreach variable {CORNERS NUM_CORES RCX_RULES RESULTS_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER

@@ -110,53 +110,95 @@ proc route_repair_upsize_drivers {block margin} {
   return $count
 }
 
-# Nets into the partitions' data inputs repaired to the tighter transition limit of
-# PARTITION_PIN_SLEW (ps), every other net held for the call. The partitions' timing views
-# are written with an ideal edge at their inputs, and a slow edge into the first cell behind
-# a pin (an input hold buffer, mostly BUFx2) adds delay that they do not carry: flat timing
-# of S22 read u_axi_regs/prior_7[3] into u_partition_3 at -26.0 ps where the top on the
-# views read it met, the partition's first hold buffer taking 137.4 ps on the edge that a
-# BUFx2 of the repair gave it, and u_partition_1/input2205/A at 336.2 ps against 320 behind
-# a pin that the top held at 288. In the kit's SS tables a BUFx2 at 2.9 fF takes 29.7 ps on a
-# 10 ps edge, 56 ps on 100 ps and 86 ps on 320 ps. OpenSTA takes a transition limit on a
-# design, port or clock but not on a pin, so the limit is the design's for this call only.
+# Drivers of the partitions' data inputs sized up until the edge at each pin is within the
+# slew margin of PARTITION_PIN_SLEW (ps). The partitions' timing views are written with an
+# ideal edge at their inputs, and a slow edge into the first cell behind a pin (an input
+# hold buffer, mostly BUFx2) adds delay that they do not carry: flat timing of S22 read
+# u_axi_regs/prior_7[3] into u_partition_3 at -26.0 ps where the top on the views read it
+# met, the partition's first hold buffer taking 137.4 ps on the edge of a BUFx2 that the
+# repair had put in front of the pin, and u_partition_1/input2205/A at 336.2 ps against 320
+# behind a pin that the top held at 288. In the kit's SS tables a BUFx2 at 2.9 fF takes
+# 29.7 ps on a 10 ps edge, 56 ps on 100 ps and 86 ps on 320 ps.
+#
+# Sizing keeps each net's wires and its extracted parasitics, so the timing read after it
+# is exact. A first attempt (T21) buffered these nets instead, by repair_design with the
+# design's limit at 100 ps for one call and every other net held: it added 308 buffers on
+# 214 nets, which the repair's timing read on estimates (setup +8.2 ps), and routed they
+# left u_axi_regs/cfg_grid[2] into u_partition_3 at -131.4 ps through a chain of eight
+# buffers.
+#
+# Only buffers and inverters are sized, in up to three steps, each to the smallest drive of
+# the same family and threshold with at least twice theirs; a pin whose driver is of
+# another kind is counted as left.
 proc route_repair_partition_inputs {block limit margin} {
-  set held {}
-  set targets 0
-  set inputs [dict create]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "sdm_partition"} {
-      continue
+  set threshold [expr {$limit * (1.0 - $margin / 100.0)}]
+  set db [ord::get_db]
+  set partitions [get_cells -quiet -filter "ref_name == sdm_partition"]
+  if {[llength $partitions] != 4} {
+    utl::error FLW 983 "[llength $partitions] partitions found for the input slew repair, 4 expected"
+  }
+  set sized 0
+  for {set step 1} {$step <= 3} {incr step} {
+    set over 0
+    set left {}
+    set drivers [dict create]
+    foreach pin [get_pins -of_objects $partitions -filter "direction == input"] {
+      if {[get_property $pin is_clock] || [get_property $pin slew_max] <= $threshold} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      incr over
+      set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+      if {$driver eq ""} {
+        lappend left [get_full_name $pin]
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set master [[$inst getMaster] getName]
+      if {[$inst isDoNotTouch] || ![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(SL|L|R)$} $master -> kind drive flavour vt]} {
+        lappend left [get_full_name $pin]
+        continue
+      }
+      dict set drivers [$inst getName] [list $inst $kind $drive $vt]
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[[$iterm getMTerm] getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set inputs [$net getName] 1
+    set changed 0
+    dict for {name entry} $drivers {
+      lassign $entry inst kind drive vt
+      set choice ""
+      foreach size {2 3 4 5 6 8 10 11 12 13 16 24} {
+        if {$size < 2 * $drive} {
+          continue
+        }
+        foreach suffix {"" f} {
+          set candidate ${kind}x${size}${suffix}_ASAP7_75t_$vt
+          if {$choice eq "" && [$db findMaster $candidate] ne "NULL" && [get_lib_cells -quiet */$candidate] ne ""} {
+            set choice $candidate
+          }
+        }
+      }
+      if {$choice ne ""} {
+        $inst swapMaster [$db findMaster $choice]
+        incr changed
       }
     }
-  }
-  foreach net [$block getNets] {
-    if {[dict exists $inputs [$net getName]]} {
-      incr targets
-    } elseif {![$net isDoNotTouch]} {
-      $net setDoNotTouch 1
-      lappend held $net
+    incr sized $changed
+    utl::info FLW 985 "Routed repair, partition inputs, step $step: $over pins over [format %.0f $threshold] ps,\
+      $changed drivers sized up, [llength $left] pins with a driver that is not a buffer or inverter"
+    if {!$changed} {
+      break
     }
   }
-  set_max_transition $limit [current_design]
-  set before [sta::max_slew_violation_count]
-  set status [catch {repair_design -slew_margin $margin -verbose} message]
-  set after [sta::max_slew_violation_count]
-  # The design's limit again, as boundary.sdc gives it
-  set_max_transition 320 [current_design]
-  foreach net $held {
-    $net setDoNotTouch 0
+  set over {}
+  foreach pin [get_pins -of_objects $partitions -filter "direction == input"] {
+    if {![get_property $pin is_clock] && [get_property $pin slew_max] > $threshold} {
+      lappend over "[get_full_name $pin] [format %.1f [get_property $pin slew_max]]"
+    }
   }
-  if {$status} {
-    utl::error FLW 983 "Repair of the nets into the partitions' inputs stopped: $message"
-  }
-  utl::info FLW 984 "Routed repair: $targets nets into partition inputs repaired to $limit ps\
-    (slew violations at that limit: $before before, $after after)"
+  utl::info FLW 984 "Routed repair: $sized drivers of partition inputs sized up; [llength $over] pins left over\
+    [format %.0f $threshold] ps[expr {[llength $over] ? ": [join [lrange $over 0 9] {, }]" : ""}]"
 }
 
 # Standard cells by name, with master and place
@@ -244,8 +286,6 @@ proc route_repair_pass {pass} {
     if {[catch {repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -verbose} message]} {
       utl::warn FLW 977 "Routed repair, pass $pass: the slew repair after the hold buffers stopped ($message)"
     }
-    # Hold buffers in front of a partition's pin drive it with a slow edge
-    route_repair_partition_inputs $block $::env(PARTITION_PIN_SLEW) $::env(ROUTE_REPAIR_SLEW_MARGIN)
   }
 
   # Weak buffers and inverters still near the slew limit get a stronger drive
