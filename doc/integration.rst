@@ -429,8 +429,13 @@ partition's part of the target, ``make views-partition REVISION=base
 NUM_CORES=2``, ran on the signed-off partition P11 in 3 minutes: its SPEF
 equals ``6_final.spef`` apart from the date, its netlist equals
 ``6_final.v``, and ``llr_valid``'s clock-to-output at 1.44 fF is 345.5 ps in
-the slow model and 201.8 ps in the fast one. The top's part was not run on
-T17. The ECO revision's views have not been built by this target: the
+the slow model and 201.8 ps in the fast one. On 22 December 2026 (run V3) the whole target, ``make views REVISION=base
+NUM_CORES=4``, ran on S23's partition (P11 again) and the top of run T22 in
+313 s and wrote both folders; T22 is a trial top that its sign-off run
+failed on slew at five pins, so these are views of the target's run, not of
+a signed-off top. The top's ``llr_valid`` clock-to-output at the smallest
+load is 907.1 ps in the slow model and 568.8 ps in the fast one, each
+written in its own session. The ECO revision's views have not been built by this target: the
 partition's ECO round writes its own views (R3), and the top has no ECO
 round with a final database yet.
 

@@ -603,6 +603,42 @@ records below the table give cause and fix where a run changed the design.
      -
      - routing, DRC, LVS clean at both levels
      - partition SIGNOFF PASS (28); top SIGNOFF PASS (29); flat timing fails (func SS setup, one pin at 336.2 ps); scan, targets, reset, loop pass
+   * - T21
+     - top, built in S23 from synthesis, partition inputs buffered to 100 ps in the routed repair, margin 25 ps (``0f70a2c``)
+     - GDS
+     - +9.4 after the repairs at global routing; -33.2 routed, -156.4 after the repair (flow, with the boundary's margin)
+     -
+     - +1.8 (FF), met (flow)
+     - none
+     - none
+     - 308 buffers on 214 nets into partition inputs; 2 slew violations after the repair
+   * - S23
+     - both levels, ``make -j3 --output-sync=target signoff NUM_CORES=8 SIGNOFF_FLAGS=--record SIGNOFF_REVISIONS="base eco"`` from a clean checkout of ``0f70a2c`` (P11 again, T21); stopped before the ECO revision's steps
+     - sign-off, whole, and the own checks
+     - partition +3.8; top -131.4 (func, SS); flat func SS -136.4
+     -
+     - partition +9.5; top +1.75
+     -
+     - routing, DRC, LVS clean at both levels
+     - partition SIGNOFF PASS (28); top SIGNOFF FAIL (27 passed; slack, electrical: 2 pins over 320 ps); flat timing fails; scan, targets, reset, loop pass
+   * - T22
+     - top, T21's global route, drivers of partition inputs sized to 100 ps in the routed repair, margin 25 ps (``b4e27e0``), in S23's tree
+     - sign-off, whole, and flat timing
+     - -33.2 routed, +2.1 after the repair (flow); sign-off +3.6 (func, SS); flat func SS -3.9 (port budget)
+     -
+     - +1.9 (FF)
+     - none
+     - none after seven passes, and after six for the repaired nets
+     - top SIGNOFF FAIL (29 passed; electrical: 5 pins over 320 ps on two resistive nets); flat timing fails (setup -3.9, 6 pins over)
+   * - V3
+     - ``make views REVISION=base NUM_CORES=4`` on S23's partition and T22, in S23's tree
+     - hand-off views
+     -
+     -
+     -
+     -
+     -
+     - exit 0 in 313 s; both levels' folders written
    * - C1
      - ``.ci/run`` in a fresh clone of ``a7700e1`` with an empty ``HOME``
      - CI
@@ -616,7 +652,7 @@ records below the table give cause and fix where a run changed the design.
 Records: ``sizing.rst`` (Y0 and the arithmetic that followed),
 ``placement.rst`` (P0, P1, T1), ``function.rst`` (S2 to S5),
 ``partition_route.rst`` (P3, S6, S7, P4, S8, P5, P6, S10, S10b, X1, P7, P8, S12, P9, S13, P10, S15), ``clock_tree.rst`` (E1, F1, T4 and the tree
-trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11, T8, T8L, T9, T10, T11, T12, S16Q, S16, S16N, T13, S17Q, T13R, E2, S18 with P11 and T14, T14b, T15G, T14V, T16G, T16, E3, T17, S21, T18, T19, S22 with T20), ``checks.rst`` (the own checks), ``eco_trial.rst`` and ``eco_partition.rst`` (the ECO revision's trial and rounds R1 and R3). L1 is ``make loop-latency``, whose monitor
+trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11, T8, T8L, T9, T10, T11, T12, S16Q, S16, S16N, T13, S17Q, T13R, E2, S18 with P11 and T14, T14b, T15G, T14V, T16G, T16, E3, T17, S21, T18, T19, S22 with T20, S23 with T21, T22), ``checks.rst`` (the own checks), ``eco_trial.rst`` and ``eco_partition.rst`` (the ECO revision's trial and rounds R1 and R3). L1 is ``make loop-latency``, whose monitor
 follows each interval from its last beat at the pins to the load of its
 threshold in all four partitions. C1 is the README's test command as ``.ci/run`` gives it, in a fresh clone
 with an empty ``HOME``, timed by the shell around it; no other job ran

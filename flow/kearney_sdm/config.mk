@@ -83,14 +83,18 @@ export PRE_FINAL_REPORT_TCL = flow/scripts/final_pre_top.tcl
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/global_route_pre_top.tcl
 # Setup margin on the paths that a partition's view captures, for the routed repair
-# (boundary_top.tcl). The views are written with an ideal edge at the partition's inputs;
-# the repair holds those pins to PARTITION_PIN_SLEW (route_repair.tcl), 90 ps with the slew
-# margin, on which the kit's SS tables give a BUFx2 (the partitions' input hold buffers)
-# 25 ps more delay than on a 5 ps edge. The margin was 12 ps on T20, for the 7.9 ps by
-# which the view read better than flat timing on T17 (S21); flat timing of S22 read T20
-# 26.0 ps short on a configuration pin whose edge was about 300 ps.
-export PARTITION_SETUP_MARGIN = 25
-export PARTITION_PIN_SLEW = 100
+# (boundary_top.tcl): the view read 7.9 ps better than flat timing on T17 (S21).
+export PARTITION_SETUP_MARGIN = 12
+# Edge (ps) to which the routed repair sizes up the drivers of the partitions' data inputs
+# (route_repair.tcl); 0 leaves them. The partitions' views are written with an ideal edge at
+# their inputs, and flat timing of S22 read T20 26.0 ps short on a configuration pin with a
+# 300 ps edge. T22 (100 ps, with a margin of 25 ps above) took flat timing to -3.9 ps on a
+# port budget, with the configuration paths met, but the nets of the 400 drivers it sized
+# were routed again, and two came back with 323 to 344 ps at their far loads (resistive
+# wire behind a strong driver), so the top's sign-off failed on slew where T20 passed.
+# Until those nets get a buffer beside their far loads, the setting stays off and the top
+# is T20's (S22).
+export PARTITION_PIN_SLEW = 0
 # In T5 global routing left 30 to 50 overflowing edges after its tenth pass and no fewer
 # after thirty, at the mouth of the channel under a record SRAM. It stops at ten, and the
 # flow's repairs after it (which stop on any overflow) tell whether the route is clean.

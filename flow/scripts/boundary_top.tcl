@@ -15,7 +15,7 @@
 #    7.9 ps apart. OpenSTA takes a clock pin's own uncertainty in place of the clock's, so
 #    the pin's value is the clock's (3% of the period, as in func.sdc) plus the margin.
 #    Sign-off keeps the specification's uncertainty; flat timing judges the result.
-# 3. The routed repair sizes up the drivers of the partitions' data inputs until their edge
+# 3. When PARTITION_PIN_SLEW is set, the routed repair sizes up the drivers of the partitions' data inputs until their edge
 #    is within PARTITION_PIN_SLEW (route_repair_partition_inputs in route_repair.tcl), the
 #    edge that the margin allows for.
 

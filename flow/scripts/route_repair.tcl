@@ -111,7 +111,7 @@ proc route_repair_upsize_drivers {block margin} {
 }
 
 # Drivers of the partitions' data inputs sized up until the edge at each pin is within the
-# slew margin of PARTITION_PIN_SLEW (ps). The partitions' timing views are written with an
+# slew margin of PARTITION_PIN_SLEW (ps); 0 leaves them as they are. The partitions' timing views are written with an
 # ideal edge at their inputs, and a slow edge into the first cell behind a pin (an input
 # hold buffer, mostly BUFx2) adds delay that they do not carry: flat timing of S22 read
 # u_axi_regs/prior_7[3] into u_partition_3 at -26.0 ps where the top on the views read it
@@ -259,7 +259,9 @@ proc route_repair_pass {pass} {
   set_dont_use [concat [get_lib_cells *x1p*_ASAP7*] [get_lib_cells *xp*_ASAP7*] [get_lib_cells SDF*] \
     [get_lib_cells ICG*] [get_lib_cells DFFHQx4_ASAP7*]]
   repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -verbose
-  route_repair_partition_inputs $block $::env(PARTITION_PIN_SLEW) $::env(ROUTE_REPAIR_SLEW_MARGIN)
+  if {$::env(PARTITION_PIN_SLEW) > 0} {
+    route_repair_partition_inputs $block $::env(PARTITION_PIN_SLEW) $::env(ROUTE_REPAIR_SLEW_MARGIN)
+  }
 
   # Setup on the routed wires, before the hold buffers take their share (in T13R they cost
   # 3.1 ps on the worst path): Vt swaps and sizing only, as in the ECO rounds, registers held

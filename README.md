@@ -26,94 +26,56 @@ registers (orange) in the west column, clock, hold and repair buffers in red.
 
 ## Status
 
-The base revision (927.5 ps) is being closed. **S21**, one `make signoff`
-at `fa6a557` in S18's clean tree, judges the partition P11 and the top T17:
-`sdm_partition` ends SIGNOFF PASS with 28 checks passed (its record check
-is not applicable in a run that records), and **`kearney_sdm` ends SIGNOFF PASS** with 29 checks passed (setup +4.1 ps
-at SS, hold +2.3 ps at FF, IR drop 1.61%, no slew violation, port-register
-skew met at every corner). Both levels of the base revision are signed off.
-T17 is the top built again from T14's tree (the tree step's scripts are
-unchanged) with three fixes, each traced on T16 first (`runs/top_route.rst`):
+The base revision (927.5 ps) is signed off at both levels in one run from a
+clean checkout, with one of the project's own checks failing. **S22**,
+`make -j3 --output-sync=target signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`
+from a clean checkout of `8702f22` (3 h 24 min), gives **SIGNOFF PASS for
+`sdm_partition`** (28 passed) and **SIGNOFF PASS for `kearney_sdm`** (T20,
+29 passed: setup +4.0 ps at SS, hold +2.3 ps at FF, met at every corner, no
+slew violation, IR drop 1.61%); scan shift through every chain, the target
+scripts, the reset X-check and the loop latency pass. **Flat timing across
+the hierarchy fails**: -26.0 ps at SS in functional mode on a configuration
+path into `u_partition_3`, and one pin at 336.2 ps, so S22's summary ends
+SIGNOFF SUMMARY FAIL (1 of 13 steps). The cause: the partitions' timing
+views are written on an ideal input edge, and the input hold buffer behind
+a partition pin that the top drives with a 300 ps edge takes up to 55 ps
+more than they carry.
 
-- Port-register clock skew. S18 read the column's input registers 64.0 ps
-  late at FF and a pilot-unit scan-out register 76.2 ps early at SS, against
-  a window of 46.4 ps. The column's clock runs through two unbuffered nets of
-  about 200 um that the tree step's estimates priced far low, and a wire's
-  lateness does not shrink at the fast corner. The flow now balances the
-  port registers to within 25 ps of the mean before global routing, on a
-  first global route's parasitics (removing the tree chains' delay buffers,
-  adding BUFx2, threshold steps), and again after detailed routing by
-  threshold steps, which keep every wire (`clock_balance.tcl`). In S21 T17's
-  port registers stand at most 22.5 ps (SS), 21.4 ps (TT) and 31.2 ps (FF)
-  from the mean.
-- Slew. The routed repair gives weak buffers and inverters within 10% of
-  the 320 ps limit twice their drive (24 in T17); T16 had two pins over.
-- Supplies. The balance's three BUFx2 are marked do-not-touch, which
-  `global_connect` skips; the final stage now joins any supply pin left on
-  no net (T16's grid and drop checks failed on them).
+Two attempts at that cause, both recorded in `runs/top_route.rst`:
 
-The project's own checks in S21 pass but one: scan shift through all 4
-partition chains and all 19 top chains, the target scripts, the reset
-X-check and the loop latency pass, and flat timing across the hierarchy
-passes in shift mode and at FF but **misses setup by 3.8 ps at SS in
-functional mode**, on `u_axi_regs/cfg_grid[1]` into
-`u_partition_3/grid_slice[5]` through a BUFx2 that takes 159.8 ps on the
-long configuration net (S18 read +0.2 ps on the same kind of path); the
-partition's and the top's own runs, which time the top on the partition's
-views, read setup met. It is open in `signoff/pending`, so S21's summary
-ends SIGNOFF SUMMARY FAIL (1 of 13 steps). The base revision's closure
-target names one `make signoff` from a clean checkout of one commit: S21
-ran in the clean tree of S18 at one commit, with the partition P11 and T14's
-tree taken from S18's fresh clone (the scripts of those stages unchanged
-since), and the top's stages from global routing on built again. A run from
-a fresh clone at `b9ea137` (S19) stopped when the machine ran out of memory
-with three flows at once and was not repeated, so that run is still open.
+- S23 (clean checkout of `0f70a2c`) buffered every net into a partition
+  input to 100 ps in the top's routed repair. The partition came out as in
+  S22 (SIGNOFF PASS, 28 passed), but the top (T21) failed at -131.4 ps: the
+  repair timed 308 new buffers on estimates that routing did not keep.
+- T22 (`b4e27e0`, the top's route stage again in S23's tree) sizes up the
+  400 buffers and inverters that drive the partitions' inputs instead,
+  keeping their wires. Flat setup went from -26.0 to -3.9 ps (the worst is
+  now a port budget, `sym_data[12]`; the configuration paths are met), and
+  the top's sign-off read setup +3.6 ps and hold +1.9 ps, but five pins on
+  two nets that were routed again came back at 323 to 344 ps behind strong
+  drivers (resistive wire), so the top's sign-off failed on slew (29 passed,
+  electrical failed).
 
-Since S21, two commits (`2f4a73f`, `8702f22`) give the top a transition
-limit at the partitions' pins and a setup margin on the paths that the
-partitions' views capture (`flow/kearney_sdm/boundary.sdc`, read by the
-routed repair, both sign-off modes and flat timing), because S21's flat
-timing found 22 partition input pins over 320 ps at SS (worst 513.8 ps at
-`u_partition_3/cfg_prior[7]`) that the views, which carry no limit, hid
-from the top's sign-off; flat timing now also fails on slew and capacitance.
-Before S22 no finished run had judged these commits: T18 (boundary read from global
-routing) ended that stage at -15.9 ps and was stopped, and T19 (boundary in
-the routed repair only) was lost with every build result when the machine
-was shut down. **S22, `make signoff` from a clean checkout of `8702f22`** on
-a new machine, rebuilt both levels from synthesis in 3 h 24 min: the
-partition ends SIGNOFF PASS (28 passed, every figure equal to S21's) and
-**the top, T20, ends SIGNOFF PASS** (29 passed, reading the boundary's
-limit: setup +4.0 ps at SS, hold +2.3 ps at FF, met at every corner, no
-slew violation). Scan shift, the targets, the reset X-check and the loop
-latency pass. **Flat timing fails**: setup -26.0 ps at SS in functional
-mode on another configuration path into a partition
-(`u_axi_regs/prior_7[3]` into `u_partition_3`, through four top buffers
-that the routed repair placed and the partition's input hold buffers), and
-one partition pin at 336.2 ps against 320 ps, so S22's summary ends
-SIGNOFF SUMMARY FAIL (1 of 13 steps). The figures below are S22's at
-`8702f22` where they name S22, and S21's at `fa6a557` otherwise.
+Since T22's top fails sign-off where T20's passes, the committed flow
+(`PARTITION_PIN_SLEW = 0`, `PARTITION_SETUP_MARGIN = 12`) builds T20's top
+again; S22's figures are the base revision's, and no run has been made of
+this commit's `make signoff` (its only difference from `8702f22` in what is
+built is the sizing code, switched off). The next attempt needs a buffer
+beside the far loads of resistive nets, timed on the routed wires.
 
-The ECO revision (888.9 ps) has its partition round: R1 on P10 touches 13
-cells and its whole run ends SIGNOFF PASS with 29 checks passed (setup
-+3.1 ps); R3, the same round on P11 at `2f4a73f`, touches the same 13 cells
-and ends SIGNOFF PASS with 30 checks passed (setup +3.1 ps, hold +9.1 ps). The top's ECO round is not done: a dry round on T16 (E3) gains
-3 ps of its 33.1 ps miss by sizing and Vt swaps with 399 cells, and its hold
-repair needs global-route parasitics; the top needs moves of another kind.
-A second dry round on T17 (E4), with the round's buffering on global-route
-parasitics, raised 92 nets to M4 and above and then read setup at
--58.5 ps on those parasitics before any sizing (E3 read -33.1 ps on
-extracted ones); it was lost with the machine before it finished, so its
-outcome is not known. The partition's hand-off views of the base revision
-were built once (V1); the top's views, the ECO revision's views and
-release 1.0 are not done.
+The ECO revision (888.9 ps) has its partition round: R3 on P11 touches 13
+cells and ends SIGNOFF PASS (30 passed; setup +3.1 ps, hold +9.1 ps). The
+top's ECO round is not done: sizing and Vt swaps gain 3 ps of a 33.1 ps
+miss (E3), and the top needs moves of another kind. The hand-off views
+build with one command (`make views REVISION=base`, run V3 in 313 s on S23's
+partition and the trial top T22); the ECO revision's views and release 1.0
+are not done.
 
 The figures below come from the runs they name, recorded in `runs/`. S21 is
 `make -j3 --output-sync=target signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`
-at `fa6a557` in S18's clean tree (its summary names `fa6a557-dirty`: the
-record option rewrote `runs/signoff.csv`, committed after it). S18 is
-`make -j3 signoff NUM_CORES=10` in a fresh clone, started at `23119c0`
-(summary at `4acfbb8`); P11, the partition that S21 judges again, is its
-build. P10, S15 and R1 are at `cc42086`.
+at `fa6a557` in S18's clean tree; P11 is the partition of S18 (at
+`23119c0`), built again unchanged in S22 and S23. P10, S15 and R1 are at
+`cc42086`.
 
 RTL freeze is declared at commit `2d784a7`. Two changes have been made
 since, each with its report: `a79d529` makes state 0's used bit in the record
@@ -150,7 +112,7 @@ again on each.
 | Top LVS | no violation | none | S22 |
 | Top IR drop | at most 1.75% | 1.61% (VDD, at the record SRAM of polarization 1), 1.60% (VSS) | S21; S22 1.61% |
 | Top power | reported | 175.5 mW over the workload, each partition at its own run's 35.8 mW | S22 |
-| Flat timing, both levels | met | **not met**: func SS setup -26.0 ps (`prior_7[3]` into `u_partition_3`) and one pin at 336.2 ps (`u_partition_1/input2205/A`), hold +11.2 ps; func FF setup +206.4, hold +2.3 ps; shift SS fails on the same pin, shift FF met. S21 had read -3.8 ps | `make flat-timing` in S22 |
+| Flat timing, both levels | met | **not met**: func SS setup -26.0 ps (`prior_7[3]` into `u_partition_3`) and one pin at 336.2 ps (`u_partition_1/input2205/A`), hold +11.2 ps; func FF setup +206.4, hold +2.3 ps; shift SS fails on the same pin, shift FF met. S21 had read -3.8 ps; the trial top T22 (inputs' drivers sized, not the committed flow) reads -3.9 ps on `sym_data[12]` and 6 pins over | `make flat-timing` in S22; T22 |
 | Scan shift, every chain | flushed | partition 4 of 4 chains, top 19 of 19 chains (top chains 2,377, 2,377, 201 flops), in simulation of the final netlists | S22 (`runs/checks.rst`) |
 | Reset X-check | no unknown control output | 717 cycles, none | `make signoff-reset-xcheck` in S21 |
 | ECO revision, partition | 888.9 ps, at most 4% of cells touched | SIGNOFF PASS, setup +3.1 ps, hold +9.1 ps, 13 cells touched (cap 2,173) | R1 on P10, R3 on P11 |
