@@ -9,11 +9,15 @@
 #   ECO_PARASITICS (extracted or global_route)
 #   ECO_WIRE_DELAY (ps): a failing path's net whose wire takes longer moves to the upper layers
 #   ECO_MOVE_SLEW (ps): a failing path's gate with a slower output edge gets its loads moved next to it
+#   ECO_SWAP_HOLD (ps): a failing path's L or R cell whose pins have this much hold slack becomes SLVT
+#   ECO_ISOLATE_SLEW (ps): a failing path's partition pin or register output with a slower edge gets a
+#     buffer beside it that takes its whole load
 #   ECO_TOP_LAYER, ECO_ROUTE_ITERATIONS, ECO_DRY (stops before routing and writes nothing)
 
 foreach variable {ECO_IN ECO_FROZEN ECO_SPEF_SLOW ECO_SPEF_FAST ECO_SDC SLOW_LIBS FAST_LIBS FLOW_HOME
     ECO_ROUND ECO_OUT_DIR ECO_LIST ECO_TOTAL ECO_CAP_PERCENT ECO_SETUP_MARGIN ECO_HOLD_MARGIN
-    ECO_PARASITICS ECO_WIRE_DELAY ECO_MOVE_SLEW ECO_TOP_LAYER ECO_ROUTE_ITERATIONS} {
+    ECO_PARASITICS ECO_WIRE_DELAY ECO_MOVE_SLEW ECO_SWAP_HOLD ECO_ISOLATE_SLEW ECO_TOP_LAYER
+    ECO_ROUTE_ITERATIONS} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     puts "ECO ERROR $variable is not set"
     exit 2
@@ -282,6 +286,147 @@ if {[dict size $raised]} {
   puts "ECO nets raised to M4 and up: [dict size $raised]"
 }
 
+# Cells on the failing paths, read once: a cell changed while paths are read frees them
+# (a crash in PathExpanded)
+proc failing_points {margin} {
+  set points {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 10000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    foreach point [get_property $path points] {
+      lappend points [get_full_name [get_property $point pin]]
+    }
+  }
+  return [lsort -unique $points]
+}
+# A pin by its full name. Brackets in a cell's name must be escaped, or get_pins reads them
+# as a pattern, while a partition's bus pin is found only unescaped: both are tried.
+proc pin_named {name} {
+  foreach pattern [list $name [string map {[ \\[ ] \\]} $name]] {
+    foreach pin [get_pins -quiet $pattern] {
+      if {[get_full_name $pin] eq $name} {
+        return $pin
+      }
+    }
+  }
+  return ""
+}
+set hold_start_fast [worst min fast]
+set hold_start_slow [worst min slow]
+
+# Vt swaps on the failing paths
+# Every combinational LVT or RVT cell on a path within the setup margin takes the SLVT cell
+# of the same size and footprint, so its wires stay and the extracted parasitics still
+# hold. A cell is left as it is if any of its pins has less than ECO_SWAP_HOLD of hold
+# slack, since the faster cell shortens its short paths too. repair_timing's own Vt swap
+# works on the worst path first, and on T16 it stopped on a path with no LVT or RVT cell
+# left to swap (E3).
+set swapped 0
+set swap_budget [expr {$budget / 2}]
+foreach name [failing_points $::env(ECO_SETUP_MARGIN)] {
+  set pin [pin_named $name]
+  if {$pin eq "" || [get_property $pin direction] ne "output"} {
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
+  if {![is_standard $master] || [$master isSequential] || [$inst isDoNotTouch]
+      || ![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> stem]} {
+    continue
+  }
+  set twin [get_lib_cells -quiet */${stem}_ASAP7_75t_SL]
+  if {$twin eq ""} {
+    continue
+  }
+  set hold_ok 1
+  foreach other [get_pins -of_objects $cell] {
+    set slack [get_property $other slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $::env(ECO_SWAP_HOLD)} {
+      set hold_ok 0
+    }
+  }
+  if {!$hold_ok} {
+    continue
+  }
+  if {$swapped >= $swap_budget} {
+    puts "ECO Vt swap budget of $swap_budget cells reached"
+    break
+  }
+  replace_cell $cell [lindex $twin 0]
+  incr swapped
+}
+puts "ECO Vt swaps on the failing paths: $swapped cells to SLVT"
+summary swapped $block
+
+# Buffers beside weak drivers that cannot be resized
+# A partition's output pin or a register's output on a failing path whose edge is slower
+# than ECO_ISOLATE_SLEW drives its wire directly: on T22 at 888.9 ps,
+# u_partition_3/stat_phase[13] drove 32.8 fF at a 219 ps edge, and the partition's view
+# gives 80 ps more delay there than at 1.5 fF. A buffer placed at the pin takes the net's
+# loads, and the pin drives only the buffer: insert_buffer keeps the net on the loads'
+# side and gives the driver a new one. Registers and partitions are do-not-touch in the
+# round; the driver's flag is lifted for the insertion only, since its cell stays as it
+# is. The buffers' nets have no extracted parasitics until routed, so their gain shows in
+# full at sign-off. Each pass looks again, since the next weak pin shows once the worst
+# is mended (stat_phase[4] after stat_phase[13] on T22).
+set isolated_count 0
+set isolated_drivers [dict create]
+set dbu [$block getDbUnitsPerMicron]
+for {set pass 1} {$pass <= 5} {incr pass} {
+  set candidates {}
+  foreach name [failing_points $::env(ECO_SETUP_MARGIN)] {
+    set pin [pin_named $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [$inst getMaster]
+    if {!([$master isBlock] || [$master isSequential])} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew < $::env(ECO_ISOLATE_SLEW)} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2
+        || [llength [$net getBTerms]] || [dict exists $isolated_drivers $name]} {
+      continue
+    }
+    lappend candidates [list $name [$net getName] $iterm $slew]
+  }
+  if {![llength $candidates]} {
+    break
+  }
+  foreach entry $candidates {
+    lassign $entry name net_name iterm slew
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [$box xCenter]
+      set y [$box yCenter]
+    }
+    set driver [get_cells -of_objects [pin_named $name]]
+    unset_dont_touch $driver
+    set failed [catch {insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net $net_name \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_$::env(ECO_ROUND)_isolate -net_name eco_$::env(ECO_ROUND)_isolate_net} message]
+    set_dont_touch $driver
+    dict set isolated_drivers $name 1
+    if {$failed} {
+      puts "ECO no buffer beside $name: $message"
+      continue
+    }
+    incr isolated_count
+    puts [format "ECO buffer beside %s (net %s, edge %.1f ps), pass %d" $name $net_name $slew $pass]
+  }
+}
+puts "ECO weak drivers given a buffer: $isolated_count"
+if {$isolated_count} {
+  summary isolated $block
+}
+
 # Setup: repair in steps, counting touched cells after each, until the margin is met or
 # a tenth of the budget is left for hold
 set setup_margin $::env(ECO_SETUP_MARGIN)
@@ -309,7 +454,12 @@ while {1} {
 # Hold at both corners with what is left
 set touched [llength [changes $start [census $block]]]
 set left [expr {$budget - $touched}]
-if {[worst min fast] < $::env(ECO_HOLD_MARGIN) || [worst min slow] < $::env(ECO_HOLD_MARGIN)} {
+# The margin is the round's aim, but a level that starts below it (the base top's hold at
+# FF is about 2 ps) needs hold repair only where the round made hold worse than the start.
+set hold_floor_fast [expr {min($::env(ECO_HOLD_MARGIN), $hold_start_fast)}]
+set hold_floor_slow [expr {min($::env(ECO_HOLD_MARGIN), $hold_start_slow)}]
+puts "ECO hold floor: fast $hold_floor_fast ps, slow $hold_floor_slow ps (the margin, or the start's hold if less)"
+if {[worst min fast] < $hold_floor_fast || [worst min slow] < $hold_floor_slow} {
   if {"buffer" ni $moves} {
     puts "ECO ERROR hold needs buffers, which these parasitics do not allow: run with ECO_PARASITICS=global_route"
     exit 1
@@ -355,6 +505,11 @@ foreach candidate $candidates {
   set cell [get_cells -of_objects $pin]
   set source [sta::sta_to_db_inst [get_cells -of_objects $driver]]
   set load [sta::sta_to_db_inst $cell]
+  if {[[$source getMaster] isBlock]} {
+    # a partition's pin: its buffer comes from the step above, and the instance's origin
+    # is no place for the load
+    continue
+  }
   if {[dict exists $moved [$load getName]] || [$load isDoNotTouch] || [[$load getMaster] isSequential]
       || ![is_standard [$load getMaster]]} {
     continue
@@ -401,6 +556,7 @@ set final [census $block]
 set rows [changes $start $final]
 set total [llength [changes $frozen $final]]
 summary after $block
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout capacitance slew} -digits 1
 if {[dict size $raised] || [dict size $moved]} {
   puts "ECO the after line keeps the start's extracted parasitics on raised nets and moved cells' nets"
 }
@@ -489,7 +645,8 @@ dict for {name entry} $raised {
 }
 
 # The router can stop on a pin without access point (DRT-1231) on a net that was not
-# touched. That net loses its wires too, and the router runs again.
+# touched (E4, on a register's scan enable pin). That net loses its wires too, and the
+# router runs again.
 set drc_report $::env(ECO_OUT_DIR)/eco_route_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
@@ -497,11 +654,28 @@ for {set attempt 1} {1} {incr attempt} {
     break
   }
   puts "ECO detailed route stopped: $message"
+  # The router names the pin in the log only (the error carries its number): read the
+  # round's log, which make writes to ECO_LOG, for the pins without access point.
+  set pins {}
+  if {[info exists ::env(ECO_LOG)] && [file exists $::env(ECO_LOG)]} {
+    set in [open $::env(ECO_LOG)]
+    foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $in]] {
+      lappend pins $name
+    }
+    close $in
+  }
   set stuck {}
-  foreach {match name} [regexp -all -inline {[Nn]et ([^ ,;:]+)} $message] {
-    set net [$block findNet $name]
+  foreach name [lsort -unique $pins] {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      puts "ECO pin $name: no such instance"
+      continue
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      lappend stuck $name
+      lappend stuck [$net getName]
       odb::dbWire_destroy [$net getWire]
     }
   }

@@ -31,6 +31,8 @@ ECO_PARASITICS ?= extracted
 ECO_ROUTE_ITERATIONS ?= 6
 ECO_WIRE_DELAY ?= 5
 ECO_MOVE_SLEW ?= 50
+ECO_SWAP_HOLD ?= 20
+ECO_ISOLATE_SLEW ?= 60
 ECO_BUDGET ?=
 ECO_DRY ?=
 ECO_THREADS ?= 3
@@ -62,7 +64,8 @@ ECO_TOP_TOTAL ?= eco/kearney_sdm/total.tsv
 ECO_SETTINGS = FLOW_HOME=$(FLOW_HOME) ECO_CAP_PERCENT=$(ECO_CAP_PERCENT) ECO_BUDGET=$(ECO_BUDGET) \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_DRY=$(ECO_DRY) ECO_PARASITICS=$(ECO_PARASITICS) \
-  ECO_WIRE_DELAY=$(ECO_WIRE_DELAY) ECO_MOVE_SLEW=$(ECO_MOVE_SLEW)
+  ECO_WIRE_DELAY=$(ECO_WIRE_DELAY) ECO_MOVE_SLEW=$(ECO_MOVE_SLEW) ECO_SWAP_HOLD=$(ECO_SWAP_HOLD) \
+  ECO_ISOLATE_SLEW=$(ECO_ISOLATE_SLEW)
 
 # A round must not write into the frozen level's folder or an earlier round's
 define eco_guard
@@ -79,6 +82,7 @@ eco-partition: $(ECO_PARTITION_SDC)
 	  ECO_SPEF_SLOW=$(ECO_PARTITION_PARASITICS)/SS.spef ECO_SPEF_FAST=$(ECO_PARTITION_PARASITICS)/FF.spef \
 	  SLOW_LIBS="$(call corner_libs,SS)" FAST_LIBS="$(call corner_libs,FF)" ECO_TOP_LAYER=M6 \
 	  ECO_OUT_DIR=$(ECO_PARTITION_DIR) ECO_LIST=$(ECO_PARTITION_LIST) ECO_TOTAL=$(ECO_PARTITION_TOTAL) \
+	  ECO_LOG=$(ECO_PARTITION_LOGS)/eco_round.log \
 	  $(ECO_OPENROAD) eco/round.tcl > $(ECO_PARTITION_LOGS)/eco_round.log 2>&1; \
 	  status=$$?; grep '^ECO' $(ECO_PARTITION_LOGS)/eco_round.log; exit $$status
 	@if [ -z "$(ECO_DRY)" ]; then $(MAKE) --no-print-directory eco-partition-finish; fi
@@ -112,6 +116,7 @@ eco-top: $(ECO_TOP_SDC)
 	  SLOW_LIBS="$(call corner_libs,SS) $(ECO_TOP_VIEWS)/sdm_partition_slow.lib" \
 	  FAST_LIBS="$(call corner_libs,FF) $(ECO_TOP_VIEWS)/sdm_partition_fast.lib" ECO_TOP_LAYER=M7 \
 	  ECO_OUT_DIR=$(ECO_TOP_DIR) ECO_LIST=$(ECO_TOP_LIST) ECO_TOTAL=$(ECO_TOP_TOTAL) \
+	  ECO_LOG=$(ECO_TOP_LOGS)/eco_round.log \
 	  $(ECO_OPENROAD) eco/round.tcl > $(ECO_TOP_LOGS)/eco_round.log 2>&1; \
 	  status=$$?; grep '^ECO' $(ECO_TOP_LOGS)/eco_round.log; exit $$status
 	@if [ -z "$(ECO_DRY)" ]; then $(MAKE) --no-print-directory eco-top-finish; fi
