@@ -340,7 +340,9 @@ scan-shift-bad: $(SCAN_PARTITION_NETLIST)
 # at SS and FF in both modes. The bad case adds 2 ns of setup uncertainty and must fail.
 SIGNOFF_TOP_OUT ?= build/signoff/kearney_sdm
 SIGNOFF_PARTITION_OUT ?= build/signoff/sdm_partition
-FLAT = FLAT_TOP=$(SIGNOFF_TOP_OUT) FLAT_PARTITION=$(SIGNOFF_PARTITION_OUT) sta -no_init -no_splash -exit
+FLAT_FUNC_SDC ?= flow/kearney_sdm/func.sdc
+FLAT = FLAT_TOP=$(SIGNOFF_TOP_OUT) FLAT_PARTITION=$(SIGNOFF_PARTITION_OUT) FLAT_FUNC_SDC=$(FLAT_FUNC_SDC) \
+  sta -no_init -no_splash -exit
 
 .PHONY: flat-timing flat-timing-bad
 flat-timing:

@@ -22,6 +22,7 @@ SIGNOFF_PARTITION_RESULTS_base = $(PARTITION_RESULTS)
 SIGNOFF_TOP_RESULTS_base = $(TOP_RESULTS)
 SIGNOFF_RESET_CHECK_base = FLOW_HOME=$(FLOW_HOME) bash tests/reset_xcheck.sh
 SIGNOFF_LOOP_CHECK_base = $(SIGNOFF_MAKE) loop-latency
+SIGNOFF_FLAT_SDC_base = flow/kearney_sdm/func.sdc
 
 # ECO revision: its rounds on the base revision's signed-off databases and sign-off
 # parasitics (flow/make/eco.mk), judged on configurations of their own with their own
@@ -40,6 +41,7 @@ SIGNOFF_PARTITION_RESULTS_eco = $(ECO_PARTITION_DIR)
 SIGNOFF_TOP_RESULTS_eco = $(ECO_TOP_DIR)
 SIGNOFF_RESET_CHECK_eco = $(SIGNOFF_RESET_CHECK_base)
 SIGNOFF_LOOP_CHECK_eco = $(SIGNOFF_LOOP_CHECK_base)
+SIGNOFF_FLAT_SDC_eco = $(ECO_TOP_SDC)
 
 revision = $(SIGNOFF_$(1)_$(REVISION))
 STEP_DIR = $(SIGNOFF_STEPS)/$(REVISION)
@@ -143,7 +145,7 @@ SIGNOFF_RUN_LINES = ^(FAIL|OPEN) +[a-z]|^SIGNOFF
 
 # Flat timing, from both whole runs' netlists and parasitics
 signoff-flat-timing: signoff-partition-run signoff-top-run
-	$(call signoff_step,flat-timing,partition-build top-build,$(SIGNOFF_MAKE) flat-timing SIGNOFF_PARTITION_OUT=$(call revision,PARTITION_OUT) SIGNOFF_TOP_OUT=$(call revision,TOP_OUT),^FLAT,^FLAT)
+	$(call signoff_step,flat-timing,partition-build top-build,$(SIGNOFF_MAKE) flat-timing SIGNOFF_PARTITION_OUT=$(call revision,PARTITION_OUT) SIGNOFF_TOP_OUT=$(call revision,TOP_OUT) FLAT_FUNC_SDC=$(call revision,FLAT_SDC),^FLAT [a-z]|^FLAT ERROR,^FLAT [a-z]+ [A-Z]+ setup)
 
 # Scan shift on the final databases. The top's check also reads the partition's netlist,
 # so it waits for the partition's check, which writes that netlist.

@@ -65,3 +65,9 @@ views-partition: $(VIEWS_sdm_partition_$(REVISION)_func)
 # The top is timed on the partition's models of the same revision
 views-top: views-partition $(VIEWS_kearney_sdm_$(REVISION)_func)
 	$(call level_views,kearney_sdm,$(VIEWS_kearney_sdm_$(REVISION)),$(VIEWS_kearney_sdm_$(REVISION)_func),$(VIEWS_kearney_sdm_$(REVISION)_shift),$(VIEWS_DIR)/sdm_partition/sdm_partition_CORNER.lib)
+
+# Both revisions' hand-off folders in one command, the base first
+.PHONY: views-all
+views-all:
+	$(MAKE) --no-print-directory views REVISION=base
+	$(MAKE) --no-print-directory views REVISION=eco

@@ -1,7 +1,8 @@
 # Flat timing across both levels in sta: the top's final netlist with the partition's
 # netlist linked into its four instances, each level with its own extracted parasitics.
 # Environment: FLAT_TOP and FLAT_PARTITION (the sign-off output folders of the two levels),
-# FLAT_CORNER (the SPEF's corner name), FLAT_MODE (func or shift), LIB_FILES, and
+# FLAT_CORNER (the SPEF's corner name), FLAT_MODE (func or shift), LIB_FILES,
+# FLAT_FUNC_SDC (the revision's functional constraints; the base's if unset), and
 # FLAT_BAD for a bad case: 'slew' sets a 10 ps transition limit, any other value adds 2 ns
 # of setup uncertainty.
 
@@ -38,8 +39,20 @@ foreach instance {u_partition_0 u_partition_1 u_partition_2 u_partition_3} {
 }
 
 set ::clock_tree_built 1
-read_sdc flow/kearney_sdm/$mode.sdc
+# The ECO revision's functional constraints carry its own period; shift mode is the same
+# in both revisions
+set func_sdc flow/kearney_sdm/func.sdc
+if {[info exists ::env(FLAT_FUNC_SDC)] && $::env(FLAT_FUNC_SDC) ne ""} {
+  set func_sdc $::env(FLAT_FUNC_SDC)
+}
+if {![file readable $func_sdc]} {
+  puts "FLAT ERROR $func_sdc cannot be read"
+  exit 2
+}
+read_sdc [expr {$mode eq "func" ? $func_sdc : "flow/kearney_sdm/shift.sdc"}]
 read_sdc flow/kearney_sdm/boundary.sdc
+puts "FLAT constraints: [expr {$mode eq "func" ? $func_sdc : "flow/kearney_sdm/shift.sdc"}], period of core_clk\
+  [get_property [get_clocks core_clk] period] ps" 
 set_propagated_clock [all_clocks]
 if {[info exists ::env(FLAT_BAD)]} {
   switch $::env(FLAT_BAD) {
