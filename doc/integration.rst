@@ -435,9 +435,9 @@ NUM_CORES=4``, ran on S23's partition (P11 again) and the top of run T22 in
 failed on slew at five pins, so these are views of the target's run, not of
 a signed-off top. The top's ``llr_valid`` clock-to-output at the smallest
 load is 907.1 ps in the slow model and 568.8 ps in the fast one, each
-written in its own session. The ECO revision's views have not been built by this target: the
-partition's ECO round writes its own views (R3), and the top has no ECO
-round with a final database yet.
+written in its own session. ``make views-all`` builds both revisions'
+folders in one command, the base first; its run on S25's databases (V5)
+is recorded in ``runs/README.rst``.
 
 Revisions
 ---------
@@ -467,6 +467,16 @@ the cells it touched are recorded in ``eco/``.
    * - Functional SDC
      - The base constraints with the core period at 888.9 ps, generated at
        build time. Every budget follows from the period.
+
+Where the revisions stand (run S25, ``runs/README.rst``): both levels of
+the base revision are signed off; in the ECO revision the partition is
+signed off and the top misses setup by 2.7 ps at SS on one endpoint
+(``u_partition_3/stat_phase[9]`` into the estimator), every other sign-off
+check passing. Flat timing across the hierarchy misses setup on the
+configuration paths into the partitions in both revisions (-26.0 ps at
+927.5 ps, -47.7 ps at 888.9 ps at SS); chip integration should treat the
+configuration registers as not yet closed against the partitions'
+real input edges. These items are open in ``signoff/pending``.
 
 Estimates
 ---------

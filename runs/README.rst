@@ -639,6 +639,60 @@ records below the table give cause and fix where a run changed the design.
      -
      -
      - exit 0 in 313 s; both levels' folders written
+   * - E4
+     - top, dry ECO round on T22 at 888.9 ps with global-route parasitics (``e2d4b70``), in a tree of its own
+     - ECO round, stopped in repair (RSZ-0074)
+     - -33.9 before (extracted), -58.5 on global-route parasitics
+     -
+     - +11.2 (SS), +1.3 (FF) before
+     -
+     -
+     - buffering by repair_timing not open to the top; failing paths start at weak partition pins
+   * - E5
+     - top, dry ECO round on T22 with Vt swaps on every failing path and buffers beside weak pins (``b20dab1``)
+     - ECO round, dry
+     - -33.9 before; -4.8 after (round's estimate)
+     -
+     - +1.3 (FF), unchanged
+     -
+     -
+     - 439 cells (413 Vt swaps, 9 buffers), cap 3,049
+   * - V4
+     - partition slow view of P11 written again at 100 ps and 320 ps input edges; top T22 timed on each in sta at 927.5 ps
+     - timing views, experiment beside the flow
+     - top +3.6 (flow's view and 100 ps), -15.1 (320 ps)
+     -
+     -
+     -
+     -
+     - setup values at the partition's inputs +30 ps (100 ps) and +62 ps (320 ps), median of 182 pins
+   * - S25
+     - both levels, both revisions: ``make -j3 --output-sync=target signoff NUM_CORES=8 SIGNOFF_FLAGS=--record SIGNOFF_REVISIONS="base eco"`` from a clean checkout of ``e2d4b70``, brought forward to ``b20dab1`` for the ECO revision
+     - sign-off, whole, and the own checks, both revisions
+     - base: partition +3.8, top +4.0 (func, SS), flat -26.0; ECO: partition +3.1, top -2.7 (func, SS, one endpoint)
+     -
+     - base: partition +9.5, top +2.3; ECO: partition +9.1, top +1.8 (FF)
+     -
+     - routing, DRC, LVS clean at both levels of both revisions
+     - base: SIGNOFF PASS at both levels, flat timing fails; ECO: partition SIGNOFF PASS (29), top SIGNOFF FAIL (slack only; 435 cells, 0.57%); scan, targets, reset, loop pass in both
+   * - L2
+     - ``make loop-slack`` on S25's ECO databases at 888.9 ps (estimates, propagated clocks), at ``e22dfb6``
+     - loop stage slack
+     - +3.2 (edge 6, top) and more; partition +19.2 (edge 4) and more
+     -
+     -
+     -
+     -
+     - every stage met
+   * - V5
+     - ``make views-all NUM_CORES=4`` on S25's databases (base: as P11 and T20; ECO: rounds ``eco1``), at ``e22dfb6``
+     - hand-off views, both revisions
+     -
+     -
+     -
+     -
+     -
+     - exit 0 in 639 s; four folders written; top ``llr_valid`` clock-to-output at 1.44 fF 900.6 / 564.3 ps (base, slow / fast), 901.4 / 565.0 ps (ECO)
    * - C1
      - ``.ci/run`` in a fresh clone of ``a7700e1`` with an empty ``HOME``
      - CI
@@ -652,7 +706,7 @@ records below the table give cause and fix where a run changed the design.
 Records: ``sizing.rst`` (Y0 and the arithmetic that followed),
 ``placement.rst`` (P0, P1, T1), ``function.rst`` (S2 to S5),
 ``partition_route.rst`` (P3, S6, S7, P4, S8, P5, P6, S10, S10b, X1, P7, P8, S12, P9, S13, P10, S15), ``clock_tree.rst`` (E1, F1, T4 and the tree
-trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11, T8, T8L, T9, T10, T11, T12, S16Q, S16, S16N, T13, S17Q, T13R, E2, S18 with P11 and T14, T14b, T15G, T14V, T16G, T16, E3, T17, S21, T18, T19, S22 with T20, S23 with T21, T22), ``checks.rst`` (the own checks), ``eco_trial.rst`` and ``eco_partition.rst`` (the ECO revision's trial and rounds R1 and R3). L1 is ``make loop-latency``, whose monitor
+trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11, T8, T8L, T9, T10, T11, T12, S16Q, S16, S16N, T13, S17Q, T13R, E2, S18 with P11 and T14, T14b, T15G, T14V, T16G, T16, E3, T17, S21, T18, T19, S22 with T20, S23 with T21, T22, V4, S25), ``checks.rst`` (the own checks), ``eco_trial.rst`` and ``eco_partition.rst`` (the ECO revision's trial, rounds R1 and R3, and S25's partition round), ``eco_top.rst`` (E4, E5, S25's top round, L2 and E6). V5 is the hand-off target's run. L1 is ``make loop-latency``, whose monitor
 follows each interval from its last beat at the pins to the load of its
 threshold in all four partitions. C1 is the README's test command as ``.ci/run`` gives it, in a fresh clone
 with an empty ``HOME``, timed by the shell around it; no other job ran

@@ -285,3 +285,34 @@ top's rounds.
 
 Figures: R3's round log (``eco_round.log`` in the ``eco1`` log folder) and its
 sign-off run (``build/signoff/sdm_partition_eco1``), in S18's clean tree.
+
+S25: the partition's round in make signoff (``b20dab1``)
+--------------------------------------------------------
+
+S25's ECO revision ran the round of ``b20dab1`` on its own base partition
+(built as P11) with that partition's sign-off parasitics, as
+``make eco-partition-level`` inside ``make signoff``. The round now swaps to
+SLVT every LVT and RVT cell on a path within the setup margin whose pins
+have 20 ps of hold slack (``runs/eco_top.rst``, E5), so it touched 38 cells
+where R3 touched 13: the same 8 resized and 4 moved, and 26 Vt swaps
+instead of one. The Vt swaps do not reach the worst path (the
+``sym_valid`` decode, SLVT already), and the round's estimate read the
+same -13.8 ps as before routing::
+
+    ECO before setup SS   -11.5 ps (49 failing), setup FF   108.4, hold SS    18.2, hold FF    11.4 (0 failing), SLVT 2.14%
+    ECO Vt swaps on the failing paths: 26 cells to SLVT
+    ECO after  setup SS   -13.8 ps (51 failing), setup FF   101.9, hold SS    18.2, hold FF    11.4 (0 failing), SLVT 2.19%
+    ECO round eco1: 38 cells touched, 38 of 54337 since the frozen level (cap 2173)
+
+Its routing of 30 nets ended with no violation (``eco_route_drc.rpt`` empty).
+Verdicts::
+
+    PASS eco partition-build: exit 0, 961 s
+    PASS eco partition-run: exit 0, 456 s
+        SIGNOFF PASS sdm_partition_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    PASS eco scan-partition: exit 0, 65 s   (4 of 4 chains)
+
+Setup +3.1 ps at SS and hold +9.1 ps at FF in the functional mode, as R3;
+IR drop 0.703%, 37.09 mW, port registers within 23.2 ps of the mean, clock
+slew 48.05 ps; 34 cells resized (26 of them Vt) and 8 moved by the frozen
+comparison, 0.077% of the cells against the cap of 4%; SLVT 2.2%.

@@ -26,56 +26,50 @@ registers (orange) in the west column, clock, hold and repair buffers in red.
 
 ## Status
 
-The base revision (927.5 ps) is signed off at both levels in one run from a
-clean checkout, with one of the project's own checks failing. **S22**,
-`make -j3 --output-sync=target signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`
-from a clean checkout of `8702f22` (3 h 24 min), gives **SIGNOFF PASS for
-`sdm_partition`** (28 passed) and **SIGNOFF PASS for `kearney_sdm`** (T20,
-29 passed: setup +4.0 ps at SS, hold +2.3 ps at FF, met at every corner, no
-slew violation, IR drop 1.61%); scan shift through every chain, the target
-scripts, the reset X-check and the loop latency pass. **Flat timing across
-the hierarchy fails**: -26.0 ps at SS in functional mode on a configuration
-path into `u_partition_3`, and one pin at 336.2 ps, so S22's summary ends
-SIGNOFF SUMMARY FAIL (1 of 13 steps). The cause: the partitions' timing
-views are written on an ideal input edge, and the input hold buffer behind
-a partition pin that the top drives with a 300 ps edge takes up to 55 ps
-more than they carry.
+Release 1.0 is not declared: the ECO revision's top misses setup by 2.7 ps
+on one endpoint, and flat timing across the hierarchy fails in both
+revisions. What is closed and what is open, from **S25**,
+`make -j3 --output-sync=target signoff NUM_CORES=8 SIGNOFF_FLAGS=--record
+SIGNOFF_REVISIONS="base eco"` from a clean checkout (started at `e2d4b70`
+and brought forward to `b20dab1` before its ECO revision's steps, which
+only the commits between change; 4 h 26 min on 15 cores), whose summary
+ends SIGNOFF SUMMARY FAIL (3 of 26 steps):
 
-Two attempts at that cause, both recorded in `runs/top_route.rst`:
+| Revision | `sdm_partition` | `kearney_sdm` | Flat timing | Scan, targets, reset, loop |
+|---|---|---|---|---|
+| Base, 927.5 ps | **SIGNOFF PASS** (28 passed) | **SIGNOFF PASS** (29 passed) | fails: -26.0 ps at SS, one pin at 336.2 ps | pass |
+| ECO, 888.9 ps | **SIGNOFF PASS** (29 passed; 38 cells touched) | SIGNOFF FAIL on slack only: -2.7 ps at SS, 1 endpoint (29 passed; 435 cells touched) | fails: -47.7 ps at SS (rerun at the ECO period, see below) | pass |
 
-- S23 (clean checkout of `0f70a2c`) buffered every net into a partition
-  input to 100 ps in the top's routed repair. The partition came out as in
-  S22 (SIGNOFF PASS, 28 passed), but the top (T21) failed at -131.4 ps: the
-  repair timed 308 new buffers on estimates that routing did not keep.
-- T22 (`b4e27e0`, the top's route stage again in S23's tree) sizes up the
-  400 buffers and inverters that drive the partitions' inputs instead,
-  keeping their wires. Flat setup went from -26.0 to -3.9 ps (the worst is
-  now a port budget, `sym_data[12]`; the configuration paths are met), and
-  the top's sign-off read setup +3.6 ps and hold +1.9 ps, but five pins on
-  two nets that were routed again came back at 323 to 344 ps behind strong
-  drivers (resistive wire), so the top's sign-off failed on slew (29 passed,
-  electrical failed).
+- The base revision is closed at both levels, with the figures of S22 at
+  `8702f22` repeated to the picosecond: setup +3.8 ps and hold +9.5 ps in
+  the partition, setup +4.0 ps and hold +2.3 ps at the top, IR drop 0.673%
+  and 1.61%.
+- The ECO revision's partition round passes sign-off (setup +3.1 ps,
+  hold +9.1 ps). The top's round took setup from -32.0 ps to -2.7 ps with
+  411 Vt swaps on the failing paths and buffers beside six weak partition
+  pins (`runs/eco_top.rst`); the one endpoint left,
+  `u_partition_3/stat_phase[9]` into the estimator's `window_phase[34]`,
+  is a 25 fF wire from the partition to the band. A second round, E6, is
+  recorded with its result in `runs/eco_top.rst`; `make signoff` runs one
+  round a level.
+- Flat timing fails in both revisions on the configuration paths from
+  `u_axi_regs` into the partitions. The partitions' timing views are
+  written on an ideal input edge; the input hold buffer behind a pin that
+  the top drives with a 300 ps edge takes up to 55 ps more than they
+  carry. Three attempts at the top's side are recorded (S22's boundary
+  margin, S23's buffering, T22's driver sizing); V4 measured the fix at the
+  views' side (the views written at the top's input edges add 30 ps at
+  100 ps and 62 ps at 320 ps to the setup at the partition's pins), which
+  has not been built. S25's flat-timing step of the ECO revision read the
+  base constraints and timed at 927.5 ps (-10.3 ps); `e22dfb6` makes it
+  read the revision's own, and the figure above is that step run again at
+  888.9 ps on S25's ECO databases.
+- The hand-off views build for both revisions with `make views-all`
+  (run V5 in `runs/README.rst`).
 
-Since T22's top fails sign-off where T20's passes, the committed flow
-(`PARTITION_PIN_SLEW = 0`, `PARTITION_SETUP_MARGIN = 12`) builds T20's top
-again; S22's figures are the base revision's, and no run has been made of
-this commit's `make signoff` (its only difference from `8702f22` in what is
-built is the sizing code, switched off). The next attempt needs a buffer
-beside the far loads of resistive nets, timed on the routed wires.
-
-The ECO revision (888.9 ps) has its partition round: R3 on P11 touches 13
-cells and ends SIGNOFF PASS (30 passed; setup +3.1 ps, hold +9.1 ps). The
-top's ECO round is not done: sizing and Vt swaps gain 3 ps of a 33.1 ps
-miss (E3), and the top needs moves of another kind. The hand-off views
-build with one command (`make views REVISION=base`, run V3 in 313 s on S23's
-partition and the trial top T22); the ECO revision's views and release 1.0
-are not done.
-
-The figures below come from the runs they name, recorded in `runs/`. S21 is
-`make -j3 --output-sync=target signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`
-at `fa6a557` in S18's clean tree; P11 is the partition of S18 (at
-`23119c0`), built again unchanged in S22 and S23. P10, S15 and R1 are at
-`cc42086`.
+The figures below come from the runs they name, recorded in `runs/`. S25
+is the latest full run; S21 (`fa6a557`) and S22 (`8702f22`) are earlier
+runs of the same flow, and P10, S15 and R1 are at `cc42086`.
 
 RTL freeze is declared at commit `2d784a7`. Two changes have been made
 since, each with its report: `a79d529` makes state 0's used bit in the record
@@ -92,31 +86,33 @@ again on each.
 | Coverage, lines / branches | 90% / 90% | partition 99.4% / 97.9%, top 99.7% / 98.7% | S21 |
 | Estimator loop | at most 12 cycles | 12 cycles in all 215 intervals | `make loop-latency` in S21 |
 | Top loop stages, slack at SS | met | +79.2 ps or more (edge 10 the least; placement estimates, ideal clocks) | `make loop-slack` on T17's final database |
-| Partition setup at SS, routed | met | +3.8 ps (func) | S21, S22 at `8702f22` (as S15, S18) |
-| Partition hold, routed | met | +9.5 ps (FF) | S21, S22 (as S15, S18) |
+| Loop stages at 888.9 ps, ECO revision | met | +3.2 ps or more (edge 6 at the top; edge 4 +19.2 ps in the partition; placement estimates of the routed databases, propagated clocks) | L2 on S25's ECO databases (`runs/eco_top.rst`) |
+| Partition setup at SS, routed | met | +3.8 ps (func) | S25 (as S21, S22) |
+| Partition hold, routed | met | +9.5 ps (FF) | S25 (as S21, S22) |
 | Partition clock | slew at most 60 ps at TT | met (sign-off `clocks`); insertion 252.6 to 291.8 ps at SS, skew 39.2 ps (`make clock-report`) | S21 |
 | Partition utilization | 53% routed | 53.0% (7,489 um2 of 14,120 um2 of core) | `make check-targets` in S21 |
 | Partition die | at most 14,700 um2 | 14,679 um2 | S18 |
 | Partition routing, DRC, LVS | no violation | none (DRC on the windows that sign-off draws) | S18 |
-| Partition IR drop | at most 0.75% | 0.669% (VDD), 0.673% (VSS) | S21 (as S15); S22 0.673% |
+| Partition IR drop | at most 0.75% | 0.669% (VDD), 0.673% (VSS) | S21; S22 and S25 0.673% |
 | Partition power | reported | 35.8 mW over the workload | S21 |
 | Total placed cells | about 112,000 (planned 244,000 after correction) | 239,999 logic cells (4 x 45,311 + 58,755), 293,487 placed in all | `make check-targets` in S21 |
 | SLVT share | at most 32% | 2.1% partition, 3.9% top | `make check-targets` in S21 |
 | Die | near 1.5:1, at most 86,000 um2 | 355.212 um by 241.92 um, 1.468:1, 85,933 um2 | `make check-targets`, S21 |
 | Top M7 corridors | a third reserved, no top shape inside | 33.46%; 0 of 4,816 M7 shapes inside | `make check-targets` in S21 |
-| Top setup at SS, routed | met | +4.0 ps, met at every corner, with the partitions' pins at 320 ps | S22 on T20 (S21: +4.1 ps) |
-| Top hold, routed | met | +2.3 ps (FF), met at every corner in both modes | S22 on T20 |
+| Top setup at SS, routed | met | +4.0 ps, met at every corner, with the partitions' pins at 320 ps | S25 (as S22 on T20; S21: +4.1 ps) |
+| Top hold, routed | met | +2.3 ps (FF), met at every corner in both modes | S25 (as S22 on T20) |
 | Top clocks | port registers within 46 ps of the mean, slew at most 60 ps at TT | met: port registers at most 22.8 ps (SS), 21.6 ps (TT), 31.5 ps (FF) from the mean in functional mode, clock slew 56.4 ps; `core_clk` registers 593.6 to 699.2 ps at SS, partition pins 384.5 to 434.7 ps (`make clock-report`) | S22 on T20 |
-| Top slew | at most 320 ps | met, no pin over at any corner, the partitions' pins included | S22 on T20 |
+| Top slew | at most 320 ps | met, no pin over at any corner, the partitions' pins included | S25 (as S22 on T20) |
 | Top routing, DRC | no violation | none after seven router passes and the repair's six; DRC clean | T20, S22 |
-| Top LVS | no violation | none | S22 |
-| Top IR drop | at most 1.75% | 1.61% (VDD, at the record SRAM of polarization 1), 1.60% (VSS) | S21; S22 1.61% |
-| Top power | reported | 175.5 mW over the workload, each partition at its own run's 35.8 mW | S22 |
-| Flat timing, both levels | met | **not met**: func SS setup -26.0 ps (`prior_7[3]` into `u_partition_3`) and one pin at 336.2 ps (`u_partition_1/input2205/A`), hold +11.2 ps; func FF setup +206.4, hold +2.3 ps; shift SS fails on the same pin, shift FF met. S21 had read -3.8 ps; the trial top T22 (inputs' drivers sized, not the committed flow) reads -3.9 ps on `sym_data[12]` and 6 pins over | `make flat-timing` in S22; T22 |
-| Scan shift, every chain | flushed | partition 4 of 4 chains, top 19 of 19 chains (top chains 2,377, 2,377, 201 flops), in simulation of the final netlists | S22 (`runs/checks.rst`) |
+| Top LVS | no violation | none | S22, S25 |
+| Top IR drop | at most 1.75% | 1.61% (VDD, at the record SRAM of polarization 1), 1.60% (VSS) | S21; S22 and S25 1.61% |
+| Top power | reported | 175.5 mW over the workload, each partition at its own run's 35.8 mW | S22, S25 |
+| Flat timing, both levels | met | **not met**: func SS setup -26.0 ps (`prior_7[3]` into `u_partition_3`) and one pin at 336.2 ps (`u_partition_1/input2205/A`), hold +11.2 ps; func FF setup +206.4, hold +2.3 ps; shift SS fails on the same pin, shift FF met. S21 had read -3.8 ps; the trial top T22 (inputs' drivers sized, not the committed flow) reads -3.9 ps on `sym_data[12]` and 6 pins over | `make flat-timing` in S22 and S25; T22 |
+| Flat timing, ECO revision | met | **not met**: func SS setup -47.7 ps at 888.9 ps on the same configuration paths; hold met | `make flat-timing` with the ECO constraints (`e22dfb6`) on S25's ECO databases |
+| Scan shift, every chain | flushed | partition 4 of 4 chains, top 19 of 19 chains (top chains 2,377, 2,377, 201 flops), in simulation of the final netlists | S22, S25 (both revisions; `runs/checks.rst`) |
 | Reset X-check | no unknown control output | 717 cycles, none | `make signoff-reset-xcheck` in S21 |
-| ECO revision, partition | 888.9 ps, at most 4% of cells touched | SIGNOFF PASS, setup +3.1 ps, hold +9.1 ps, 13 cells touched (cap 2,173) | R1 on P10, R3 on P11 |
-| ECO revision, top | 888.9 ps | not done; a dry round on T16 gains 3 ps of a 33.1 ps miss by sizing and Vt with 399 cells | E3 |
+| ECO revision, partition | 888.9 ps, at most 4% of cells touched | SIGNOFF PASS, setup +3.1 ps, hold +9.1 ps, 38 cells touched (0.07%, cap 2,173), IR drop 0.703%, 37.1 mW | S25 (R1 and R3: the same figures with 13 cells) |
+| ECO revision, top | 888.9 ps, at most 4% of cells touched | **not met**: setup -2.7 ps at SS on one endpoint (from -32.0 ps), every other sign-off check passes: hold +1.8 ps (FF), 435 cells touched (0.57%, cap 3,049), IR drop 1.67%, 182.1 mW, SLVT 4.5% | S25 |
 
 The measured cell counts are about 2.5 times the requirements' estimate. The
 level metrics of the lane back ends and the exact estimator and ring-scale
@@ -162,8 +158,8 @@ CI's record of its run on `4081907` gives 705 s (11.8 minutes), and
 | `make clock-report` | clock insertion delay and skew of each level |
 | `make cases` | the bench vectors from the reference model |
 | `make ci` | the CI checks above |
-| `make signoff` | every level rebuilt to GDS, both whole sign-off runs and the own checks, with one summary in `build/signoff/summary.txt`; `make -j3 --output-sync=target signoff NUM_CORES=10` took 3 hours on 15 cores (S18); `SIGNOFF_REVISIONS="base eco"` adds the ECO revision |
-| `make views REVISION=base` | hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
+| `make signoff` | every level rebuilt to GDS, both whole sign-off runs and the own checks, with one summary in `build/signoff/summary.txt`; `make -j3 --output-sync=target signoff NUM_CORES=10` took 3 hours on 15 cores (S18); `SIGNOFF_REVISIONS="base eco"` adds the ECO revision (both: 4 h 26 min at `NUM_CORES=8`, S25) |
+| `make views REVISION=base`, `REVISION=eco`, `views-all` | hand-off views of both levels of a revision, or of both revisions: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
 | `make eco-partition`, `eco-top` | one timing ECO round of the ECO revision on a routed level, with its touched-cell list |
 
 | Folder | Contents |
