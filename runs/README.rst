@@ -693,6 +693,15 @@ records below the table give cause and fix where a run changed the design.
      -
      -
      - exit 0 in 639 s; four folders written; top ``llr_valid`` clock-to-output at 1.44 fF 900.6 / 564.3 ps (base, slow / fast), 901.4 / 565.0 ps (ECO)
+   * - E6
+     - top, second ECO round ``eco2`` on S25's ``eco1`` (trial, ``b20dab1``), in S25's tree
+     - ECO round, GDS, sign-off whole
+     - -2.7 before; -17.5 (ECO sign-off, func, SS, 21 endpoints)
+     -
+     - +0.6 (FF) before
+     -
+     - no router violation after the round
+     - 4 cells (3 resized, 1 moved) on the pilot unit's paths; worse than ``eco1``
    * - C1
      - ``.ci/run`` in a fresh clone of ``a7700e1`` with an empty ``HOME``
      - CI

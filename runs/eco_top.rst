@@ -183,3 +183,38 @@ the window sums from the partitions' statistics) and edge 4 in the
 partition (+19.2 ps). The loop stays at 12 cycles: the RTL is the base's,
 and S25's ``loop-latency`` step of the ECO revision passed (12 cycles in
 all 215 intervals).
+
+E6: a second round on S25's ``eco1`` (trial)
+--------------------------------------------
+
+``make eco-top ECO_TOP_ROUND=eco2 ECO_TOP_IN=.../eco1/6_final.odb
+ECO_TOP_PARASITICS=build/signoff/kearney_sdm_eco1/parasitics
+ECO_THREADS=8`` and then ``make eco-signoff-top ECO_TOP_ROUND=eco2`` in
+S25's tree, at ``b20dab1`` for the round. It is a trial beside ``make
+signoff``, which runs one round a level, so its touched-cell list stayed in
+that tree. The round found no LVT or RVT cell and no weak pin left on the
+one failing path, resized three buffers, and moved one gate towards its
+driver::
+
+    ECO before setup SS    -2.7 ps (1 failing), setup FF   208.5, hold SS    12.9, hold FF     0.6 (0 failing), SLVT 4.50%
+    ECO moved u_pilot_unit/_3394_ (AO21x1_ASAP7_75t_SL) next to u_pilot_unit/_3346_ (AO31x2_ASAP7_75t_SL): 23.4 um, its edge 51.3 ps
+    ECO after  setup SS    -2.7 ps (1 failing), setup FF   208.5, hold SS    12.9, hold FF     0.6 (0 failing), SLVT 4.50%
+    ECO round eco2: 4 cells touched, 438 of 76226 since the frozen level (cap 3049)
+
+Its routing of 9 nets ended with no violation (197, 170, 179, 0). Sign-off
+made it worse::
+
+    FAIL  slack        35 of 36 items passed, 114 s
+        fail setup/func/SS: -0.017464 ns (at least 0), u_pilot_unit/square_y_in_phase[4]$_DFF_P_/QN to
+          u_pilot_unit/metrics_y[0]$_DFFE_PP_/D; 21 of 10863 endpoints miss, by 0.2104 ns in all
+
+All four cells lie on the pilot unit's paths from ``square_y_in_phase[4]``,
+which had 0.7 to 3.4 ps to spare and lie within the round's 10 ps margin:
+the moved gate's nets and the resized buffers' nets were timed on the
+start's parasitics or on estimates, and once routed they cost those paths
+up to 20 ps. The round's "after" line says so of moved cells, but a round
+that touches only a few cells on marginal paths cannot tell its gain from
+its loss before routing. ``stat_phase[9]``'s path was not touched. What the
+next attempt needs: the move step off for paths that are met, and the wire
+from ``u_partition_3/stat_phase[9]`` to the band split by a buffer placed
+midway and timed on its routed parasitics.

@@ -31,9 +31,9 @@ on one endpoint, and flat timing across the hierarchy fails in both
 revisions. What is closed and what is open, from **S25**,
 `make -j3 --output-sync=target signoff NUM_CORES=8 SIGNOFF_FLAGS=--record
 SIGNOFF_REVISIONS="base eco"` from a clean checkout (started at `e2d4b70`
-and brought forward to `b20dab1` before its ECO revision's steps, which
-only the commits between change; 4 h 26 min on 15 cores), whose summary
-ends SIGNOFF SUMMARY FAIL (3 of 26 steps):
+and brought forward to `b20dab1` before its ECO revision's steps; the
+commits between change only the ECO round; 4 h 26 min on 15 cores), whose
+summary ends SIGNOFF SUMMARY FAIL (3 of 26 steps):
 
 | Revision | `sdm_partition` | `kearney_sdm` | Flat timing | Scan, targets, reset, loop |
 |---|---|---|---|---|
@@ -49,9 +49,10 @@ ends SIGNOFF SUMMARY FAIL (3 of 26 steps):
   411 Vt swaps on the failing paths and buffers beside six weak partition
   pins (`runs/eco_top.rst`); the one endpoint left,
   `u_partition_3/stat_phase[9]` into the estimator's `window_phase[34]`,
-  is a 25 fF wire from the partition to the band. A second round, E6, is
-  recorded with its result in `runs/eco_top.rst`; `make signoff` runs one
-  round a level.
+  is a 25 fF wire from the partition to the band. A second round on it
+  (E6, a trial; `make signoff` runs one round a level) touched four cells
+  on the pilot unit's marginal paths and ended at -17.5 ps on 21 endpoints
+  once routed, so the first round's database stays the ECO revision's.
 - Flat timing fails in both revisions on the configuration paths from
   `u_axi_regs` into the partitions. The partitions' timing views are
   written on an ideal input edge; the input hold buffer behind a pin that
