@@ -8,16 +8,19 @@
 #   ECO_CAP_PERCENT, ECO_BUDGET (optional, tighter), ECO_SETUP_MARGIN, ECO_HOLD_MARGIN (ps)
 #   ECO_PARASITICS (extracted or global_route)
 #   ECO_WIRE_DELAY (ps): a failing path's net whose wire takes longer moves to the upper layers
-#   ECO_MOVE_SLEW (ps): a failing path's gate with a slower output edge gets its loads moved next to it
+#   ECO_MOVE_SLEW (ps), ECO_MOVE_SLACK (ps): a gate with a slower output edge, on a path with less
+#     slack, gets its loads moved next to it
 #   ECO_SWAP_HOLD (ps): a failing path's L or R cell whose pins have this much hold slack becomes SLVT
 #   ECO_ISOLATE_SLEW (ps): a failing path's partition pin or register output with a slower edge gets a
 #     buffer beside it that takes its whole load
+#   ECO_REPEAT_WIRE (ps), ECO_REPEAT_LENGTH (um): a failing path's wire that takes this long over this
+#     distance gets a repeater midway, which takes the loads at the far end
 #   ECO_TOP_LAYER, ECO_ROUTE_ITERATIONS, ECO_DRY (stops before routing and writes nothing)
 
 foreach variable {ECO_IN ECO_FROZEN ECO_SPEF_SLOW ECO_SPEF_FAST ECO_SDC SLOW_LIBS FAST_LIBS FLOW_HOME
     ECO_ROUND ECO_OUT_DIR ECO_LIST ECO_TOTAL ECO_CAP_PERCENT ECO_SETUP_MARGIN ECO_HOLD_MARGIN
-    ECO_PARASITICS ECO_WIRE_DELAY ECO_MOVE_SLEW ECO_SWAP_HOLD ECO_ISOLATE_SLEW ECO_TOP_LAYER
-    ECO_ROUTE_ITERATIONS} {
+    ECO_PARASITICS ECO_WIRE_DELAY ECO_MOVE_SLEW ECO_MOVE_SLACK ECO_SWAP_HOLD ECO_ISOLATE_SLEW ECO_REPEAT_WIRE
+    ECO_REPEAT_LENGTH ECO_TOP_LAYER ECO_ROUTE_ITERATIONS} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     puts "ECO ERROR $variable is not set"
     exit 2
@@ -427,6 +430,112 @@ if {$isolated_count} {
   summary isolated $block
 }
 
+# Repeaters on long wires
+# A net on a failing path whose wire from the driver to the path's load takes ECO_REPEAT_WIRE
+# or more, over ECO_REPEAT_LENGTH um or more, gets a BUFx12f midway between the driver and
+# that load, and the repeater takes every load nearer that load than the driver. In S25's
+# first top round, the buffer at u_partition_3/stat_phase[9] drove 90 um of wire to the
+# estimator in the band: 27.6 ps of wire and an 85 ps edge at the XOR at its end, which
+# then took 42.7 ps, and that endpoint missed by 2.7 ps. Nets raised above and nets of this
+# round's new buffers are left out, since their timing here is not their routed one. The
+# repeater's nets are timed without wire until routed, so the gain shows at sign-off.
+proc pin_xy {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    return {}
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+  }
+  return [list $x $y]
+}
+set long_nets {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_SETUP_MARGIN)] {
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "input" && [get_property $previous direction] ne "input"} {
+      set delay [expr {$arrival - $previous_arrival}]
+      if {$delay >= $::env(ECO_REPEAT_WIRE)} {
+        lappend long_nets [list [get_full_name $previous] [get_full_name $pin] $delay]
+      }
+    }
+    set previous $pin
+    set previous_arrival $arrival
+  }
+}
+set repeated [dict create]
+set repeater_count 0
+foreach entry [lsort -index 2 -real -decreasing $long_nets] {
+  lassign $entry driver_name load_name delay
+  set driver [pin_named $driver_name]
+  set load [pin_named $load_name]
+  if {$driver eq "" || $load eq ""} {
+    continue
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $load]]
+  set net_name [$net getName]
+  if {[dict exists $repeated $net_name] || [dict exists $raised $net_name] || [$net getSigType] ne "SIGNAL"
+      || [llength [$net getBTerms]] || [string match eco_* $net_name]} {
+    continue
+  }
+  dict set repeated $net_name 1
+  lassign [pin_xy $driver] driver_x driver_y
+  lassign [pin_xy $load] load_x load_y
+  set length [expr {double(abs($driver_x - $load_x) + abs($driver_y - $load_y)) / $dbu}]
+  if {$length < $::env(ECO_REPEAT_LENGTH)} {
+    continue
+  }
+  set driver_iterm [sta::sta_to_db_pin $driver]
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver_iterm || [$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [$box xCenter]
+      set y [$box yCenter]
+    }
+    if {abs($x - $load_x) + abs($y - $load_y) < abs($x - $driver_x) + abs($y - $driver_y)} {
+      lappend far [sta::db_pin_to_sta $iterm]
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
+  set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
+  # a partition's or register's flag is lifted for the insertion only, as above
+  set driver_cell [get_cells -of_objects $driver]
+  set held [[sta::sta_to_db_inst $driver_cell] isDoNotTouch]
+  if {$held} {
+    unset_dont_touch $driver_cell
+  }
+  set failed [catch {insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $far -location [list $x $y] \
+    -buffer_name eco_$::env(ECO_ROUND)_repeater -net_name eco_$::env(ECO_ROUND)_repeater_net} message]
+  if {$held} {
+    set_dont_touch $driver_cell
+  }
+  if {$failed} {
+    puts "ECO no repeater on $net_name: $message"
+    continue
+  }
+  incr repeater_count
+  puts [format "ECO repeater on %s: %s to %s, %.1f ps of wire over %.0f um, %d loads taken, at %.1f %.1f" \
+    $net_name $driver_name $load_name $delay $length [llength $far] $x $y]
+}
+puts "ECO repeaters on long wires: $repeater_count"
+if {$repeater_count} {
+  summary repeated $block
+}
+
 # Setup: repair in steps, counting touched cells after each, until the margin is met or
 # a tenth of the budget is left for hold
 set setup_margin $::env(ECO_SETUP_MARGIN)
@@ -480,10 +589,14 @@ set move_distance 5.0
 set side_slack 50.0
 set dbu [$block getDbUnitsPerMicron]
 
+# Only paths within ECO_MOVE_SLACK move cells. At the top it is 0: in E6 a gate moved on a
+# path with 0.7 to 3.4 ps to spare, timed on the start's parasitics, cost that path and 20
+# others up to 20 ps once routed. The partition keeps the setup margin, with which its
+# round was signed off in S25.
 # Candidates first: a cell moved while the paths are read frees them (a crash in PathExpanded)
 set candidates {}
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 10000 -endpoint_path_count 1 \
-    -slack_max $::env(ECO_SETUP_MARGIN)] {
+    -slack_max $::env(ECO_MOVE_SLACK)] {
   set driver ""
   foreach point [get_property $path points] {
     set pin [get_property $point pin]

@@ -1,6 +1,6 @@
 # Full sign-off: every level rebuilt, judged whole, and the project's own checks
 
-SIGNOFF_REVISIONS ?= base
+SIGNOFF_REVISIONS ?= base eco
 REVISION ?= base
 SIGNOFF_SUMMARY ?= build/signoff/summary.txt
 SIGNOFF_STEPS ?= build/signoff/steps
@@ -8,8 +8,8 @@ SIGNOFF_FLAGS ?=
 
 # Revisions
 # Each revision names the targets that build its two levels, its sign-off configurations
-# and their output folders, its result folders and its RTL checks. make signoff
-# SIGNOFF_REVISIONS="base eco" runs both.
+# and their output folders, its result folders and its RTL checks. make signoff runs both;
+# SIGNOFF_REVISIONS=base runs the base revision alone.
 SIGNOFF_PARTITION_EARLY_base = partition-early-views
 SIGNOFF_PARTITION_BUILD_base = partition-abstract
 SIGNOFF_TOP_PLACE_base = top-place
