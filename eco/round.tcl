@@ -433,7 +433,9 @@ if {$isolated_count} {
 # Repeaters on long wires
 # A net on a failing path whose wire from the driver to the path's load takes ECO_REPEAT_WIRE
 # or more, over ECO_REPEAT_LENGTH um or more, gets a BUFx12f midway between the driver and
-# that load, and the repeater takes every load nearer that load than the driver. In S25's
+# that load, and the repeater takes every load nearer that load than the driver. Only
+# failing paths qualify: within the setup margin, E7's first attempt also put repeaters on
+# three met paths of the pilot unit and the configuration inputs. In S25's
 # first top round, the buffer at u_partition_3/stat_phase[9] drove 90 um of wire to the
 # estimator in the band: 27.6 ps of wire and an 85 ps edge at the XOR at its end, which
 # then took 42.7 ps, and that endpoint missed by 2.7 ps. Nets raised above and nets of this
@@ -454,7 +456,7 @@ proc pin_xy {pin} {
 }
 set long_nets {}
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 10000 -endpoint_path_count 1 \
-    -slack_max $::env(ECO_SETUP_MARGIN)] {
+    -slack_max 0] {
   set previous ""
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
@@ -481,7 +483,7 @@ foreach entry [lsort -index 2 -real -decreasing $long_nets] {
   set net [sta::sta_to_db_net [get_nets -of_objects $load]]
   set net_name [$net getName]
   if {[dict exists $repeated $net_name] || [dict exists $raised $net_name] || [$net getSigType] ne "SIGNAL"
-      || [llength [$net getBTerms]] || [string match eco_* $net_name]} {
+      || [llength [$net getBTerms]] || [string match *eco_* $net_name]} {
     continue
   }
   dict set repeated $net_name 1
@@ -491,23 +493,34 @@ foreach entry [lsort -index 2 -real -decreasing $long_nets] {
   if {$length < $::env(ECO_REPEAT_LENGTH)} {
     continue
   }
-  set driver_iterm [sta::sta_to_db_pin $driver]
   set far {}
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $driver_iterm || [$iterm getIoType] ne "INPUT"} {
+  foreach other [get_pins -of_objects [get_nets -of_objects $load]] {
+    if {[get_property $other direction] ne "input"} {
       continue
     }
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      set box [[$iterm getInst] getBBox]
-      set x [$box xCenter]
-      set y [$box yCenter]
+    lassign [pin_xy $other] x y
+    if {$x eq ""} {
+      continue
     }
     if {abs($x - $load_x) + abs($y - $load_y) < abs($x - $driver_x) + abs($y - $driver_y)} {
-      lappend far [sta::db_pin_to_sta $iterm]
+      lappend far $other
     }
   }
   if {![llength $far]} {
+    continue
+  }
+  # Hold: the taken loads' arrivals lose the wire's delay here until routed (E7 first read
+  # -25.2 ps of hold at FF from repeaters on met paths), so each needs that much hold slack
+  # beyond ECO_SWAP_HOLD
+  set hold_short ""
+  foreach other $far {
+    set slack [get_property $other slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $::env(ECO_SWAP_HOLD) + $delay} {
+      set hold_short [format "%s has %.1f ps of hold" [get_full_name $other] $slack]
+    }
+  }
+  if {$hold_short ne ""} {
+    puts "ECO no repeater on $net_name: $hold_short"
     continue
   }
   set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
