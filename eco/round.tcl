@@ -15,12 +15,13 @@
 #     buffer beside it that takes its whole load
 #   ECO_REPEAT_WIRE (ps), ECO_REPEAT_LENGTH (um): a failing path's wire that takes this long over this
 #     distance gets a repeater midway, which takes the loads at the far end
+#   ECO_REPAIR_MARGIN (ps): the setup margin of repair_timing after the steps above
 #   ECO_TOP_LAYER, ECO_ROUTE_ITERATIONS, ECO_DRY (stops before routing and writes nothing)
 
 foreach variable {ECO_IN ECO_FROZEN ECO_SPEF_SLOW ECO_SPEF_FAST ECO_SDC SLOW_LIBS FAST_LIBS FLOW_HOME
     ECO_ROUND ECO_OUT_DIR ECO_LIST ECO_TOTAL ECO_CAP_PERCENT ECO_SETUP_MARGIN ECO_HOLD_MARGIN
     ECO_PARASITICS ECO_WIRE_DELAY ECO_MOVE_SLEW ECO_MOVE_SLACK ECO_SWAP_HOLD ECO_ISOLATE_SLEW ECO_REPEAT_WIRE
-    ECO_REPEAT_LENGTH ECO_TOP_LAYER ECO_ROUTE_ITERATIONS} {
+    ECO_REPEAT_LENGTH ECO_REPAIR_MARGIN ECO_TOP_LAYER ECO_ROUTE_ITERATIONS} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     puts "ECO ERROR $variable is not set"
     exit 2
@@ -551,7 +552,14 @@ if {$repeater_count} {
 
 # Setup: repair in steps, counting touched cells after each, until the margin is met or
 # a tenth of the budget is left for hold
-set setup_margin $::env(ECO_SETUP_MARGIN)
+# The repair works to ECO_REPAIR_MARGIN. At the top that is 2 ps: with the setup margin of
+# 10 ps it also resized cells on met paths, where a resize on a long buffered wire, timed on
+# estimates, lost once its nets were routed again. In E6 three resized buffers and a moved
+# gate cost the pilot unit's paths up to 20 ps; in E7 u_pilot_unit/place12762, a BUFx12f
+# made a BUFx16f for a path with 4.0 ps to spare, took that path to -4.1 ps, as its two nets
+# came out 12 ps slower. Without the repair (E7's third attempt, stopped while routing) the
+# round read -4.2 ps at the estimator's window_phase[34], on extracted wires it had not touched.
+set setup_margin $::env(ECO_REPAIR_MARGIN)
 set setup_budget [expr {$budget - $budget / 10}]
 set step 20
 while {1} {
