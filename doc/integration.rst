@@ -468,15 +468,15 @@ the cells it touched are recorded in ``eco/``.
      - The base constraints with the core period at 888.9 ps, generated at
        build time. Every budget follows from the period.
 
-Where the revisions stand (run S25, ``runs/README.rst``): both levels of
-the base revision are signed off; in the ECO revision the partition is
-signed off and the top misses setup by 2.7 ps at SS on one endpoint
-(``u_partition_3/stat_phase[9]`` into the estimator), every other sign-off
-check passing. Flat timing across the hierarchy misses setup on the
-configuration paths into the partitions in both revisions (-26.0 ps at
-927.5 ps, -47.7 ps at 888.9 ps at SS); chip integration should treat the
-configuration registers as not yet closed against the partitions'
-real input edges. These items are open in ``signoff/pending``.
+Where the revisions stand (release 1.0, run S26, ``runs/README.rst``): both
+levels of both revisions are signed off. The ECO revision's rounds touch 38
+of the partition's standard cells and 428 of the top's (0.07% and 0.56%).
+Flat timing across the hierarchy misses setup on the configuration paths
+into the partitions in both revisions (-26.0 ps at 927.5 ps, -48.5 ps at
+888.9 ps, at SS), and one partition input pin reads 336.2 ps and 327.9 ps
+against the 320 ps slew limit; chip integration should treat the
+configuration registers as not yet closed against the partitions' real
+input edges. These items are open in ``signoff/pending``.
 
 Estimates
 ---------

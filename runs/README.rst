@@ -702,6 +702,60 @@ records below the table give cause and fix where a run changed the design.
      -
      - no router violation after the round
      - 4 cells (3 resized, 1 moved) on the pilot unit's paths; worse than ``eco1``
+   * - E7
+     - top, round ``eco3`` on S25's base databases with repeaters on long wires (trial, ``3d7d043``), in S25's tree
+     - ECO round, GDS, sign-off whole
+     - -1.2 in the round; -4.1 (ECO sign-off, func, SS, 4 endpoints)
+     -
+     - +0.7 (FF) in the round
+     -
+     - sign-off routing and DRC clean
+     - 436 cells; ``stat_phase[9]``'s path met, a repair resize in the pilot unit lost 12 ps once routed; a first attempt stopped on hold (-25.2 at FF)
+   * - E8
+     - top, round ``eco4``: E7 without setup repair (trial)
+     - ECO round, stopped while routing
+     - -4.2 in the round (``window_phase[34]``, untouched wires)
+     -
+     - +0.7 (FF) in the round
+     -
+     -
+     - 419 cells
+   * - E9
+     - top, round ``eco5``: setup repair to 2 ps (trial, ``0695249``)
+     - ECO round, GDS, sign-off up to ``frozen``
+     - -1.2 in the round; +1.5 (ECO sign-off, func, SS)
+     -
+     - +1.8 (FF)
+     -
+     - router clean after one DRT-1231 retry
+     - 428 cells (0.56%); slack and 15 other checks pass, stopped before DRC
+   * - S26
+     - release run: ``make -j3 --output-sync=target signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` (both revisions) from a clean checkout of ``3d7d043``, brought forward to ``0695249`` before the ECO steps
+     - both revisions to GDS, sign-off whole, own checks; 5 h 14 min
+     - base: partition +3.8, top +4.0; ECO: partition +3.1, top +1.5 (func, SS); flat -26.0 / -48.5
+     -
+     - base +9.5 / +2.3, ECO +9.1 / +1.8 (FF)
+     -
+     - none at either level of either revision
+     - base figures equal to S25's; ECO top 428 cells (0.56%); its sign-off failed only on the stale pending row for its slack
+   * - S26b
+     - S26's ECO top sign-off step again at ``c2bc575`` (that row removed), on S26's databases
+     - sign-off whole
+     - +1.5 (func, SS)
+     -
+     - +1.8 (FF)
+     -
+     - none
+     - SIGNOFF PASS (30 passed): IR drop 1.67%, 182.1 mW, 0.56% of cells touched; ``make signoff-summary`` then fails only the two flat-timing steps
+   * - V6
+     - ``make views-all NUM_CORES=4`` in S26's tree after the run
+     - hand-off views of both revisions
+     -
+     -
+     -
+     -
+     -
+     - both folders written, exit 0, 10 min 27 s
    * - C1
      - ``.ci/run`` in a fresh clone of ``a7700e1`` with an empty ``HOME``
      - CI
@@ -715,7 +769,7 @@ records below the table give cause and fix where a run changed the design.
 Records: ``sizing.rst`` (Y0 and the arithmetic that followed),
 ``placement.rst`` (P0, P1, T1), ``function.rst`` (S2 to S5),
 ``partition_route.rst`` (P3, S6, S7, P4, S8, P5, P6, S10, S10b, X1, P7, P8, S12, P9, S13, P10, S15), ``clock_tree.rst`` (E1, F1, T4 and the tree
-trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11, T8, T8L, T9, T10, T11, T12, S16Q, S16, S16N, T13, S17Q, T13R, E2, S18 with P11 and T14, T14b, T15G, T14V, T16G, T16, E3, T17, S21, T18, T19, S22 with T20, S23 with T21, T22, V4, S25), ``checks.rst`` (the own checks), ``eco_trial.rst`` and ``eco_partition.rst`` (the ECO revision's trial, rounds R1 and R3, and S25's partition round), ``eco_top.rst`` (E4, E5, S25's top round, L2 and E6). V5 is the hand-off target's run. L1 is ``make loop-latency``, whose monitor
+trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11, T8, T8L, T9, T10, T11, T12, S16Q, S16, S16N, T13, S17Q, T13R, E2, S18 with P11 and T14, T14b, T15G, T14V, T16G, T16, E3, T17, S21, T18, T19, S22 with T20, S23 with T21, T22, V4, S25), ``checks.rst`` (the own checks), ``eco_trial.rst`` and ``eco_partition.rst`` (the ECO revision's trial, rounds R1 and R3, and S25's partition round), ``eco_top.rst`` (E4, E5, S25's top round, L2, E6 to E9). V5 and V6 are the hand-off target's runs; S26 and S26b are the release run (``eco_top.rst`` for its top round). L1 is ``make loop-latency``, whose monitor
 follows each interval from its last beat at the pins to the load of its
 threshold in all four partitions. C1 is the README's test command as ``.ci/run`` gives it, in a fresh clone
 with an empty ``HOME``, timed by the shell around it; no other job ran

@@ -218,3 +218,137 @@ its loss before routing. ``stat_phase[9]``'s path was not touched. What the
 next attempt needs: the move step off for paths that are met, and the wire
 from ``u_partition_3/stat_phase[9]`` to the band split by a buffer placed
 midway and timed on its routed parasitics.
+
+E7: a repeater on the ``stat_phase[9]`` wire (trial, ``3d7d043``)
+-----------------------------------------------------------------
+
+In S25's ``eco1``, the buffer that the base flow put at
+``u_partition_3/stat_phase[9]`` (``place14895``, at the partition's north
+edge) drives 90 um of wire to five loads in the estimator of polarization 1;
+read on S25's sign-off parasitics::
+
+    Fanout    Cap   Slew  Delay   Time   Description
+     1    3.7   26.0  472.6  892.0 v u_partition_3/stat_phase[9] (sdm_partition)
+     5   25.2   19.2   21.7  914.9 v g_polarization[1].u_estimator/place14895/Y (BUFx12f_ASAP7_75t_SL)
+                85.0   27.6  942.4 v g_polarization[1].u_estimator/_08954_/A (XOR2x2_ASAP7_75t_SL)
+     2    1.4   18.1   42.7  985.1 v g_polarization[1].u_estimator/_08954_/Y (XOR2x2_ASAP7_75t_SL)
+
+The wire takes 27.6 ps and leaves an 85 ps edge, after which the XOR takes
+42.7 ps. The round gained a step after the buffers beside weak pins: a net
+on a failing path whose wire from driver to load takes 20 ps or more
+(``ECO_REPEAT_WIRE``) over 40 um or more (``ECO_REPEAT_LENGTH``) gets a
+BUFx12f midway, which takes the loads nearer that load than the driver. At
+the top, cells now move only for paths that fail (``ECO_TOP_MOVE_SLACK`` 0,
+after E6); the partition keeps the setup margin there, and a dry run of its
+round with the new script listed S25's 38 cells again.
+
+The trials ran in S25's tree on its base databases, as ``make eco-top
+ECO_THREADS=8`` (the thread count of ``make signoff``) with rounds ``eco3``
+to ``eco5`` and touched-cell lists outside the repository, then ``make
+eco-signoff-top``.
+
+The first attempt took nets within the 10 ps setup margin. It put repeaters
+on four nets, three of them on met paths (a pilot unit wire, two wires of
+the configuration inputs), and the round stopped: the new nets carry no
+wire until routed, so their loads' arrivals lost the wire's delay, and hold
+at FF read -25.2 ps, which extracted parasitics cannot repair::
+
+    ECO repeated setup SS    -4.2 ps (1 failing), setup FF   208.3, hold SS    11.2, hold FF   -25.2 (5 failing), SLVT 4.49%
+    ECO ERROR hold needs buffers, which these parasitics do not allow: run with ECO_PARASITICS=global_route
+
+Only failing paths qualify now, and each load that a repeater takes must
+have the wire's delay plus 20 ps of hold slack (``3d7d043``). The round
+``eco3`` then placed two repeaters and kept hold at the start's::
+
+    ECO repeater on u_pilot_unit/net15383: u_pilot_unit/wire15384/Y to u_pilot_unit/place12760/A, 38.8 ps of wire over 141 um, 1 loads taken, at 17.6 172.4
+    ECO repeater on g_polarization\[1\].u_estimator/net14894: g_polarization[1].u_estimator/place14895/Y to g_polarization[1].u_estimator/_08954_/A, 29.5 ps of wire over 90 um, 5 loads taken, at 279.2 192.7
+    ECO repeated setup SS    -4.2 ps (1 failing), setup FF   208.3, hold SS    11.2, hold FF     0.7 (0 failing), SLVT 4.49%
+    ECO setup step: 419 touched, worst -4.2 ps
+    ECO setup step: 436 touched, worst -1.2 ps
+    ECO after  setup SS    -1.2 ps (1 failing), setup FF   208.3, hold SS    11.2, hold FF     0.7 (0 failing), SLVT 4.50%
+
+Sign-off of ``eco3`` passed every check but slack. ``window_phase[34]`` was
+met; four of the pilot unit's endpoints missed::
+
+    FAIL  slack        35 of 36 items passed, 156 s
+        fail setup/func/SS: -0.004105 ns (at least 0), u_pilot_unit/square_y_in_phase[4]$_DFF_P_/QN to u_pilot_unit/metrics_y[0]$_DFFE_PP_/D; 4 of 10863 endpoints miss, by 0.01319 ns in all
+
+That path is ``eco1``'s but for one cell: the setup repair, working to the
+10 ps margin, made ``u_pilot_unit/place12762`` a BUFx16f for a path that
+the round read at +4.0 ps, and in its own timing already took the path to
++0.3 ps. Once routed, the buffer's two nets came out 12 ps slower (cap in fF, slew, delay and arrival in ps)::
+
+    eco1:  19.1   25.8   93.6 1307.0 v u_pilot_unit/wire15383/Y (BUFx16f_ASAP7_75t_SL)
+           10.9   16.5   44.3 1351.3 v u_pilot_unit/place12762/Y (BUFx12f_ASAP7_75t_SL)
+           24.8   14.7   34.7 1386.0 v u_pilot_unit/rebuffer15443/Y (BUFx12f_ASAP7_75t_SL)
+                                 7.9   slack (MET)
+    eco3:  19.5   25.9   93.7 1307.0 v u_pilot_unit/wire15383/Y (BUFx16f_ASAP7_75t_SL)
+           11.9   16.3   48.6 1355.6 v u_pilot_unit/place12762/Y (BUFx16f_ASAP7_75t_SL)
+           24.8   15.9   42.4 1398.0 v u_pilot_unit/rebuffer15443/Y (BUFx12f_ASAP7_75t_SL)
+                                -4.1   slack (VIOLATED)
+
+E8: the top's round without setup repair (trial, stopped)
+---------------------------------------------------------
+
+The round ``eco4`` left out the setup repair at the top. Its own timing
+read -4.2 ps at ``window_phase[34]`` through ``u_partition_3``,
+``rebuffer15465``, ``_08886_`` and ``place13454`` (a BUFx3 that the repair
+had made a BUFx6f in both ``eco1`` and ``eco3``), on extracted wires that
+the round had not touched, so its sign-off would have read about the same.
+The run was stopped during routing.
+
+E9: the top's setup repair to a 2 ps margin (trial, ``0695249``)
+----------------------------------------------------------------
+
+The repair now works to ``ECO_TOP_REPAIR_MARGIN`` (2 ps) at the top, so
+that paths met by more than that keep their cells; the partition keeps the
+10 ps margin with which its round was signed off. The round ``eco5``
+repeated ``eco3``'s steps up to the repair, which then resized three
+buffers of the estimator of polarization 1 (``place13454``, ``place14914``,
+``place14917``, each resized by ``eco3`` too) and nothing in the pilot
+unit::
+
+    ECO setup step: 419 touched, worst -4.2 ps
+    ECO setup step: 428 touched, worst -1.2 ps
+    ECO setup repair makes no further progress
+    ECO after  setup SS    -1.2 ps (1 failing), setup FF   208.3, hold SS    11.2, hold FF     0.7 (0 failing), SLVT 4.49%
+    ECO round eco5: 428 cells touched, 428 of 76226 since the frozen level (cap 3049)
+
+428 cells: 417 Vt swaps, 6 buffers beside partition pins, 2 repeaters, 3
+resized buffers (0.56% of the top's 76,226 standard cells). The routing of
+41 nets stopped once on ``net15853`` (DRT-1231, as in S25) and ended on
+the retry. Sign-off of ``eco5`` passed every check it reached, slack
+among them::
+
+    PASS  slack        36 of 36 items passed, 152 s
+
+with setup +1.5 ps at SS and hold +1.8 ps at FF (``timing/func``), and
+lock, placement, size, grid, design, structure, bench, parasitics,
+electrical, macros, equivalence, corners, crossings, coverage and frozen
+also passed. The run was stopped there, before DRC, LVS, IR drop, power and
+mutants, to leave the cores to S26, which builds the same round from the
+same databases in ``make signoff`` and judges it whole.
+
+S26: the release run's top round (``0695249``)
+----------------------------------------------
+
+S26 (``runs/README.rst``) built the base revision again, with every figure
+of S25 repeated, and ran the round of ``0695249`` on it as ``eco1`` in
+``make signoff``. Its lines equal E9's, round for round: 428 cells, the
+same two repeaters and three resized buffers, the same DRT-1231 retry on
+``net15853``. Sign-off read setup +1.5 ps at SS and hold +1.8 ps at FF,
+and failed on one item alone, the ``signoff/pending`` row for this top's
+slack, which sign-off requires removed once nothing fails under it::
+
+    FAIL  slack        36 of 37 items passed, 142 s
+    SIGNOFF FAIL kearney_sdm_eco (not signed off): 29 passed; failed: slack; not applicable: antenna, rebuilt, faults, record
+
+With the row removed (``c2bc575``), the step ran again on S26's databases
+(S26b) and passed whole::
+
+    PASS eco top-run: exit 0, 1407 s
+        SIGNOFF PASS kearney_sdm_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+IR drop 1.67%, 182.1 mW over the workload, routing, DRC, LVS, equivalence
+to the frozen netlist and the frozen comparison clean, 0.56% of the top's
+standard cells touched.

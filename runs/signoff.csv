@@ -18,20 +18,20 @@ kearney_sdm,wire_length_um,394582
 kearney_sdm_eco,bench_steady_from_ns,224.576
 kearney_sdm_eco,bench_steady_to_ns,973.472
 kearney_sdm_eco,bench_symbols_per_cycle,16
-kearney_sdm_eco,cell_area_um2,9553.97
+kearney_sdm_eco,cell_area_um2,9554.33
 kearney_sdm_eco,core_area_um2,84647.7
 kearney_sdm_eco,die_area_um2,85932.9
-kearney_sdm_eco,eco_touched_pct,0.573295
+kearney_sdm_eco,eco_touched_pct,0.5628
 kearney_sdm_eco,excepted_endpoints,8
 kearney_sdm_eco,exceptions,9
 kearney_sdm_eco,hold_slack_ns,0.001802
 kearney_sdm_eco,max_delays_ns,0.4
 kearney_sdm_eco,period_ns,0.8889
-kearney_sdm_eco,power_mw,182.106
-kearney_sdm_eco,setup_slack_ns,-0.002746
+kearney_sdm_eco,power_mw,182.105
+kearney_sdm_eco,setup_slack_ns,0.001485
 kearney_sdm_eco,synth_cells,62328
 kearney_sdm_eco,timed_endpoints,27774
-kearney_sdm_eco,wire_length_um,394481
+kearney_sdm_eco,wire_length_um,394470
 sdm_partition,bench_steady_from_ns,224.576
 sdm_partition,bench_steady_to_ns,973.472
 sdm_partition,bench_symbols_per_cycle,16

@@ -6,71 +6,82 @@ a cycle from carrier recovery and gives the FEC six 5-bit LLRs for each, using
 noise and residual-phase estimates over 32 pilot intervals and soft
 quarter-turn slip recovery from the pilots that bound each interval. It is built
 in ASAP7 as two levels: `sdm_partition`, hardened once and placed four times,
-and the top `kearney_sdm`. The specification is `doc/plan.rst`, the port and
-register view `doc/interface.rst`.
+and the top `kearney_sdm`, in two revisions: the base revision at 1.078 GHz
+(927.5 ps) and the ECO revision at 1.125 GHz (888.9 ps), reached by one
+timing ECO round a level on the base revision's routed databases. The
+specification is `doc/plan.rst`, the port and register view
+`doc/interface.rst`, the notes for chip integration `doc/integration.rst`.
 
-<img src="runs/partition_routed.png" alt="Routed sdm_partition" height="320">
+<img src="runs/top_routed.png" alt="Routed kearney_sdm" height="240">
 
-The picture is the routed partition of run P10 (signed off in S15; S18 rebuilt it as P11, the same netlist and views), its cells before fill: lane
-front ends (green) along the south edge under the symbol pins, lane back ends
-(blue) above them, the record bank (orange) beside the two delay-buffer SRAMs
-on the east edge, and clock, hold and repair buffers in red.
+The picture is the routed top of the base revision (run T20, built again
+unchanged in S22, S25 and S26), its cells before fill: the four partitions
+in a row, and above them the band with each polarization's broadcast unit
+(blue), estimator (green), demap unit (teal) and record SRAM (dark grey)
+over its own two partitions; the pilot unit (pink) and AXI registers
+(orange) in the west column, clock, hold and repair buffers in red. The
+partition's picture is `runs/partition_routed.png`.
 
-<img src="runs/top_routed.png" alt="Routed kearney_sdm" height="320">
+## Release 1.0
 
-The second picture is the routed top of run T20 (S22), its cells before fill: the
-four partitions in a row, and above them the band with each polarization's
-broadcast unit (blue), estimator (green), demap unit (teal) and record SRAM
-(dark grey) over its own two partitions; the pilot unit (pink) and AXI
-registers (orange) in the west column, clock, hold and repair buffers in red.
-
-## Status
-
-Release 1.0 is not declared: the ECO revision's top misses setup by 2.7 ps
-on one endpoint, and flat timing across the hierarchy fails in both
-revisions. What is closed and what is open, from **S25**,
-`make -j3 --output-sync=target signoff NUM_CORES=8 SIGNOFF_FLAGS=--record
-SIGNOFF_REVISIONS="base eco"` from a clean checkout (started at `e2d4b70`
-and brought forward to `b20dab1` before its ECO revision's steps; the
-commits between change only the ECO round; 4 h 26 min on 15 cores), whose
-summary ends SIGNOFF SUMMARY FAIL (3 of 26 steps):
+Release 1.0 is the commit titled "Release 1.0". Its figures come from run **S26**,
+`make -j3 --output-sync=target signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`
+(both revisions, now the default), from a clean checkout of `3d7d043`
+brought forward to `0695249` while the base revision's steps ran and before
+any ECO step (the commit between changes only the top's ECO round
+settings). It took 5 h 14 min on 15 cores, beside trial runs in its first
+two and a half hours. Its summary ended SIGNOFF SUMMARY FAIL on three
+steps: the two flat-timing steps, and the ECO top's sign-off, whose only
+failed item was the stale `signoff/pending` row for that top's slack
+(nothing failed under it). With the row removed (`c2bc575`), the same
+step ran again on S26's databases (**S26b**, `make -o signoff-top-build -o
+signoff-partition-run signoff-top-run REVISION=eco NUM_CORES=8
+SIGNOFF_FLAGS=--record`) and `make signoff-summary` then reads
+SIGNOFF SUMMARY FAIL: 2 of 26 steps failed or did not run, the two flat-timing steps. The commits after `c2bc575` add records alone.
 
 | Revision | `sdm_partition` | `kearney_sdm` | Flat timing | Scan, targets, reset, loop |
 |---|---|---|---|---|
 | Base, 927.5 ps | **SIGNOFF PASS** (28 passed) | **SIGNOFF PASS** (29 passed) | fails: -26.0 ps at SS, one pin at 336.2 ps | pass |
-| ECO, 888.9 ps | **SIGNOFF PASS** (29 passed; 38 cells touched) | SIGNOFF FAIL on slack only: -2.7 ps at SS, 1 endpoint (29 passed; 435 cells touched) | fails: -47.7 ps at SS (rerun at the ECO period, see below) | pass |
+| ECO, 888.9 ps | **SIGNOFF PASS** (29 passed; 38 cells touched) | **SIGNOFF PASS** (30 passed, S26b; 428 cells touched) | fails: -48.5 ps at SS, one pin at 327.9 ps | pass |
 
-- The base revision is closed at both levels, with the figures of S22 at
-  `8702f22` repeated to the picosecond: setup +3.8 ps and hold +9.5 ps in
-  the partition, setup +4.0 ps and hold +2.3 ps at the top, IR drop 0.673%
-  and 1.61%.
-- The ECO revision's partition round passes sign-off (setup +3.1 ps,
-  hold +9.1 ps). The top's round took setup from -32.0 ps to -2.7 ps with
-  411 Vt swaps on the failing paths and buffers beside six weak partition
-  pins (`runs/eco_top.rst`); the one endpoint left,
-  `u_partition_3/stat_phase[9]` into the estimator's `window_phase[34]`,
-  is a 25 fF wire from the partition to the band. A second round on it
-  (E6, a trial; `make signoff` runs one round a level) touched four cells
-  on the pilot unit's marginal paths and ended at -17.5 ps on 21 endpoints
-  once routed, so the first round's database stays the ECO revision's.
-- Flat timing fails in both revisions on the configuration paths from
-  `u_axi_regs` into the partitions. The partitions' timing views are
-  written on an ideal input edge; the input hold buffer behind a pin that
-  the top drives with a 300 ps edge takes up to 55 ps more than they
-  carry. Three attempts at the top's side are recorded (S22's boundary
-  margin, S23's buffering, T22's driver sizing); V4 measured the fix at the
-  views' side (the views written at the top's input edges add 30 ps at
-  100 ps and 62 ps at 320 ps to the setup at the partition's pins), which
-  has not been built. S25's flat-timing step of the ECO revision read the
-  base constraints and timed at 927.5 ps (-10.3 ps); `e22dfb6` makes it
-  read the revision's own, and the figure above is that step run again at
-  888.9 ps on S25's ECO databases.
-- The hand-off views build for both revisions with `make views-all`
-  (run V5 in `runs/README.rst`).
+Closed:
 
-The figures below come from the runs they name, recorded in `runs/`. S25
-is the latest full run; S21 (`fa6a557`) and S22 (`8702f22`) are earlier
-runs of the same flow, and P10, S15 and R1 are at `cc42086`.
+- Both levels of both revisions are signed off by the sign-off command
+  (`signoff`, version 1.6d), each level on its own configuration and
+  locked limits.
+- The ECO revision's rounds touch 38 of the partition's 54,337 standard
+  cells (0.07%) and 428 of the top's 76,226 (0.56%), against the
+  cap of 4% of each; each round is proved equivalent to the frozen netlist
+  and its list of touched cells is in `eco/`.
+- Scan shift through every chain, the reset X-check, the estimator loop
+  latency and the specification targets pass in both revisions.
+- `make views-all` builds the hand-off views of both revisions in one
+  command (run V6, 10 min 27 s on S26's databases).
+
+Open (`signoff/pending`). The release does not meet the aim that every own check passes: flat timing fails in both revisions.
+
+- Flat timing across the hierarchy misses setup at SS in functional mode
+  in both revisions, on the configuration paths from `u_axi_regs`
+  (`axi_clk`) into `u_partition_3` (`core_clk`), and one partition input
+  pin is over the 320 ps slew limit. The partitions' timing views are
+  written on an ideal input edge, while the input hold buffer behind a
+  pin that the top drives with a 300 ps edge takes up to 55 ps more than
+  they carry. Three attempts at the top's side are recorded (S22's
+  boundary margin, S23's buffering, T22's driver sizing; best -3.9 ps in
+  T22, not the committed flow); V4 measured the fix at the views' side
+  (views written at the top's input edges, with the top's repair held to
+  that limit), which needs the top built again and has not been built.
+  Chip integration should treat the configuration registers as not
+  closed against the partitions' real input edges.
+- After its tree, the top misses setup by 19.9 ps in the flow's own
+  placement-stage timing (`top_placed_setup`); routed sign-off meets it.
+
+The ECO revision's top closed in this release. In S25 it missed by 2.7 ps
+on the 90 um wire from `u_partition_3/stat_phase[9]` to the estimator. The
+round now puts a repeater midway on such wires of failing paths, moves
+cells at the top only for failing paths, and works its setup repair at the
+top to 2 ps, after trials E7 to E9 (`runs/eco_top.rst`) showed resizes on
+met paths losing up to 12 ps once routed.
 
 RTL freeze is declared at commit `2d784a7`. Two changes have been made
 since, each with its report: `a79d529` makes state 0's used bit in the record
@@ -79,41 +90,43 @@ rebalances the estimator loop at 12 cycles (edges 7 and 9 missed placed
 slack at the top by 40.5 and 58.1 ps in T8). The function checks were run
 again on each.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Throughput | 16 symbols a cycle | 16.000 | bench `workload`, S21 (both levels) |
-| Bench against the reference model | every run passes | 15 of 15 items (partition), 16 of 16 (top); 24 of 24 gate-level items at both levels | S21 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | partition 30 / 19, top 28 / 19 | S21 |
-| Coverage, lines / branches | 90% / 90% | partition 99.4% / 97.9%, top 99.7% / 98.7% | S21 |
-| Estimator loop | at most 12 cycles | 12 cycles in all 215 intervals | `make loop-latency` in S21 |
-| Top loop stages, slack at SS | met | +79.2 ps or more (edge 10 the least; placement estimates, ideal clocks) | `make loop-slack` on T17's final database |
-| Loop stages at 888.9 ps, ECO revision | met | +3.2 ps or more (edge 6 at the top; edge 4 +19.2 ps in the partition; placement estimates of the routed databases, propagated clocks) | L2 on S25's ECO databases (`runs/eco_top.rst`) |
-| Partition setup at SS, routed | met | +3.8 ps (func) | S25 (as S21, S22) |
-| Partition hold, routed | met | +9.5 ps (FF) | S25 (as S21, S22) |
-| Partition clock | slew at most 60 ps at TT | met (sign-off `clocks`); insertion 252.6 to 291.8 ps at SS, skew 39.2 ps (`make clock-report`) | S21 |
-| Partition utilization | 53% routed | 53.0% (7,489 um2 of 14,120 um2 of core) | `make check-targets` in S21 |
-| Partition die | at most 14,700 um2 | 14,679 um2 | S18 |
-| Partition routing, DRC, LVS | no violation | none (DRC on the windows that sign-off draws) | S18 |
-| Partition IR drop | at most 0.75% | 0.669% (VDD), 0.673% (VSS) | S21; S22 and S25 0.673% |
-| Partition power | reported | 35.8 mW over the workload | S21 |
-| Total placed cells | about 112,000 (planned 244,000 after correction) | 239,999 logic cells (4 x 45,311 + 58,755), 293,487 placed in all | `make check-targets` in S21 |
-| SLVT share | at most 32% | 2.1% partition, 3.9% top | `make check-targets` in S21 |
-| Die | near 1.5:1, at most 86,000 um2 | 355.212 um by 241.92 um, 1.468:1, 85,933 um2 | `make check-targets`, S21 |
-| Top M7 corridors | a third reserved, no top shape inside | 33.46%; 0 of 4,816 M7 shapes inside | `make check-targets` in S21 |
-| Top setup at SS, routed | met | +4.0 ps, met at every corner, with the partitions' pins at 320 ps | S25 (as S22 on T20; S21: +4.1 ps) |
-| Top hold, routed | met | +2.3 ps (FF), met at every corner in both modes | S25 (as S22 on T20) |
-| Top clocks | port registers within 46 ps of the mean, slew at most 60 ps at TT | met: port registers at most 22.8 ps (SS), 21.6 ps (TT), 31.5 ps (FF) from the mean in functional mode, clock slew 56.4 ps; `core_clk` registers 593.6 to 699.2 ps at SS, partition pins 384.5 to 434.7 ps (`make clock-report`) | S22 on T20 |
-| Top slew | at most 320 ps | met, no pin over at any corner, the partitions' pins included | S25 (as S22 on T20) |
-| Top routing, DRC | no violation | none after seven router passes and the repair's six; DRC clean | T20, S22 |
-| Top LVS | no violation | none | S22, S25 |
-| Top IR drop | at most 1.75% | 1.61% (VDD, at the record SRAM of polarization 1), 1.60% (VSS) | S21; S22 and S25 1.61% |
-| Top power | reported | 175.5 mW over the workload, each partition at its own run's 35.8 mW | S22, S25 |
-| Flat timing, both levels | met | **not met**: func SS setup -26.0 ps (`prior_7[3]` into `u_partition_3`) and one pin at 336.2 ps (`u_partition_1/input2205/A`), hold +11.2 ps; func FF setup +206.4, hold +2.3 ps; shift SS fails on the same pin, shift FF met. S21 had read -3.8 ps; the trial top T22 (inputs' drivers sized, not the committed flow) reads -3.9 ps on `sym_data[12]` and 6 pins over | `make flat-timing` in S22 and S25; T22 |
-| Flat timing, ECO revision | met | **not met**: func SS setup -47.7 ps at 888.9 ps on the same configuration paths; hold met | `make flat-timing` with the ECO constraints (`e22dfb6`) on S25's ECO databases |
-| Scan shift, every chain | flushed | partition 4 of 4 chains, top 19 of 19 chains (top chains 2,377, 2,377, 201 flops), in simulation of the final netlists | S22, S25 (both revisions; `runs/checks.rst`) |
-| Reset X-check | no unknown control output | 717 cycles, none | `make signoff-reset-xcheck` in S21 |
-| ECO revision, partition | 888.9 ps, at most 4% of cells touched | SIGNOFF PASS, setup +3.1 ps, hold +9.1 ps, 38 cells touched (0.07%, cap 2,173), IR drop 0.703%, 37.1 mW | S25 (R1 and R3: the same figures with 13 cells) |
-| ECO revision, top | 888.9 ps, at most 4% of cells touched | **not met**: setup -2.7 ps at SS on one endpoint (from -32.0 ps), every other sign-off check passes: hold +1.8 ps (FF), 435 cells touched (0.57%, cap 3,049), IR drop 1.67%, 182.1 mW, SLVT 4.5% | S25 |
+## Targets and results
+
+Figures name their run (`runs/README.rst`). S26 is the release run; where
+a figure comes from another run, that run is named. Times are at SS unless
+a corner is named.
+
+| Target | Specification | Base, 927.5 ps | ECO, 888.9 ps | Run |
+|---|---|---|---|---|
+| Throughput | 16 symbols a cycle | 16.000 | the same RTL | bench `workload`, S26 (both levels) |
+| Bench against the reference model | every run passes | 15 of 15 items (partition), 16 of 16 (top); 24 of 24 gate-level items at both levels | the same on the ECO netlists | S26 |
+| Mutants, all / control | at least 85% / 70% | partition 30 of 30 / 19 of 20, top 28 of 30 / 19 of 20 | partition the same | S26 |
+| Coverage, lines / branches | 90% / 90% | partition 99.4% / 97.9%, top 99.7% / 98.7% | the same RTL | S26 |
+| Estimator loop | at most 12 cycles | 12 cycles in all 215 intervals | the same RTL | `make loop-latency` in S26 |
+| Loop stages, slack | met | +79.2 ps or more (edge 10 the least; placement estimates, ideal clocks) | +3.2 ps or more (edge 6 at the top; placement estimates of the routed databases, propagated clocks) | T17 (base); L2 on S25's ECO databases, an earlier top round (ECO) |
+| Partition setup, routed | met | +3.8 ps (func, SS) | +3.1 ps | S26 |
+| Partition hold, routed | met | +9.5 ps (FF) | +9.1 ps (FF) | S26 |
+| Partition clock | slew at most 60 ps at TT | met (sign-off `clocks`); insertion 252.6 to 291.8 ps, skew 39.2 ps | met; 253.1 to 292.3 ps, skew 39.2 ps | S26 (`make clock-report`) |
+| Partition utilization | 53% routed | 53.0% (7,489 um2 of 14,120 um2 of core) | 53.0% | S26 targets |
+| Partition die | at most 14,700 um2 | 14,679 um2 | 14,679 um2 (frozen outline) | S26 |
+| Partition routing, DRC, LVS | no violation | none | none | S26 |
+| Partition IR drop | at most 0.75% | 0.673% | 0.703% | S26 |
+| Partition power | reported | 35.8 mW over the workload | 37.1 mW | S26 |
+| Total placed cells | about 112,000 (planned 244,000 after correction) | 239,999 logic cells (4 x 45,311 + 58,755), 293,574 placed in all | 293,582 placed in all | S26 targets |
+| SLVT share | at most 32% | 2.1% partition, 3.9% top | 2.2% partition, 4.5% top | S26 targets |
+| ECO cells touched | at most 4% a level | | partition 38 of 54,337 (0.07%), top 428 of 76,226 (0.56%) | S26 (`eco/`) |
+| Die | near 1.5:1, at most 86,000 um2 | 355.212 um by 241.92 um, 1.468:1, 85,933 um2 | the same (frozen outline) | S26 targets |
+| Top M7 corridors | a third reserved, no top shape inside | 33.46%; 0 of 4,879 M7 shapes inside | 33.46%; 0 of 4,891 | S26 targets |
+| Top setup, routed | met | +4.0 ps (func, SS), met at every corner | +1.5 ps (func, SS), met at every corner | S26; ECO S26b |
+| Top hold, routed | met | +2.3 ps (FF), met at every corner in both modes | +1.8 ps (FF), met at every corner in both modes | S26 |
+| Top clocks | port registers within 46 ps of the mean, slew at most 60 ps at TT | met (sign-off `clocks`); `core_clk` registers 593.6 to 699.2 ps, partition pins 384.5 to 434.7 ps | met; 593.9 to 699.6 ps, pins 384.5 to 434.7 ps | S26 (`make clock-report`) |
+| Top slew | at most 320 ps | met, the partitions' pins included | met (sign-off `electrical`) | S26 |
+| Top routing, DRC, LVS | no violation | none | none | S26 |
+| Top IR drop | at most 1.75% | 1.61% | 1.67% | S26 |
+| Top power | reported | 175.5 mW over the workload | 182.1 mW | S26 |
+| Flat timing | met | **not met**: func SS setup -26.0 ps (`prior_7[3]` into `u_partition_3`), one pin at 336.2 ps (`u_partition_1/input2205/A`); hold +11.2 ps (SS), +2.3 ps (FF); shift SS fails on the same pin | **not met**: func SS setup -48.5 ps (`prior_5[2]` into `u_partition_3`), the same pin at 327.9 ps; hold +12.2 ps (SS), +1.8 ps (FF); shift SS fails on that pin | S26 (`make flat-timing`) |
+| Scan shift, every chain | flushed | partition 4 of 4 chains, top 19 of 19 (top chains 2,377, 2,377 and 201 flops), in simulation of the final netlists | the same on the ECO netlists | S26 |
+| Reset X-check | no unknown control output | 717 cycles, none | the same RTL | S26 |
 
 The measured cell counts are about 2.5 times the requirements' estimate. The
 level metrics of the lane back ends and the exact estimator and ring-scale
@@ -159,7 +172,7 @@ CI's record of its run on `4081907` gives 705 s (11.8 minutes), and
 | `make clock-report` | clock insertion delay and skew of each level |
 | `make cases` | the bench vectors from the reference model |
 | `make ci` | the CI checks above |
-| `make signoff` | every level rebuilt to GDS, both whole sign-off runs and the own checks, with one summary in `build/signoff/summary.txt`; `make -j3 --output-sync=target signoff NUM_CORES=10` took 3 hours on 15 cores (S18); `SIGNOFF_REVISIONS="base eco"` adds the ECO revision (both: 4 h 26 min at `NUM_CORES=8`, S25) |
+| `make signoff` | both revisions: every level rebuilt to GDS, the ECO rounds included, each level's whole sign-off run and the own checks, with one summary in `build/signoff/summary.txt`; `make -j3 --output-sync=target signoff NUM_CORES=8` took 4 h 26 min on 15 cores (S25), `SIGNOFF_REVISIONS=base` the base revision alone (3 hours at `NUM_CORES=10`, S18) |
 | `make views REVISION=base`, `REVISION=eco`, `views-all` | hand-off views of both levels of a revision, or of both revisions: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
 | `make eco-partition`, `eco-top` | one timing ECO round of the ECO revision on a routed level, with its touched-cell list |
 
