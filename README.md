@@ -24,7 +24,7 @@ partition's picture is `runs/partition_routed.png`.
 
 ## Release 1.0
 
-Release 1.0 is the commit titled "Release 1.0". Its figures come from run **S26**,
+Release 1.0 is commit `57030c3` (tag `v1.0`). Its figures come from run **S26**,
 `make -j3 --output-sync=target signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`
 (both revisions, now the default), from a clean checkout of `3d7d043`
 brought forward to `0695249` while the base revision's steps ran and before
