@@ -72,6 +72,22 @@ report_check_types -max_slew -max_capacitance -violators
 # sees no limit at their pins' far side
 set slew_pins [sta::max_slew_violation_count]
 set cap_pins [sta::max_capacitance_violation_count]
+# Worst slack of the paths between the two clocks, each way, reported and not judged:
+# the integration notes read from them how far the clocks may part at their pins
+foreach {from to} {axi_clk core_clk core_clk axi_clk} {
+  foreach {delay check} {max setup min hold} {
+    set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
+      -group_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} {
+      puts "FLAT crossing $mode $corner $from to $to $check: no path"
+      continue
+    }
+    set end [lindex $ends 0]
+    puts [format "FLAT crossing %s %s %s to %s %s %.1f from %s to %s" $mode $corner $from $to $check \
+      [get_property $end slack] [get_full_name [get_property $end startpoint]] \
+      [get_full_name [get_property $end endpoint]]]
+  }
+}
 set verdict [expr {$setup >= 0 && $hold >= 0 && $slew_pins == 0 && $cap_pins == 0 ? "PASS" : "FAIL"}]
 puts [format "FLAT %s %s setup %.1f hold %.1f slew %d cap %d %s" $mode $corner $setup $hold \
   $slew_pins $cap_pins $verdict]
