@@ -157,6 +157,8 @@ Clocks
 Both clocks come from one source and enter on the west edge. Every path
 between the two domains is timed as a synchronous path, with no
 synchronizer, so the chip must deliver them with their rising edges aligned.
+The source may be stopped and restarted, so that both clocks stop together
+with their rising edges aligned. The block then continues where it stopped.
 
 .. list-table::
    :header-rows: 1

@@ -219,7 +219,8 @@ gives a negative LLR 0 and positive LLRs 1 and 2.
 
 Input beat n, counted from 0 over the valid beats accepted since the last
 core reset, leaves as output beat n. Output beat n is sent because input
-beat n + 192 arrives, a fixed number of core cycles after that input beat.
+beat n + 192 arrives, and it leaves at the tenth ``core_clk`` edge after the
+edge that takes that input beat from the port.
 So ``llr_valid`` repeats the pattern of ``sym_valid`` delayed, and no LLR
 leaves for the first 192 beats after a core reset. While ``sym_valid`` is
 low the last 192 beats stay in the block until traffic resumes. The block
@@ -257,7 +258,7 @@ bits wide. Bits outside the named fields read 0 and ignore writes.
      - GRID
      - RW
      - 0x00000010
-     - [4:0] grid step H in LSB (1 to 31, 0 acts as 1)
+     - [4:0] grid step H in LSB (1 to 31; 0 acts as 1 and reads back as 0)
    * - 0x00C
      - PRIOR
      - RW
@@ -360,7 +361,10 @@ The fields mean the following:
    * - gate constant
      - A data symbol enters the statistics when its error energy is at most
        the gate threshold, which is the gate constant times the mean error
-       energy of the window's gated symbols.
+       energy of the window's gated symbols. Use 3.0 (0x30) or more. Below
+       that the threshold falls toward the floor, because it is made from
+       the symbols that it passed, and the estimates stop following the
+       noise.
    * - threshold floor
      - Least gate threshold, in LSB². A window whose gated symbols all
        had zero error gives the floor.
@@ -371,8 +375,9 @@ The fields mean the following:
      - Factor from the phase statistic to the phase factor. It depends on
        the shaping, as the plan derives.
    * - demap scale
-     - 65536 divided by the mean error energy of the window, saturated at
-       65535 (4096 after reset).
+     - 65536 divided by the mean error energy of the window, in the plan's
+       arithmetic (511 at 8 LSB of noise), saturated at 65535 (4096 after
+       reset).
    * - phase factor
      - Residual phase estimate that lowers the scale of the outer rings
        (0 after reset).
@@ -447,11 +452,12 @@ Between the two the outcome depends on cycle timing, and a testbench that
 compares LLRs keeps its streams out of that band, for example with 32 idle
 cycles after every closing beat.
 
-A late record is formed at its deadline beat with the scales left in its
-slot of the record memory. These are the scales of record k - 32, or for k
-below 32 those left from before the last core reset, which are undefined
-after power-up. Its slip states and beat count are exact. LATE counts the
-interval once, for both polarizations.
+A late record is formed at its deadline beat, or when its read from the
+record memory ends if that is later (see Status timing), with the
+scales left in its slot of the record memory. These are the scales of record
+k - 32, or for k below 32 those left from before the last core reset, which
+are undefined after power-up. Its slip states and beat count are exact. LATE
+counts the interval once, for both polarizations.
 
 At full rate, record k of 3 or more is late when intervals k - 2 to k + 15
 last 192 beats or more together, and on time when they last 160 beats or
@@ -466,11 +472,19 @@ Status timing
 Counting the ``core_clk`` edge that takes the closing beat of interval j
 from the port as edge 0, COUNT takes the gated counts of the windows that
 end with j at edge 6, and EST_X and EST_Y take their demap scale and phase
-factor at edge 19. A window whose gated count is below MIN_COUNT leaves the
-demap scale and phase factor as they are, except that a phase sum of 0 or
-less still sets the phase factor to 0. A read returns the value that the
-register holds just before the ``axi_clk`` edge at which its address is
-accepted.
+factor at edge 19. REALIGN, MISSING and INTERVALS count at edge 2, counted
+from the edge that takes the marker beat or the closing beat, and LATE at
+edge 2, counted from the edge that takes the record's deadline beat. A late
+record whose read from the record memory has not ended by its deadline beat
+is formed when the read ends, and LATE counts as many cycles later. This
+happens to records 0 to 2, whose read starts at their deadline beat, and at
+full rate to records whose interval two before lasts more than 10 beats:
+with no cycle lost to the estimator's own accesses of the record memory,
+LATE counts at edge 8 for records 0 to 2 and at edge 7 after an interval of
+15 beats. A window whose gated count is below MIN_COUNT leaves the demap
+scale and phase factor as they are, except that a phase sum of 0 or less
+still sets the phase factor to 0. A read returns the value that the register
+holds just before the ``axi_clk`` edge at which its address is accepted.
 
 AXI4-Lite behaviour
 -------------------
@@ -486,9 +500,15 @@ master waits for it as the protocol requires. Every response is OKAY.
    * - Case
      - Outcome
    * - AW before W, W before AW, or both in one cycle
-     - The order is free. The write is done at the ``axi_clk`` edge at
-       which both are held, and BVALID rises in the next cycle.
-   * - Read and write of one register in one cycle
+     - The order is free. The write is done at the first ``axi_clk`` edge
+       after the later handshake, and BVALID rises at that edge.
+   * - Next write while BVALID waits for BREADY
+     - The address and datum are accepted. The write is done at the first
+       ``axi_clk`` edge after the response is taken.
+   * - Read
+     - RVALID rises at the edge that accepts the address. The next read
+       address is accepted once the data has been taken.
+   * - Read accepted at the edge that does a write of the same register
      - The read returns the value before the write.
    * - Partial strobes
      - Only the bytes whose ``s_axi_wstrb`` bit is 1 are written.

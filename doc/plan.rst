@@ -113,9 +113,10 @@ energy ε = e_I² + e_Q², and the phase term
    u = c² - ((R ε) >> 1), with c = e_Q â_I - e_I â_Q.
 
 For a pure rotation by a small angle θ the error is θH(-â_Q, â_I), so
-c = θHR. For white noise alone c has the variance σ²R and ε the mean 2σ²,
-so the second term removes the noise part of c² on average, and u measures
-θ²H²R² without bias. This is the residual phase statistic.
+c = θHR, c² = θ²H²R², ε = θ²H²R and (Rε) >> 1 = θ²H²R²/2. For white noise
+alone c has the variance σ²R and ε the mean 2σ², so the second term removes
+the noise part of c² on average, and u measures θ²H²R²/2 without bias. This
+is the residual phase statistic.
 
 Gate
 ~~~~
@@ -217,9 +218,9 @@ With r1 and k the reciprocal and exponent of We, the demap path forms
 
    S0 = min(65535, (Wn r1) >> k) ≈ 65536 Wn / We = 32768 / σ²,
 
-so S0 is 512 at σ = 8 LSB, and We = 0 gives 65535. The demap scale S_dm
-is S0, held when Wn is below MIN_COUNT (4096 after reset). The phase factor
-is
+so S0 is 511 at σ = 8 LSB (Wn = 1000, We = 128,000), since the reciprocal is
+never above 2³¹/M, and We = 0 gives 65535. The demap scale S_dm is S0, held
+when Wn is below MIN_COUNT (4096 after reset). The phase factor is
 
    q = min(4095, (min(65535, (min(65535, Wu >> k) r1) >> 12) × PW) >> 10),
 
@@ -271,20 +272,22 @@ ring we form
    idx = min(63, (R q) >> 5), g = floor(4096 / (17 + 2 idx)), S_r = (S_dm g) >> 8,
 
 so S_r ≈ S_dm · 16 / (17 + R q / 16). At q = 0 every ring gets 15/16 of
-S_dm. Matching this to the moment form gives q = 272 H² σ_θ² / σ², and with
-E[u] = H² E[R²] σ_θ² the phase weight comes out as PW = 34816 / E[R²], where
-E[R²] is taken over the sent points. That is 14 for uniform 64QAM and 27
-near a Maxwell-Boltzmann factor of 0.023 (p(a) ∝ exp(-0.023 a²)), before the
-gate trims the largest errors. The factor is coarse, as q is 1 at 6 LSB of
-noise and 0.05 rad of residual phase at the default settings.
+S_dm. The moment form adds E σ_θ² = H² R σ_θ² to the complex noise variance
+2σ², so matching gives q = 136 H² σ_θ² / σ². With E[u] = H² E[R²] σ_θ² / 2
+and q ≈ PW Wu / (64 We) ≈ PW E[u] / (128 σ²), the phase weight comes out as
+PW = 34816 / E[R²], where E[R²] is taken over the sent points. That is 14
+for uniform 64QAM and 27 near a Maxwell-Boltzmann factor of 0.023 (p(a) ∝
+exp(-0.023 a²)), before the gate trims the largest errors. The factor is
+coarse: q is 0 or 1 at 6 LSB of noise and 0.05 rad of residual phase at the
+default settings.
 
 Each ring then gets two amplitudes for the demap, with H taken when the
 record is formed:
 
    A_r = min(131071, (S_r H²) >> 9), B_r = min(4095, (S_r H) >> 9).
 
-For example, at σ = 8 LSB, H = 16 and q = 0, S_dm = 512, S_r = 480,
-A = 240 and B = 15.
+For example, at σ = 8 LSB (Wn = 1000, We = 128,000), H = 16 and q = 0,
+S_dm = 511, S_r = 479, A = 239 and B = 14.
 
 Demap
 ~~~~~
