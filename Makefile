@@ -364,6 +364,21 @@ flat-timing-bad:
 	  echo "flat-timing-bad ($$bad): the check failed as it must"; \
 	done
 
+# Worst slack between axi_clk and core_clk each way, at SS and FF, at the top on the
+# partitions' views (the flat timing step prints the same lines across the hierarchy).
+# Reads the revision's sign-off output folders; REVISION=eco for the ECO revision.
+.PHONY: crossing-slack
+crossing-slack:
+	@mkdir -p build/crossing_slack; status=0; \
+	for corner in SS FF; do \
+	  case $$corner in SS) libs="$(call corner_libs,SS)"; view=slow;; *) libs="$(call corner_libs,FF)"; view=fast;; esac; \
+	  CROSS_TOP=$(call revision,TOP_OUT) CROSS_CORNER=$$corner CROSS_SDC=$(call revision,FLAT_SDC) \
+	    CROSS_VIEW=$(call revision,PARTITION_RESULTS)/sdm_partition_$$view.lib LIB_FILES="$$libs" \
+	    sta -no_init -no_splash -exit flow/scripts/crossing_slack.tcl \
+	    > build/crossing_slack/$(REVISION)_$$corner.log 2>&1 || status=1; \
+	  grep -h '^CROSSING' build/crossing_slack/$(REVISION)_$$corner.log || { echo "CROSSING $$corner did not run"; status=1; }; \
+	done; exit $$status
+
 # Clock insertion delay and skew of each level at SS, from its final database
 .PHONY: clock-report
 clock-report:
