@@ -160,6 +160,49 @@ synchronizer, so the chip must deliver them with their rising edges aligned.
 The source may be stopped and restarted, so that both clocks stop together
 with their rising edges aligned. The block then continues where it stopped.
 
+These one-cycle paths run from the configuration registers (``axi_clk``)
+into the band, the estimators, the demap unit and all four partitions
+(``core_clk``), and from the status registers (``core_clk``) into
+``s_axi_rdata`` (``axi_clk``). A lag of ``axi_clk`` behind ``core_clk`` at
+the pins comes off the setup slack of the ``axi_clk`` to ``core_clk`` paths
+and the hold slack of the ``core_clk`` to ``axi_clk`` paths; a lead comes
+off the hold slack of the first and the setup slack of the second. The
+timing models keep only port arcs and do not carry these paths, so the
+chip's timing passes any skew between the two pins. The table gives the
+largest lag and lead that the block's timing allows in functional mode: the
+least slack of these paths on the top's sign-off timing (partitions by their
+views, ``make crossing-slack``) or in flat timing, whichever is smaller,
+from run S27c on the databases of run S27.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 39 39
+
+   * - Revision
+     - Corner
+     - Largest lag of ``axi_clk``
+     - Largest lead of ``axi_clk``
+   * - Base
+     - SS
+     - none: flat timing misses setup on the ``axi_clk`` to ``core_clk``
+       paths by 26.0 ps with the edges aligned (open); on the
+       views alone 10.4 ps
+     - 169.0 ps (hold, ``cfg_grid`` into ``u_partition_0``, flat)
+   * - Base
+     - FF
+     - 31.9 ps (hold, ``interval_total`` to ``s_axi_rdata``)
+     - 36.9 ps (hold, ``cfg_pilot_shift`` to ``band_pilot_shift``)
+   * - ECO
+     - SS
+     - none: flat timing misses setup on the ``axi_clk`` to ``core_clk``
+       paths by 48.5 ps with the edges aligned (open); on the views alone
+       11.8 ps
+     - 140.4 ps (setup, ``estimate_scale`` to ``s_axi_rdata``)
+   * - ECO
+     - FF
+     - 32.4 ps (hold, ``interval_total`` to ``s_axi_rdata``)
+     - 35.7 ps (hold, ``cfg_pilot_shift`` to ``band_pilot_shift``)
+
 .. list-table::
    :header-rows: 1
    :widths: 16 26 26 32

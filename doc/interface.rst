@@ -34,7 +34,12 @@ table. There is no ready on the symbol stream and none on the LLR stream.
      - 1
      -
      - AXI clock at twice the core period, from the same source, its rising
-       edges aligned with every other rising edge of ``core_clk``
+       edges aligned with every other rising edge of ``core_clk``. The
+       block's timing allows ``axi_clk`` no lag at SS, while flat timing is
+       open, and 31.9 ps at FF (32.4 ps in the ECO revision), and a lead of
+       169.0 ps at SS and 36.9 ps at FF (140.4 ps and 35.7 ps). The timing
+       models do not carry the paths between the two clocks (integration
+       notes, Clocks).
    * - ``core_rst_n``
      - in
      - 1
