@@ -756,6 +756,24 @@ records below the table give cause and fix where a run changed the design.
      -
      -
      - both folders written, exit 0, 10 min 27 s
+   * - S27
+     - ``make -j3 --output-sync=target signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` (both revisions) from a clean checkout of ``77fc5b9`` (release 1.0 and flat timing's lines for the paths between the clocks), uninterrupted
+     - both revisions to GDS, sign-off whole, own checks; 5 h 26 min
+     - base: partition +3.8, top +4.0; ECO: partition +3.1, top +1.5 (func, SS); flat -26.0 / -48.5
+     -
+     - base +9.5 / +2.3, ECO +9.1 / +1.8 (FF)
+     -
+     - none at either level of either revision
+     - SIGNOFF PASS at both levels of both revisions (28, 29, 29, 30 passed), every figure equal to S26's and S26b's, ``--record`` outputs unchanged; summary FAIL on the two flat-timing steps alone (2 of 26)
+   * - S27c
+     - ``flow/scripts/crossing_slack.tcl`` (the script of ``make crossing-slack``, ``80c6ed9``) in sta with the target's environment, at SS and FF, on S27's databases of both revisions; the crossing lines of S27's base flat-timing step, and ``flow/scripts/flat_timing.tcl`` (func, SS and FF) on S27's ECO databases while S27 ran
+     - worst slack between ``axi_clk`` and ``core_clk`` each way, func, SS and FF
+     - base, views: +10.4 (``axi_clk`` to ``core_clk``), +177.8 (back); flat: -26.0, +177.8; FF +382.6 / +387.5 and +472.8. ECO, views: +11.8, +140.4; flat: -48.5, +140.4; FF +358.1 / +362.2 and +435.9
+     -
+     - base, SS: +169.0 flat (+179.9 views) and +11.2; FF: +36.9 and +31.9. ECO, SS: +175.2 flat (+179.0 views) and +12.2; FF: +35.7 and +32.4
+     -
+     -
+     - the clock pins' tolerance in the integration notes, Clocks
    * - C1
      - ``.ci/run`` in a fresh clone of ``a7700e1`` with an empty ``HOME``
      - CI
@@ -769,7 +787,7 @@ records below the table give cause and fix where a run changed the design.
 Records: ``sizing.rst`` (Y0 and the arithmetic that followed),
 ``placement.rst`` (P0, P1, T1), ``function.rst`` (S2 to S5),
 ``partition_route.rst`` (P3, S6, S7, P4, S8, P5, P6, S10, S10b, X1, P7, P8, S12, P9, S13, P10, S15), ``clock_tree.rst`` (E1, F1, T4 and the tree
-trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11, T8, T8L, T9, T10, T11, T12, S16Q, S16, S16N, T13, S17Q, T13R, E2, S18 with P11 and T14, T14b, T15G, T14V, T16G, T16, E3, T17, S21, T18, T19, S22 with T20, S23 with T21, T22, V4, S25), ``checks.rst`` (the own checks), ``eco_trial.rst`` and ``eco_partition.rst`` (the ECO revision's trial, rounds R1 and R3, and S25's partition round), ``eco_top.rst`` (E4, E5, S25's top round, L2, E6 to E9). V5 and V6 are the hand-off target's runs; S26 and S26b are the release run (``eco_top.rst`` for its top round). L1 is ``make loop-latency``, whose monitor
+trials), ``top_place.rst`` (T3), ``top_route.rst`` (T5, S9, T6, T7, S11, T8, T8L, T9, T10, T11, T12, S16Q, S16, S16N, T13, S17Q, T13R, E2, S18 with P11 and T14, T14b, T15G, T14V, T16G, T16, E3, T17, S21, T18, T19, S22 with T20, S23 with T21, T22, V4, S25), ``checks.rst`` (the own checks), ``eco_trial.rst`` and ``eco_partition.rst`` (the ECO revision's trial, rounds R1 and R3, and S25's partition round), ``eco_top.rst`` (E4, E5, S25's top round, L2, E6 to E9). V5 and V6 are the hand-off target's runs; S26 and S26b are the release run (``eco_top.rst`` for its top round); S27 repeats it uninterrupted, and S27c reads the paths between the clocks on its databases. L1 is ``make loop-latency``, whose monitor
 follows each interval from its last beat at the pins to the load of its
 threshold in all four partitions. C1 is the README's test command as ``.ci/run`` gives it, in a fresh clone
 with an empty ``HOME``, timed by the shell around it; no other job ran

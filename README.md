@@ -37,7 +37,24 @@ failed item was the stale `signoff/pending` row for that top's slack
 step ran again on S26's databases (**S26b**, `make -o signoff-top-build -o
 signoff-partition-run signoff-top-run REVISION=eco NUM_CORES=8
 SIGNOFF_FLAGS=--record`) and `make signoff-summary` then reads
-SIGNOFF SUMMARY FAIL: 2 of 26 steps failed or did not run, the two flat-timing steps. The commits after `c2bc575` add records alone.
+SIGNOFF SUMMARY FAIL: 2 of 26 steps failed or did not run, the two flat-timing steps. The commits after `c2bc575` up to the release add records alone.
+
+Run **S27** repeated the release in one uninterrupted
+`make -j3 --output-sync=target signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`
+from a clean checkout of `77fc5b9`, which differs from the release only in
+flat timing's report of the paths between the two clocks. It took 5 h 26 min
+on 15 cores. Both levels of both revisions reached SIGNOFF PASS with
+S26's and S26b's figures, its `--record` outputs equal the committed ones,
+and its summary reads SIGNOFF SUMMARY FAIL: 2 of 26 steps failed or did not
+run, the two flat-timing steps.
+
+Since the release, the interface specification, the plan and the
+integration notes state the gate constant's usable range (3.0 or more), the
+output latency and the status counters' timing in `core_clk` edges, the AXI
+slave's write, queued-write and read timing, GRID's read-back, stopping the
+clocks, how far `axi_clk` may lag or lead `core_clk` at the pins (from
+S27c), and the corrected phase-factor derivation and S0 example. No RTL,
+constraint or layout changed.
 
 | Revision | `sdm_partition` | `kearney_sdm` | Flat timing | Scan, targets, reset, loop |
 |---|---|---|---|---|
@@ -72,7 +89,9 @@ Open (`signoff/pending`). The release does not meet the aim that every own check
   (views written at the top's input edges, with the top's repair held to
   that limit), which needs the top built again and has not been built.
   Chip integration should treat the configuration registers as not
-  closed against the partitions' real input edges.
+  closed against the partitions' real input edges. The same paths leave
+  `axi_clk` no lag at SS against `core_clk` at the pins (integration notes,
+  Clocks).
 - After its tree, the top misses setup by 19.9 ps in the flow's own
   placement-stage timing (`top_placed_setup`); routed sign-off meets it.
 
@@ -92,8 +111,9 @@ again on each.
 
 ## Targets and results
 
-Figures name their run (`runs/README.rst`). S26 is the release run; where
-a figure comes from another run, that run is named. Times are at SS unless
+Figures name their run (`runs/README.rst`). S26 is the release run, and
+S27 gave S26's and S26b's figures again in one run; where a figure comes
+from another run, that run is named. Times are at SS unless
 a corner is named.
 
 | Target | Specification | Base, 927.5 ps | ECO, 888.9 ps | Run |
@@ -168,7 +188,8 @@ CI's record of its run on `4081907` gives 705 s (11.8 minutes), and
 | `make check-floorplan`, `check-targets` | floorplan, scan and specification targets of the placed or routed levels |
 | `make loop-latency`, `loop-slack` | estimator loop in cycles, and the placed slack of each loop stage |
 | `make scan-shift-partition`, `scan-shift-top` | scan shift simulation through every chain |
-| `make flat-timing` | flat timing of both levels in sta, at SS and FF in both modes |
+| `make flat-timing` | flat timing of both levels in sta, at SS and FF in both modes, with the worst slack between the two clocks each way |
+| `make crossing-slack` | the worst slack between the two clocks each way at the top on the partitions' views, at SS and FF (`REVISION=eco` for the ECO revision) |
 | `make clock-report` | clock insertion delay and skew of each level |
 | `make cases` | the bench vectors from the reference model |
 | `make ci` | the CI checks above |
