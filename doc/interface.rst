@@ -478,18 +478,16 @@ Counting the ``core_clk`` edge that takes the closing beat of interval j
 from the port as edge 0, COUNT takes the gated counts of the windows that
 end with j at edge 6, and EST_X and EST_Y take their demap scale and phase
 factor at edge 19. REALIGN, MISSING and INTERVALS count at edge 2, counted
-from the edge that takes the marker beat or the closing beat, and LATE at
-edge 2, counted from the edge that takes the record's deadline beat. A late
-record whose read from the record memory has not ended by its deadline beat
-is formed when the read ends, and LATE counts as many cycles later. This
-happens to records 0 to 2, whose read starts at their deadline beat, and at
-full rate to records whose interval two before lasts more than 10 beats:
-with no cycle lost to the estimator's own accesses of the record memory,
-LATE counts at edge 8 for records 0 to 2 and at edge 7 after an interval of
-15 beats. A window whose gated count is below MIN_COUNT leaves the demap
-scale and phase factor as they are, except that a phase sum of 0 or less
-still sets the phase factor to 0. A read returns the value that the register
-holds just before the ``axi_clk`` edge at which its address is accepted.
+from the edge that takes the marker beat or the closing beat. LATE counts at
+edge 2 to edge 9, counted from the edge that takes the record's deadline
+beat, and at edge 8 for records 0 to 2. It counts after edge 2 when the
+record's read from the record memory ends after its deadline beat, which is
+always so for records 0 to 2 and, at full rate, can happen to any late
+record; the plan derives the latest edge (The wait). A window whose gated
+count is below MIN_COUNT leaves the demap scale and phase factor as they
+are, except that a phase sum of 0 or less still sets the phase factor to 0.
+A read returns the value that the register holds just before the ``axi_clk``
+edge at which its address is accepted.
 
 AXI4-Lite behaviour
 -------------------
