@@ -381,8 +381,8 @@ The fields mean the following:
        the shaping, as the plan derives.
    * - demap scale
      - 65536 divided by the mean error energy of the window, in the plan's
-       arithmetic (511 at 8 LSB of noise), saturated at 65535 (4096 after
-       reset).
+       arithmetic (511 for a mean error energy of 128 LSB²), saturated at
+       65535 (4096 after reset).
    * - phase factor
      - Residual phase estimate that lowers the scale of the outer rings
        (0 after reset).
