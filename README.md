@@ -48,13 +48,7 @@ S26's and S26b's figures, its `--record` outputs equal the committed ones,
 and its summary reads SIGNOFF SUMMARY FAIL: 2 of 26 steps failed or did not
 run, the two flat-timing steps.
 
-Since the release, the interface specification, the plan and the
-integration notes state the gate constant's usable range (3.0 or more), the
-output latency and the status counters' timing in `core_clk` edges, the AXI
-slave's write, queued-write and read timing, GRID's read-back, stopping the
-clocks, how far `axi_clk` may lag or lead `core_clk` at the pins (from
-S27c), and the corrected phase-factor derivation and S0 example. No RTL,
-constraint or layout changed.
+The RTL, constraints and layout are those of release 1.0 (`57030c3`).
 
 | Revision | `sdm_partition` | `kearney_sdm` | Flat timing | Scan, targets, reset, loop |
 |---|---|---|---|---|
