@@ -451,37 +451,38 @@ estimator's leaving-term reads take two of every eight read cycles. The
 fetch therefore offers its first read in the cycle it starts.
 
 Record k (3 or more) is formed at its deadline beat or a few cycles after
-it. Its fetch starts in the cycle after the input register takes beat
-s + L + 175, where s is the first beat of interval k - 2 and L its length,
-so 15 - L cycles before the deadline beat at full rate and more with gaps,
-or earlier once its window is done, but never before the cycle after record
-k - 1 is formed. The three reads are offered one a cycle from the start. The
-record can be formed in the third cycle after the last read is granted, five
-cycles after the start when no read waits, and seven cycles after the record
-before it at the earliest, once the send of that one has started. A read
-waits while the estimator reads the leaving interval, in the two cycles
-after each closing; closings are at least eight cycles apart, so one fetch
-meets one such pair at most. A read also waits while the estimator writes
-the word that it reads, which happens only when the scales of the same
-record are written; that read then returns them, and the record is on time.
-The fetch of a late record thus loses at most two cycles, and the record is
-formed at most L - 10 + 2 cycles after its deadline beat, 7 cycles after an
-interval of 15 beats. A fetch that loses three cycles, of a record then on
-time, ends at most L - 7 cycles after its deadline beat. When the next
-record's interval two before lasts 8 beats, that record's fetch then starts
-a cycle after the read side would start it, and a late record can be formed
-one cycle after its deadline beat, as can the records after it whose fetches
-each lose two cycles. A second loss of three cycles in the same run of
-fetches needs the fetches to come back to the phase of the estimator's
+it. Its fetch starts in the cycle after the one in which the input register
+holds beat s + L + 175, where s is the first beat of interval k - 2 and L
+its length, so 15 - L cycles before the deadline beat at full rate and more
+with gaps, or earlier once its window is done, but never before the cycle
+after record k - 1 is formed. The three reads are offered one a cycle from
+the start. The record can be formed in the third cycle after the last read
+is granted, five cycles after the start when no read waits, and seven cycles
+after the record before it at the earliest, once the send of that one has
+started. A read waits while the estimator reads the leaving interval, in the
+two cycles after each closing; closings are at least eight cycles apart, so
+one fetch meets one such pair at most. A read also waits while the estimator
+writes the word that it reads, which happens only when the scales of the
+same record are written; that read then returns them, and the record is on
+time. The fetch of a late record thus loses at most two cycles, and the
+record is formed at most L - 10 + 2 cycles after its deadline beat, 7 cycles
+after an interval of 15 beats. A fetch that loses three cycles, of a record
+then on time, ends at most L - 7 cycles after its deadline beat. When the
+next record's interval two before lasts 8 beats, that record's fetch then
+starts a cycle after the read side would start it, and a late record can be
+formed one cycle after its deadline beat, as can the records after it whose
+fetches each lose two cycles. A second loss of three cycles in the same run
+of fetches needs the fetches to come back to the phase of the estimator's
 closings at which the first one happened, which takes a fetch that loses at
 most one cycle and so gives the cycle back; the delay carried from record to
 record thus stays at one cycle. LATE, which counts at edge 2 from the edge
 that takes the deadline beat for a record formed at that beat, therefore
 counts at edge max(3, L - 6) at the latest after an interval of L beats, and
 at edge 9 at the latest in all. A late record among the first three is
-fetched from the cycle after its deadline beat, while the estimator does not
-yet read leaving intervals (it starts once 32 intervals are in), so it is
-formed six cycles after its deadline beat and LATE counts at edge 8.
+fetched from the cycle after the one that holds its deadline beat, while the
+estimator does not yet read leaving intervals (it starts once 32 intervals
+are in), so it is formed six cycles after its deadline beat and LATE counts
+at edge 8.
 
 Estimator loop
 --------------
